@@ -79,11 +79,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=skew",
       "+test=idle",
       "+test=partial",
+      "+test=slicer",
       "+test=mods",
-      "+test=taps",
       "+test=config",
       "+test=reset_core",
       "+test=reset_smp",

@@ -44,6 +44,9 @@ CASES = {
         Channel(1, 2, 0, 127, main=(280, 300))]),
     'mismatch': dict(seed=606, intervals=2, channels=[
         Channel(1, 1, 0, 127, side=(400, 500)), Channel(0, 0, 0, 0), Channel(0, 0, 0, 0), Channel(0, 0, 0, 0)]),
+    'slicer': dict(seed=32, intervals=3, channels=[
+        Channel(1, 1, 0, 31, main=(30, 50)), Channel(0, 0, 0, 0),
+        Channel(1, 2, 64, 95, main=(30, 50)), Channel(0, 0, 0, 0)]),
 }
 SECOND_TAP_CODES = (37, 0, 126, 127)
 SECOND_TAP_SEED  = 505
@@ -258,6 +261,10 @@ edges       single codes 0 and 127, an enabled channel with first above last
 mismatch    channel 0 only, 16-QAM on all codes, detected with side taps of
             magnitude 400 to 500 that the chips do not carry, so that the
             regeneration is wrong and the residuals saturate, N = 2.
+slicer      16-QAM on codes 0 to 31 of channel 0 and 64-QAM on codes 64 to 95
+            of channel 2, with main taps of magnitude 30 to 50, so that the
+            main-tap power is 900 to 2,500 and many decisions fall near a
+            slicer threshold, N = 3.
 taps2       the full case with a second tap set in taps_b.hex and its symbols
             in expect_b.hex. The second set differs from the first in one
             code of each channel, codes %s for channels 0 to 3.

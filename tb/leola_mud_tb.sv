@@ -356,11 +356,10 @@ module leola_mud_tb;
 
     case (test_name)
       "workload"   : run_workload();
-      "skew"       : run_skew();
       "idle"       : run_idle();
       "partial"    : run_partial();
+      "slicer"     : run_slicer();
       "mods"       : run_mods();
-      "taps"       : run_taps();
       "config"     : run_config();
       "reset_core" : run_reset_core();
       "reset_smp"  : run_reset_smp();

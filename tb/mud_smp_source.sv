@@ -107,6 +107,7 @@ module mud_smp_source (
       rec.closed   = (rec.outcome == OUT_NONE);
       rec.matched  = 0;
       rec.used_set = -1;
+      rec.out_rank = 0;
       ivals[chan].push_back(rec);
       open_rec[chan]    = ivals[chan].size() - 1;
       seq[chan]++;

@@ -117,9 +117,11 @@ module mud_sym_check (
 
       if (used >= 0) begin
         close_skipped(got_chan, i);
+        out_count++;
         ivals[got_chan][i].closed   = 1;
         ivals[got_chan][i].matched  = 1;
         ivals[got_chan][i].used_set = used;
+        ivals[got_chan][i].out_rank = out_count;
         cycles = int'(($realtime - ivals[got_chan][i].t_done) / clk_period_ns);
         if (ivals[got_chan][i].outcome != OUT_ANY && ivals[got_chan][i].seq >= 1 && cycles > worst_cycles) begin
           worst_cycles = cycles;

@@ -214,6 +214,7 @@ package mud_tb_pkg;
     bit       closed;
     bit       matched;
     int       used_set;
+    int       out_rank;
   } interval_t;
 
   interval_t ivals [4][$];
@@ -226,6 +227,9 @@ package mud_tb_pkg;
   // latency limit of its last chip never will. Closing it keeps it from
   // matching a later interval that carries the same case data.
   real       optional_life_ns = 27000.0;
+
+  // Intervals matched so far, in the order of their first symbols
+  int        out_count     = 0;
 
   // Clock period and figures
   real       clk_period_ns = 7.518;
@@ -241,18 +245,16 @@ package mud_tb_pkg;
     return 0;
   endfunction
 
-  function automatic int matched_count(int chan);
+  function automatic int matched_count(int chan, int from = 0);
     int count;
     count = 0;
     foreach (ivals[chan][i])
-      if (ivals[chan][i].matched)
+      if (i >= from && ivals[chan][i].matched)
         count++;
     return count;
   endfunction
 
-  function automatic void clear_records();
-    for (int c = 0; c < 4; c++)
-      ivals[c].delete();
+  function automatic void clear_worst();
     worst_cycles = 0;
     worst_chan   = -1;
     worst_seq    = -1;

@@ -3,33 +3,30 @@
 // ============================================================================
 
   // ==========================================================================
-  // Streams: workload, skew, partial, mods
+  // Streams: workload, partial, slicer
   // ==========================================================================
   localparam int FIG_NONE = 0;
   localparam int FIG_MAIN = 1;
   localparam int FIG_SKEW = 2;
 
-  task automatic stream_run(input string name, input longint offset [0:3], input int figure,
-                            input bit window);
+  // n intervals on every active channel from now on, then the drain. The
+  // worst latency covers this phase alone.
+  task automatic stream_phase(input longint offset [0:3], input int n, input int figure, input bit window);
     longint base;
     longint first_off;
     longint last_off;
-    int     n;
+    int     first_rec [0:3];
 
-    power_up(1000.0);
-    load_case(name);
-    if (intervals == 0)
-      return;
-    configure(0);
-
-    n         = (intervals < 4) ? 4 : intervals;
+    clear_worst();
     first_off = 1 << 30;
     last_off  = 0;
-    for (int c = 0; c < 4; c++)
+    for (int c = 0; c < 4; c++) begin
+      first_rec[c] = ivals[c].size();
       if (active(c)) begin
         first_off = (offset[c] < first_off) ? offset[c] : first_off;
         last_off  = (offset[c] > last_off) ? offset[c] : last_off;
       end
+    end
     base = u_smp.cycle + 16;
     stream(base, offset, 0, n, 4'hF);
 
@@ -42,11 +39,10 @@
     end
 
     drain();
-    final_registers(32'h0);
 
     for (int c = 0; c < 4; c++)
-      if (active(c) && matched_count(c) != n)
-        fail($sformatf("channel %0d delivers %0d of %0d intervals", c, matched_count(c), n));
+      if (active(c) && matched_count(c, first_rec[c]) != n)
+        fail($sformatf("channel %0d delivers %0d of %0d intervals", c, matched_count(c, first_rec[c]), n));
 
     $display("worst latency %0d cycles, channel %0d interval %0d", worst_cycles, worst_chan, worst_seq);
     if (figure == FIG_MAIN)
@@ -59,21 +55,109 @@
     end
   endtask
 
-  task automatic run_workload();
-    stream_run("full", aligned, FIG_MAIN, 1);
+  task automatic stream_run(input string name, input bit window);
+    power_up(1000.0);
+    load_case(name);
+    if (intervals == 0)
+      return;
+    configure(0);
+    stream_phase(aligned, (intervals < 4) ? 4 : intervals, FIG_NONE, window);
+    final_registers(32'h0);
   endtask
 
-  task automatic run_skew();
+  // Full load with the taps loaded once: aligned channels for the power
+  // window and the latency figure, then skewed channels, then new taps
+  // written during the intervals.
+  task automatic run_workload();
     longint skewed [0:3] = '{0, 901, 1702, 2503};
-    stream_run("full", skewed, FIG_SKEW, 0);
+    int     n;
+
+    power_up(1000.0);
+    load_case("taps2");
+    if (intervals == 0)
+      return;
+    if (!has_new) begin
+      fail("case taps2 has no second tap set");
+      return;
+    end
+    configure(0);
+    n = (intervals < 4) ? 4 : intervals;
+
+    $display("phase aligned");
+    stream_phase(aligned, n, FIG_MAIN, 1);
+
+    $display("phase skewed");
+    stream_phase(skewed, n, FIG_SKEW, 0);
+
+    $display("phase taps");
+    taps_phase();
+
+    final_registers(32'h0);
   endtask
 
   task automatic run_partial();
-    stream_run("partial", aligned, FIG_NONE, 1);
+    stream_run("partial", 1'b1);
   endtask
 
+  // Symbols near the slicer thresholds: main taps of magnitude 30 to 50
+  // make the main-tap power small, so that its low bits move decisions.
+  task automatic run_slicer();
+    stream_run("slicer", 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Mods: every modulation, and the job choice seen in the output order
+  // ==========================================================================
+  // Channels 0 and 2 complete 18 sample cycles (about 60 core cycles) apart,
+  // inside the 128-cycle pairing window, so they form one pair whichever of
+  // them completes first, and channels 1 and 3 form the next. The output
+  // order is then 0, 2, 1, 3 (member 0 first). In the first two groups frame
+  // buffer 1 completes first, in the last two frame buffer 0.
+  function automatic void check_pair_order(int group, int first_rec [0:3]);
+    int order [0:3] = '{0, 2, 1, 3};
+    int rank  [0:3];
+    for (int k = 0; k < 4; k++) begin
+      int i;
+      i = first_rec[order[k]] + group;
+      rank[k] = (i < ivals[order[k]].size() && ivals[order[k]][i].matched) ? ivals[order[k]][i].out_rank : 0;
+    end
+    for (int k = 1; k < 4; k++)
+      if (rank[k - 1] == 0 || rank[k] == 0 || rank[k - 1] > rank[k]) begin
+        fail($sformatf("group %0d comes out in the ranks %0d %0d %0d %0d for channels 0 2 1 3, not in that order",
+                       group, rank[0], rank[1], rank[2], rank[3]));
+        return;
+      end
+  endfunction
+
   task automatic run_mods();
-    stream_run("mods", aligned, FIG_NONE, 0);
+    longint fb1_first [0:3] = '{18, 27, 0, 9};
+    longint fb0_first [0:3] = '{0, 9, 18, 27};
+    longint base;
+    int     first_rec [0:3];
+
+    power_up(1000.0);
+    load_case("mods");
+    if (intervals == 0)
+      return;
+    configure(0);
+    for (int c = 0; c < 4; c++) begin
+      first_rec[c] = ivals[c].size();
+      if (!active(c))
+        fail($sformatf("case mods has no active code on channel %0d", c));
+    end
+
+    // The second pattern starts after the last chip of the first.
+    base = u_smp.cycle + 16;
+    stream(base, fb1_first, 0, 2, 4'hF);
+    stream(base + 2080, fb0_first, 2, 2, 4'hF);
+    drain();
+    final_registers(32'h0);
+
+    for (int c = 0; c < 4; c++)
+      if (matched_count(c, first_rec[c]) != 4)
+        fail($sformatf("channel %0d delivers %0d of 4 intervals", c, matched_count(c, first_rec[c])));
+    for (int group = 0; group < 4; group++)
+      check_pair_order(group, first_rec);
   endtask
 
   // ==========================================================================
@@ -167,30 +251,23 @@
   endtask
 
   // ==========================================================================
-  // Taps: new taps written at several phases of an interval
+  // Workload taps phase: new taps written at several phases of an interval
   // ==========================================================================
   // Each channel gets its new taps with one TAP_CMD frame that ends at the
   // given chip of the given interval. Codes whose taps change are found by
-  // comparing the two tap files.
-  task automatic run_taps();
+  // comparing the two tap files. The first tap set must be loaded.
+  task automatic taps_phase();
     longint base;
     int     n;
     int     code;
     int     changed;
     int     at_ival [0:3] = '{1, 2, 3, 5};
     int     at_chip [0:3] = '{0, 64, 143, 90};
+    int     first_rec [0:3];
     logic [31:0] status;
 
-    power_up(1000.0);
-    load_case("taps2");
-    if (intervals == 0)
-      return;
-    if (!has_new) begin
-      fail("case taps2 has no second tap set");
-      return;
-    end
-    configure(0);
-
+    for (int c = 0; c < 4; c++)
+      first_rec[c] = ivals[c].size();
     n    = (intervals < 8) ? 8 : intervals;
     base = u_smp.cycle + 16;
     stream(base, aligned, 0, n, 4'hF);
@@ -241,7 +318,6 @@
     end
 
     drain();
-    final_registers(32'h0);
 
     for (int c = 0; c < 4; c++) begin
       int olds;
@@ -251,7 +327,7 @@
       olds = 0;
       news = 0;
       foreach (ivals[c][i])
-        if (ivals[c][i].matched) begin
+        if (i >= first_rec[c] && ivals[c][i].matched) begin
           olds += (ivals[c][i].used_set == 0);
           news += (ivals[c][i].used_set == 1);
         end
