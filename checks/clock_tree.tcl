@@ -1,0 +1,269 @@
+# ============================================================================
+# clock_tree.tcl  Insertion delay and skew of each clock
+# ============================================================================
+
+set design  $::env(LAYOUT_ODB)
+set corner  $::env(CLOCK_CORNER)
+set sdc     $::env(CLOCK_SDC)
+set spef    [expr {[info exists ::env(LAYOUT_SPEF)] ? $::env(LAYOUT_SPEF) : ""}]
+set failures {}
+
+proc fail {text} {
+    lappend ::failures $text
+    puts "FAIL: $text"
+}
+
+foreach file [list $design $sdc] {
+    if {![file exists $file]} {
+        puts "CHECK clock_tree FAIL $corner no file $file"
+        exit 1
+    }
+}
+
+# ----------------------------------------------------------------------------
+# design, libraries, constraints and parasitics
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] kit_liberty.tcl]
+read_db $design
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
+read_kit_liberty $corner
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# The tree is reported at the corner's nominal delays, so the SDC's derates
+# are removed after it is read.
+unset_timing_derate
+
+if {$spef ne ""} {
+    if {![file exists $spef]} {
+        puts "CHECK clock_tree FAIL $corner no parasitics $spef"
+        exit 1
+    }
+    read_spef $spef
+    puts "parasitics  $spef"
+
+    # Every driver must find its net in the SPEF, or the file is not this
+    # design's. The nets between a port and its pad lie inside the pad cell,
+    # and nets without loads carry no wire, so neither needs any.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} \
+            $annotation -> count listing partial]} {
+        puts $annotation
+        puts "CHECK clock_tree FAIL $corner parasitic annotation report not understood"
+        exit 1
+    }
+    set missing {}
+    foreach name [split [string trim $listing] \n] {
+        set name [string trim $name]
+        if {$name eq "" || [string first / $name] < 0 || [string match */pad $name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing] + $partial > 0} {
+        puts "CHECK clock_tree FAIL $corner [llength $missing] drivers without parasitics, $partial partly without, first [lindex $missing 0]"
+        exit 1
+    }
+} else {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+    puts "note: parasitics estimated from placement, no SPEF given"
+}
+
+# ----------------------------------------------------------------------------
+# clock arrival at each register clock pin
+# ----------------------------------------------------------------------------
+# Each path at a clock pin names its clock and launching edge in its tag.
+# The edge time is taken off, so what is left is the insertion delay from the
+# clock's port. A generated clock counts from its master's port, through the
+# divider. Registers trigger on the rising edge at their clock pin.
+proc edge_time {clock edge} {
+    set waveform [[sta::find_clock $clock] waveform]
+    return [expr {$edge eq "^" ? [lindex $waveform 0] : [lindex $waveform 1]}]
+}
+
+proc pin_latencies {pin} {
+    set latencies [dict create]
+    foreach vertex [$pin vertices] {
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            set tag  [$path tag]
+            if {![regexp {^\d+ \S+ \^max (\S+) ([\^v]) \(clock } $tag -> clock edge]} {
+                continue
+            }
+            set latency [expr {[$path arrival] - [edge_time $clock $edge]}]
+            if {![dict exists $latencies $clock] || $latency > [dict get $latencies $clock]} {
+                dict set latencies $clock $latency
+            }
+        }
+        $paths finish
+    }
+    return $latencies
+}
+
+sta::find_timing_cmd 1
+set registers [dict create]
+set macros    [dict create]
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+        fail "register pin [get_full_name $pin] is not in the database"
+        continue
+    }
+    set latencies [pin_latencies $pin]
+    if {[dict size $latencies] == 0} {
+        lappend unclocked [get_full_name $pin]
+        continue
+    }
+    dict for {clock latency} $latencies {
+        set entry [list [get_full_name $pin] $latency $iterm]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend macros $clock $entry
+        } else {
+            dict lappend registers $clock $entry
+        }
+    }
+}
+if {[dict size $registers] == 0} {
+    puts "CHECK clock_tree FAIL $corner no clocked registers in $design"
+    exit 1
+}
+if {[llength $unclocked]} {
+    set units [dict create]
+    foreach name $unclocked {
+        dict incr units [join [lrange [split $name /] 0 1] /]
+    }
+    set counts {}
+    dict for {unit count} $units {
+        lappend counts "$unit $count"
+    }
+    fail "[llength $unclocked] register clock pins have no clock: [join $counts {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# tree cells above each register
+# ----------------------------------------------------------------------------
+# A register whose clock reaches it through no buffer or inverter from its
+# source has no tree above it.
+proc buffers_above {net} {
+    global buffers_of_net
+    set key [$net getName]
+    if {[info exists buffers_of_net($key)]} {
+        return $buffers_of_net($key)
+    }
+    set buffers_of_net($key) 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst  [$iterm getInst]
+        set input ""
+        switch -glob [[$inst getMaster] getName] {
+            sg13g2_buf* - sg13g2_clkbuf* - sg13g2_inv* - sg13g2_clkinv* - sg13g2_dlygate* {
+                set input A
+            }
+            sg13g2_slgcp* - sg13g2_lgcp* {
+                set input CLK
+            }
+            sg13g2_mux2* {
+                set input A0
+            }
+        }
+        if {$input ne "" && [[$inst findITerm $input] getNet] ne "NULL"} {
+            set count [buffers_above [[$inst findITerm $input] getNet]]
+            if {$input eq "A"} {
+                incr count
+            }
+        }
+    }
+    set buffers_of_net($key) $count
+    return $count
+}
+
+# ----------------------------------------------------------------------------
+# report
+# ----------------------------------------------------------------------------
+proc summary {entries} {
+    set values {}
+    foreach entry $entries {
+        lappend values [expr {[lindex $entry 1] * 1e9}]
+    }
+    set values [lsort -real $values]
+    set total 0.0
+    foreach value $values {
+        set total [expr {$total + $value}]
+    }
+    set low  [lindex $values 0]
+    set high [lindex $values end]
+    return [list [llength $values] $low $high [expr {$total / [llength $values]}] [expr {$high - $low}]]
+}
+
+puts ""
+puts "corner $corner, mode [file rootname [file tail $sdc]], insertion delay in ns"
+puts [format "%-14s %-9s %7s %8s %8s %8s %8s %7s" clock pins count min max mean skew buffers]
+set figures {}
+set untreed {}
+foreach clock [lsort [dict keys $registers]] {
+    lassign [summary [dict get $registers $clock]] count low high mean skew
+    set depths {}
+    foreach entry [dict get $registers $clock] {
+        lappend depths [buffers_above [[lindex $entry 2] getNet]]
+    }
+    set depths [lsort -integer $depths]
+    puts [format "%-14s %-9s %7d %8.3f %8.3f %8.3f %8.3f %3d-%-3d" $clock registers $count $low $high $mean $skew \
+        [lindex $depths 0] [lindex $depths end]]
+    lappend figures [format "%s:%.3f/%.3f/%.3f/%.3f" $clock $low $high $mean $skew]
+    set bare 0
+    foreach depth $depths {
+        if {$depth == 0} {
+            incr bare
+        }
+    }
+    if {$bare} {
+        lappend untreed "$clock: $bare of $count registers have no tree cell above them, so the tree is not built"
+    }
+}
+foreach clock [lsort [dict keys $macros]] {
+    lassign [summary [dict get $macros $clock]] count low high mean skew
+    puts [format "%-14s %-9s %7d %8.3f %8.3f %8.3f %8.3f" $clock macros $count $low $high $mean $skew]
+}
+foreach text $untreed {
+    fail $text
+}
+
+# Each pin's figure goes to the report file, for a look at the tree.
+if {[info exists ::env(CHECK_OUT)]} {
+    file mkdir $::env(CHECK_OUT)
+    set listing [open $::env(CHECK_OUT)/latency_$corner.txt w]
+    foreach {kind table} [list register $registers macro $macros] {
+        dict for {clock entries} $table {
+            foreach entry $entries {
+                puts $listing [format "%s %s %s %.4f" $kind $clock [lindex $entry 0] [expr {[lindex $entry 1] * 1e9}]]
+            }
+        }
+    }
+    foreach name $unclocked {
+        puts $listing "unclocked - $name -"
+    }
+    close $listing
+}
+
+# ----------------------------------------------------------------------------
+# verdict
+# ----------------------------------------------------------------------------
+set text "$corner [join $figures { }] (clock:min/max/mean/skew ns)"
+if {[llength $failures]} {
+    puts "CHECK clock_tree FAIL $text misses=[llength $failures]"
+    exit 1
+}
+puts "CHECK clock_tree PASS $text"

@@ -1,0 +1,149 @@
+# ============================================================================
+# layout.mk  Power, clock gating and layout checks of the final design
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# inputs
+# ----------------------------------------------------------------------------
+LAYOUT_RESULTS   ?= $(CURDIR)/build/flow/results/ihp-sg13g2/leola_mud/$(or $(FLOW_VARIANT),base)
+LAYOUT_ODB       ?= $(LAYOUT_RESULTS)/6_final.odb
+LAYOUT_GDS       ?= $(LAYOUT_RESULTS)/6_final.gds
+SIGNOFF_OUT      ?= $(CURDIR)/build/signoff/leola_mud
+SPEF_SLOW        ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+SPEF_TYP         ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
+SPEF_FAST        ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+ACTIVITY_DIR     ?= $(CURDIR)/build/checks/activity
+FUNC_SDC         ?= $(CURDIR)/constraints/leola_mud_func.sdc
+LAYOUT_CHECK_OUT ?= $(CURDIR)/build/checks/layout
+
+OPENROAD_EXE ?= openroad
+PYTHON_EXE   ?= python3
+OPENROAD_RUN  = $(OPENROAD_EXE) -no_init -exit -threads 3
+comma        := ,
+LAYOUT_BAD    = $(LAYOUT_CHECK_OUT)/bad
+LAYOUT_MAKE   = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+export OPENROAD_EXE PYTHON_EXE
+
+.PHONY: layout-checks power gate-coverage utilisation clock-tree clock-tree-corner pad-sides tm2-spacing \
+        layout-checks-bad power-bad gate-coverage-bad utilisation-bad clock-tree-bad \
+        pad-sides-bad tm2-spacing-bad
+
+# ----------------------------------------------------------------------------
+# check runner
+# ----------------------------------------------------------------------------
+# $(call layout_check,NAME,LOG,COMMAND) runs a check into its log and shows
+# the log without the timer's Liberty warnings. It passes only when the
+# command succeeds and prints no result other than PASS, so a crash or a
+# missing result line fails.
+define layout_check
+	@mkdir -p $(dir $(2))
+	@status=0; ( $(3) ) > $(2) 2>&1 || status=$$?; \
+	grep -v -e '^\[WARNING STA-1212\]' -e '^OpenROAD ' -e '^Features included' \
+	    -e '^This program is licensed' -e '^Components of this program' $(2) || true; \
+	if ! grep -q '^CHECK $(1) ' $(2); then \
+	    echo "CHECK $(1) FAIL no result line, see $(2)"; exit 1; \
+	fi; \
+	if [ $$status -ne 0 ] || grep -q '^CHECK $(1) FAIL' $(2); then exit 1; fi
+endef
+
+# $(call layout_bad,NAME,LOG,COMMAND,TEXT) runs a check on a bad input, and
+# succeeds only when the check fails with its own FAIL line and the log holds
+# TEXT, the miss that the bad input was made to show.
+define layout_bad
+	@mkdir -p $(dir $(2))
+	@( $(3) ) > $(2) 2>&1 || true; \
+	grep -e '^FAIL' -e '^CHECK' $(2) || true; \
+	if grep -q '^CHECK $(1) FAIL' $(2) && grep -q -e '$(strip $(4))' $(2); then \
+	    echo "bad input of $(1) failed as it must"; \
+	else \
+	    echo "bad input of $(1) was not caught, see $(2)"; exit 1; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# checks
+# ----------------------------------------------------------------------------
+layout-checks: power gate-coverage utilisation clock-tree pad-sides tm2-spacing
+
+power:
+	$(call layout_check,power,$(LAYOUT_CHECK_OUT)/power.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(SPEF_TYP) POWER_SDC=$(FUNC_SDC) \
+	    ACTIVITY_DIR=$(ACTIVITY_DIR) CHECK_OUT=$(LAYOUT_CHECK_OUT)/power \
+	    $(OPENROAD_RUN) checks/power.tcl)
+
+gate-coverage:
+	$(call layout_check,gate_coverage,$(LAYOUT_CHECK_OUT)/gate_coverage.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) CHECK_OUT=$(LAYOUT_CHECK_OUT)/gate_coverage \
+	    $(OPENROAD_RUN) checks/gate_coverage.tcl)
+
+utilisation:
+	$(call layout_check,utilisation,$(LAYOUT_CHECK_OUT)/utilisation.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) $(OPENROAD_RUN) checks/utilisation.tcl)
+
+# Both corners run, and either one failing fails the target.
+clock-tree:
+	@status=0; \
+	$(LAYOUT_MAKE) clock-tree-corner CLOCK_CORNER=slow CLOCK_SPEF=$(SPEF_SLOW) || status=1; \
+	$(LAYOUT_MAKE) clock-tree-corner CLOCK_CORNER=fast CLOCK_SPEF=$(SPEF_FAST) || status=1; \
+	exit $$status
+
+clock-tree-corner:
+	$(call layout_check,clock_tree,$(LAYOUT_CHECK_OUT)/clock_tree_$(CLOCK_CORNER).log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$(CLOCK_CORNER) \
+	    CLOCK_SDC=$(FUNC_SDC) CHECK_OUT=$(LAYOUT_CHECK_OUT)/clock_tree \
+	    $(OPENROAD_RUN) checks/clock_tree.tcl)
+
+pad-sides:
+	$(call layout_check,pad_sides,$(LAYOUT_CHECK_OUT)/pad_sides.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) $(OPENROAD_RUN) checks/pad_sides.tcl)
+
+tm2-spacing:
+	$(call layout_check,tm2_spacing,$(LAYOUT_CHECK_OUT)/tm2_spacing.log, \
+	    $(PYTHON_EXE) checks/tm2_spacing.py $(LAYOUT_GDS) \
+	    --report $(LAYOUT_CHECK_OUT)/tm2_spacing.txt)
+
+# ----------------------------------------------------------------------------
+# bad inputs
+# ----------------------------------------------------------------------------
+layout-checks-bad: power-bad gate-coverage-bad utilisation-bad clock-tree-bad pad-sides-bad tm2-spacing-bad
+
+power-bad:
+	@tests/cases/layout/busy_idle.sh $(ACTIVITY_DIR) $(LAYOUT_BAD)/activity
+	$(call layout_bad,power,$(LAYOUT_BAD)/power.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(SPEF_TYP) POWER_SDC=$(FUNC_SDC) \
+	    ACTIVITY_DIR=$(LAYOUT_BAD)/activity CHECK_OUT=$(LAYOUT_BAD)/power \
+	    $(OPENROAD_RUN) checks/power.tcl, \
+	    idle is 100.0% of full load)
+
+gate-coverage-bad:
+	$(call layout_bad,gate_coverage,$(LAYOUT_BAD)/gate_coverage.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) CHECK_EDIT=tests/cases/layout/gate_bypass.tcl \
+	    CHECK_OUT=$(LAYOUT_BAD)/gate_coverage $(OPENROAD_RUN) checks/gate_coverage.tcl, \
+	    of flops behind a gate$(comma) below)
+
+utilisation-bad:
+	$(call layout_bad,utilisation,$(LAYOUT_BAD)/utilisation.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) CHECK_EDIT=tests/cases/layout/core_grown.tcl \
+	    $(OPENROAD_RUN) checks/utilisation.tcl, \
+	    points off)
+
+clock-tree-bad:
+	$(call layout_bad,clock_tree,$(LAYOUT_BAD)/clock_tree.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(SPEF_SLOW) CLOCK_CORNER=slow \
+	    CLOCK_SDC=$(FUNC_SDC) CHECK_EDIT=tests/cases/layout/clock_cut.tcl \
+	    CHECK_OUT=$(LAYOUT_BAD)/clock_tree $(OPENROAD_RUN) checks/clock_tree.tcl, \
+	    have no clock.*u_core/u_seq [0-9])
+
+pad-sides-bad:
+	$(call layout_bad,pad_sides,$(LAYOUT_BAD)/pad_sides.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) CHECK_EDIT=tests/cases/layout/pad_swap.tcl \
+	    $(OPENROAD_RUN) checks/pad_sides.tcl, \
+	    port smp_clk: pad .* is east)
+
+tm2-spacing-bad:
+	@mkdir -p $(LAYOUT_BAD)
+	@$(PYTHON_EXE) tests/cases/layout/tm2_lines.py $(LAYOUT_BAD)/tm2_lines.gds
+	$(call layout_bad,tm2_spacing,$(LAYOUT_BAD)/tm2_spacing.log, \
+	    $(PYTHON_EXE) checks/tm2_spacing.py $(LAYOUT_BAD)/tm2_lines.gds, \
+	    markers=3$$)

@@ -1,0 +1,197 @@
+# ============================================================================
+# power.tcl  Standard-cell power of the full, idle and partial runs
+# ============================================================================
+
+set design       $::env(LAYOUT_ODB)
+set out_dir      $::env(CHECK_OUT)
+set activity_dir $::env(ACTIVITY_DIR)
+set runs         {workload idle partial}
+
+# ----------------------------------------------------------------------------
+# one run
+# ----------------------------------------------------------------------------
+# Each run is timed in a session of its own, so that no pin keeps the
+# activity of another run.
+if {[info exists ::env(POWER_RUN)]} {
+    set run    $::env(POWER_RUN)
+    set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "typ"}]
+    set sdc    $::env(POWER_SDC)
+    set spef   [expr {[info exists ::env(LAYOUT_SPEF)] ? $::env(LAYOUT_SPEF) : ""}]
+
+    foreach file [list $design $sdc] {
+        if {![file exists $file]} {
+            puts "POWER $run FAIL no file $file"
+            exit 1
+        }
+    }
+    source [file join [file dirname [info script]] kit_liberty.tcl]
+    read_db $design
+    read_kit_liberty $corner
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+
+    if {$spef ne ""} {
+        if {![file exists $spef]} {
+            puts "POWER $run FAIL no parasitics $spef"
+            exit 1
+        }
+        read_spef $spef
+        puts "parasitics  $spef"
+
+        # Every driver must find its net in the SPEF, or the file is not this
+        # design's. The nets between a port and its pad lie inside the pad cell,
+        # and nets without loads carry no wire, so neither needs any.
+        sta::redirect_string_begin
+        report_parasitic_annotation -report_unannotated
+        set annotation [sta::redirect_string_end]
+        if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} \
+                $annotation -> count listing partial]} {
+            puts $annotation
+            puts "POWER $run FAIL parasitic annotation report not understood"
+            exit 1
+        }
+        set missing {}
+        foreach name [split [string trim $listing] \n] {
+            set name [string trim $name]
+            if {$name eq "" || [string first / $name] < 0 || [string match */pad $name]} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
+                lappend missing $name
+            }
+        }
+        if {[llength $missing] + $partial > 0} {
+            puts "POWER $run FAIL [llength $missing] drivers without parasitics, $partial partly without, first [lindex $missing 0]"
+            exit 1
+        }
+    } else {
+        source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+        estimate_parasitics -placement
+        puts "note: parasitics estimated from placement, no SPEF given"
+    }
+
+    # activity of the run's window
+    set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+    if {[catch {exec $python [file join [file dirname [info script]] activity_window.py] \
+            $activity_dir/$run.json $out_dir} prepared]} {
+        puts $prepared
+        puts "POWER $run FAIL activity could not be prepared"
+        exit 1
+    }
+    puts $prepared
+    if {![regexp {^activity (vcd|saif) (\S+) (\S+) (\S+) (\S+)} [lindex [split $prepared \n] end] -> kind file scope start end]} {
+        puts "POWER $run FAIL activity line not understood"
+        exit 1
+    }
+    if {$kind eq "vcd"} {
+        read_vcd -scope $scope $file
+    } else {
+        read_saif -scope $scope $file
+    }
+
+    # Few annotated pins would leave the figure to default activities.
+    set min_annotated [expr {[info exists ::env(POWER_MIN_ANNOTATED_PCT)] ? $::env(POWER_MIN_ANNOTATED_PCT) : 95.0}]
+    sta::redirect_string_begin
+    report_activity_annotation
+    set annotation [sta::redirect_string_end]
+    if {![regexp {(?m)^\s*(vcd|saif)\s+(\d+)\s*$} $annotation -> source annotated]
+        || ![regexp {(?m)^\s*unannotated\s+(\d+)\s*$} $annotation -> unannotated]} {
+        puts $annotation
+        puts "POWER $run FAIL activity annotation report not understood"
+        exit 1
+    }
+    set annotated_pct [expr {100.0 * $annotated / ($annotated + $unannotated)}]
+
+    # The groups are total, sequential, combinational, clock, macro and pad,
+    # each as internal, switching, leakage and total power in watts.
+    report_power -digits 4
+    set groups [sta::design_power [sta::cmd_scene]]
+    if {[llength $groups] != 24} {
+        puts "POWER $run FAIL design power has [llength $groups] figures, not 24"
+        exit 1
+    }
+    foreach {name index} {total 3 sequential 7 combinational 11 clock 15 macro 19 pad 23} {
+        set power($name) [expr {1000.0 * [lindex $groups $index]}]
+    }
+    set cells [expr {$power(sequential) + $power(combinational) + $power(clock)}]
+    if {abs($cells + $power(macro) + $power(pad) - $power(total)) > 1e-4 * $power(total)} {
+        puts "POWER $run FAIL groups do not add up to the total"
+        exit 1
+    }
+    set line [format "POWER %s cells_mw=%.4f macro_mw=%.4f pad_mw=%.4f total_mw=%.4f annotated=%.1f%% window_ns=%s-%s" \
+        $run $cells $power(macro) $power(pad) $power(total) $annotated_pct $start $end]
+    if {$annotated_pct < $min_annotated} {
+        puts "$line"
+        puts "POWER $run FAIL [format %.1f $annotated_pct]% of pins annotated, below $min_annotated%"
+        exit 1
+    }
+    puts $line
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# all runs
+# ----------------------------------------------------------------------------
+file mkdir $out_dir
+set idle_max    [expr {[info exists ::env(POWER_IDLE_MAX_PCT)] ? $::env(POWER_IDLE_MAX_PCT) : 15.0}]
+set partial_max [expr {[info exists ::env(POWER_PARTIAL_MAX_PCT)] ? $::env(POWER_PARTIAL_MAX_PCT) : 35.0}]
+set openroad    [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+set failures    {}
+
+foreach run $runs {
+    set ::env(POWER_RUN) $run
+    set status [catch {exec $openroad -no_init -exit [info script] >& $out_dir/power_$run.log} message]
+    unset ::env(POWER_RUN)
+    set log [read [set handle [open $out_dir/power_$run.log]]]
+    close $handle
+    set found [regexp -line {^POWER (\S+) cells_mw=(\S+) macro_mw=(\S+) pad_mw=(\S+) total_mw=(\S+) annotated=(\S+) window_ns=(\S+)$} \
+        $log -> name cells($run) macro($run) pad($run) total($run) annotated($run) window($run)]
+    foreach line [split $log \n] {
+        if {[string match "POWER *" $line] || [string match "note:*" $line] || [string match "activity *" $line]} {
+            puts $line
+        }
+    }
+    if {$status || !$found} {
+        lappend failures "$run: no power figure, see $out_dir/power_$run.log"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# ratios
+# ----------------------------------------------------------------------------
+if {[llength $failures] == 0} {
+    puts ""
+    puts [format "%-10s %12s %12s %12s %12s %10s" run "cells (mW)" "macros (mW)" "pads (mW)" "of full load" annotated]
+    foreach run $runs {
+        set share($run) [expr {$cells(workload) > 0.0 ? 100.0 * $cells($run) / $cells(workload) : 0.0}]
+        puts [format "%-10s %12.3f %12.3f %12.3f %11.1f%% %10s" $run $cells($run) $macro($run) $pad($run) $share($run) $annotated($run)]
+    }
+    if {$cells(workload) <= 0.0} {
+        lappend failures "full-load standard-cell power is zero"
+    }
+    if {$share(idle) > $idle_max} {
+        lappend failures [format "idle is %.1f%% of full load, above %.1f%%" $share(idle) $idle_max]
+    }
+    if {$share(partial) > $partial_max} {
+        lappend failures [format "partial load is %.1f%% of full load, above %.1f%%" $share(partial) $partial_max]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# verdict
+# ----------------------------------------------------------------------------
+if {[llength $failures] == 0 || [info exists share(partial)]} {
+    set figures [format "workload_mw=%.3f idle_mw=%.3f partial_mw=%.3f idle=%.1f%% partial=%.1f%%" \
+        $cells(workload) $cells(idle) $cells(partial) $share(idle) $share(partial)]
+} else {
+    set figures ""
+}
+foreach text $failures {
+    puts "FAIL: $text"
+}
+if {[llength $failures]} {
+    puts "CHECK power FAIL $figures misses=[llength $failures]"
+    exit 1
+}
+puts "CHECK power PASS $figures"
