@@ -199,9 +199,13 @@ and the test or run that covers it.
      - The sequencer and the sample capture side had no root gate, against
        one gate per unit.
      - low
-     - Both get root gates that wake from ungated inputs (specification
-       section 10). Not yet in the RTL.
-     - clock-gate coverage script (not yet written)
+     - Root gates ``u_gate_seq`` and ``u_gate_smpwr``, each enabled by a
+       register on the free clock that wakes from ungated inputs. An
+       interval event waits in its receiver until the sequencer's clock
+       runs, and the capture clock also runs while an interval is still
+       arriving (specification section 10).
+     - clock-gate coverage check (``checks/gate_coverage``); mbist run,
+       which turns every channel off and on again during traffic
    * - DR-22
      - A 64-cycle grid misses offsets one cycle past the pairing window,
        where the worst latency is about 60 cycles higher.
@@ -218,3 +222,13 @@ and the test or run that covers it.
      - Each outcome or free order is stated (interface sections 4.2, 5.2
        and 5.4).
      - errors, taps and mbist runs
+   * - DR-24
+     - The SRAMs block Metal2 to Metal4 over their whole area, so the macro
+       column is a wall from the frame buffers to the taps. About 450 nets
+       between the south band and the channels, and between channels, must
+       go round it, and the 30 um west lane overflowed in the first global
+       route (run r003 record).
+     - medium
+     - The west lane is 100 um wide, kept free of rows, and carries those
+       nets beside the sample bus (specification section 11).
+     - floorplan check in CI; global-route overflow in the run records

@@ -16,8 +16,10 @@ module mud_clkrst (
     input  wire         bist_hold,
     input  wire         bist_active,
 
-    // root gate enables from the sequencer
+    // root gate enables from the sequencer and the sample capture
     input  wire [5:0]   gate_en,
+    input  wire         seq_gate_en,
+    input  wire         smpwr_gate_en,
 
     // domain clocks
     output wire         clk,
@@ -34,6 +36,8 @@ module mud_clkrst (
     output wire         clk_out,
     output wire         clk_smprd,
     output wire         clk_bist,
+    output wire         clk_seq,
+    output wire         clk_smpwr,
 
     // domain resets, active low
     output wire         core_rst_n,
@@ -41,6 +45,7 @@ module mud_clkrst (
     output wire         ring_rst_n,
     output wire         sym_rst_n,
     output wire         bist_rst_n,
+    output wire         free_rst_n,
     output wire         xs_core_rst_n,
     output wire         xs_smp_rst_n,
     output wire         xr_core_rst_n,
@@ -91,8 +96,6 @@ module mud_clkrst (
     // ------------------------------------------------------------------
     // reset synchronisers
     // ------------------------------------------------------------------
-    wire free_rst_n;
-
     mud_rst_sync u_rst_free (
         .clk        (clk_pad),
         .rst_in_n   (rst_pad_n),
@@ -242,9 +245,13 @@ module mud_clkrst (
     // no gated flop leaves reset with a stale value in simulation.
     wire core_resetting;
     wire bist_resetting;
+    wire xs_core_resetting;
+    wire xs_smp_resetting;
 
-    assign core_resetting = ~core_rst_n;
-    assign bist_resetting = ~bist_rst_n;
+    assign core_resetting    = ~core_rst_n;
+    assign bist_resetting    = ~bist_rst_n;
+    assign xs_core_resetting = ~xs_core_rst_n;
+    assign xs_smp_resetting  = ~xs_smp_rst_n;
 
     mud_icg u_gate_eng (
         .clk         (clk_pad),
@@ -293,6 +300,22 @@ module mud_clkrst (
         .enable      (bist_active | bist_resetting),
         .test_enable (scan_en),
         .clk_gated   (clk_bist)
+    );
+
+    // The crossing resets cover both domain resets, so the sequencer and
+    // the sample capture also stay open through a reset of either domain.
+    mud_icg u_gate_seq (
+        .clk         (clk_pad),
+        .enable      (seq_gate_en | xs_core_resetting),
+        .test_enable (scan_en),
+        .clk_gated   (clk_seq)
+    );
+
+    mud_icg u_gate_smpwr (
+        .clk         (smp_clk),
+        .enable      (smpwr_gate_en | xs_smp_resetting),
+        .test_enable (scan_en),
+        .clk_gated   (clk_smpwr)
     );
 
 endmodule

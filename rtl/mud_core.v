@@ -41,11 +41,14 @@ module mud_core (
     wire        clk_out;
     wire        clk_smprd;
     wire        clk_bist;
+    wire        clk_seq;
+    wire        clk_smpwr;
     wire        core_rst_n;
     wire        smp_rst_n;
     wire        ring_rst_n;
     wire        sym_rst_n;
     wire        bist_rst_n;
+    wire        free_rst_n;
     wire        xs_core_rst_n;
     wire        xs_smp_rst_n;
     wire        xr_core_rst_n;
@@ -58,6 +61,8 @@ module mud_core (
     wire        bist_hold;
     wire        bist_active;
     wire [5:0]  gate_en;
+    wire        seq_gate_en;
+    wire        smpwr_gate_en;
 
     mud_clkrst u_clkrst (
         .clk_pad        (clk_pad),
@@ -71,6 +76,8 @@ module mud_core (
         .bist_hold      (bist_hold),
         .bist_active    (bist_active),
         .gate_en        (gate_en),
+        .seq_gate_en    (seq_gate_en),
+        .smpwr_gate_en  (smpwr_gate_en),
         .clk            (clk),
         .smp_clk        (smp_clk),
         .ring_clk       (ring_clk),
@@ -83,11 +90,14 @@ module mud_core (
         .clk_out        (clk_out),
         .clk_smprd      (clk_smprd),
         .clk_bist       (clk_bist),
+        .clk_seq        (clk_seq),
+        .clk_smpwr      (clk_smpwr),
         .core_rst_n     (core_rst_n),
         .smp_rst_n      (smp_rst_n),
         .ring_rst_n     (ring_rst_n),
         .sym_rst_n      (sym_rst_n),
         .bist_rst_n     (bist_rst_n),
+        .free_rst_n     (free_rst_n),
         .xs_core_rst_n  (xs_core_rst_n),
         .xs_smp_rst_n   (xs_smp_rst_n),
         .xr_core_rst_n  (xr_core_rst_n),
@@ -130,9 +140,11 @@ module mud_core (
     wire        dec_busy;
 
     mud_seq u_seq (
-        .clk             (clk),
+        .clk             (clk_seq),
+        .clk_free        (clk),
         .rst_n           (core_rst_n),
         .xs_rst_n        (xs_core_rst_n),
+        .free_rst_n      (free_rst_n),
         .ival_start      (ival_start),
         .ival_start_slot (ival_start_slot),
         .ival_done       (ival_done),
@@ -159,7 +171,8 @@ module mud_core (
         .job_end         (job_end),
         .out_busy        (out_busy),
         .dec_busy        (dec_busy),
-        .gate_en         (gate_en)
+        .gate_en         (gate_en),
+        .seq_gate_en     (seq_gate_en)
     );
 
     // ------------------------------------------------------------------
@@ -208,6 +221,7 @@ module mud_core (
         .clk_eng       (clk_eng),
         .clk_wsp       (clk_wsp),
         .rst_n         (core_rst_n),
+        .free_rst_n    (free_rst_n),
         .cmd_valid     (cmd_valid),
         .cmd_type      (cmd_type),
         .cmd_pass      (cmd_pass),
@@ -270,6 +284,7 @@ module mud_core (
     mud_dec u_dec (
         .clk          (clk_dec),
         .rst_n        (core_rst_n),
+        .free_rst_n   (free_rst_n),
         .cmd_valid    (cmd_valid),
         .cmd_type     (cmd_type),
         .cmd_pass     (cmd_pass),
@@ -325,6 +340,7 @@ module mud_core (
     mud_resid u_resid (
         .clk          (clk_res),
         .rst_n        (core_rst_n),
+        .free_rst_n   (free_rst_n),
         .cmd_valid    (cmd_valid),
         .cmd_type     (cmd_type),
         .job_pair     (job_pair),
@@ -348,6 +364,7 @@ module mud_core (
         .clk        (clk_out),
         .clk_free   (clk),
         .rst_n      (core_rst_n),
+        .free_rst_n (free_rst_n),
         .clk_sym    (sym_clk_div),
         .sym_phase  (sym_phase),
         .sym_rst_n  (sym_rst_n),
@@ -394,6 +411,7 @@ module mud_core (
 
     mud_smp_in u_smp_in (
         .smp_clk         (smp_clk),
+        .clk_wr          (clk_smpwr),
         .smp_rst_n       (smp_rst_n),
         .smp_xs_rst_n    (xs_smp_rst_n),
         .smp_data        (smp_data),
@@ -403,11 +421,14 @@ module mud_core (
         .err_short_tgl   (err_short_tgl),
         .err_long_tgl    (err_long_tgl),
         .err_ovf_tgl     (err_ovf_tgl),
+        .smpwr_gate_en   (smpwr_gate_en),
         .clk             (clk),
         .clk_rd          (clk_smprd),
         .rst_n           (core_rst_n),
         .xs_rst_n        (xs_core_rst_n),
+        .free_rst_n      (free_rst_n),
         .cfg_enable      (cfg_enable),
+        .ival_take       (seq_gate_en),
         .ival_start      (ival_start),
         .ival_start_slot (ival_start_slot),
         .ival_done       (ival_done),

@@ -5,6 +5,7 @@
 module mud_dec (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         free_rst_n,
 
     // pass commands and job context
     input  wire         cmd_valid,
@@ -234,6 +235,7 @@ module mud_dec (
     mud_dec_tap u_tap_port (
         .clk        (clk),
         .rst_n      (rst_n),
+        .free_rst_n (free_rst_n),
         .read       ({read_odd, read_even}),
         .read_addr  ({chan, pair}),
         .write_go   (tap_wr_go),
@@ -253,37 +255,39 @@ module mud_dec (
     );
 
     mud_ram_tap u_tap0 (
-        .clk       (clk),
-        .men       (tap_men[0]),
-        .wen       (tap_wen[0]),
-        .ren       (tap_ren[0]),
-        .addr      (tap_addr[7:0]),
-        .din       (tap_din),
-        .bm        ({64{1'b1}}),
-        .dout      (tap_dout[63:0]),
-        .bist_en   (bist_en[0]),
-        .bist_men  (bist_men[0]),
-        .bist_wen  (bist_wen[0]),
-        .bist_ren  (bist_ren[0]),
-        .bist_addr (bist_addr[7:0]),
-        .bist_din  (bist_din[63:0])
+        .clk        (clk),
+        .free_rst_n (free_rst_n),
+        .men        (tap_men[0]),
+        .wen        (tap_wen[0]),
+        .ren        (tap_ren[0]),
+        .addr       (tap_addr[7:0]),
+        .din        (tap_din),
+        .bm         ({64{1'b1}}),
+        .dout       (tap_dout[63:0]),
+        .bist_en    (bist_en[0]),
+        .bist_men   (bist_men[0]),
+        .bist_wen   (bist_wen[0]),
+        .bist_ren   (bist_ren[0]),
+        .bist_addr  (bist_addr[7:0]),
+        .bist_din   (bist_din[63:0])
     );
 
     mud_ram_tap u_tap1 (
-        .clk       (clk),
-        .men       (tap_men[1]),
-        .wen       (tap_wen[1]),
-        .ren       (tap_ren[1]),
-        .addr      (tap_addr[15:8]),
-        .din       (tap_din),
-        .bm        ({64{1'b1}}),
-        .dout      (tap_dout[127:64]),
-        .bist_en   (bist_en[1]),
-        .bist_men  (bist_men[1]),
-        .bist_wen  (bist_wen[1]),
-        .bist_ren  (bist_ren[1]),
-        .bist_addr (bist_addr[15:8]),
-        .bist_din  (bist_din[127:64])
+        .clk        (clk),
+        .free_rst_n (free_rst_n),
+        .men        (tap_men[1]),
+        .wen        (tap_wen[1]),
+        .ren        (tap_ren[1]),
+        .addr       (tap_addr[15:8]),
+        .din        (tap_din),
+        .bm         ({64{1'b1}}),
+        .dout       (tap_dout[127:64]),
+        .bist_en    (bist_en[1]),
+        .bist_men   (bist_men[1]),
+        .bist_wen   (bist_wen[1]),
+        .bist_ren   (bist_ren[1]),
+        .bist_addr  (bist_addr[15:8]),
+        .bist_din   (bist_din[127:64])
     );
 
     // ------------------------------------------------------------------
@@ -379,6 +383,7 @@ module mud_dec (
     mud_dec_words u_words (
         .clk          (clk),
         .rst_n        (rst_n),
+        .free_rst_n   (free_rst_n),
         .start        (pass_start),
         .start_member (cmd_member),
         .start_fetch  (cmd_out | (cmd_dec & (cmd_pass == 2'd2))),
@@ -634,14 +639,29 @@ module mud_dec (
     // ------------------------------------------------------------------
     // design checks
     // ------------------------------------------------------------------
-    always @(posedge clk) begin
-        assert (!(pass_start & run & (pass_count != 7'd64)));
-        assert (!(cmd_dec & (cmd_pass != 2'd1) & (cmd_pass != 2'd2)));
-        if (read_even_next & read_odd_next & (l4_index_even == l4_index_odd)) begin
-            assert ((l4_addr_even == l4_addr_odd) & (l4_half_even != l4_half_odd));
-        end
-        if (bin_write_next & (l1_index_even == l1_index_odd)) begin
-            assert ((l1_addr_even == l1_addr_odd) & (l1_half_even != l1_half_odd));
+    // Checks start one edge after the domain reset ends. They also wait for
+    // the chip reset, whose level is set before the first clock edge even in
+    // a simulation that starts from random flop states.
+    reg checking;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            checking <= 1'b0;
+        else
+            checking <= 1'b1;
+    end
+
+    always @(posedge clk or negedge free_rst_n) begin
+        if (!free_rst_n) begin
+        end else if (checking) begin
+            assert (!(pass_start & run & (pass_count != 7'd64)));
+            assert (!(cmd_dec & (cmd_pass != 2'd1) & (cmd_pass != 2'd2)));
+            if (read_even_next & read_odd_next & (l4_index_even == l4_index_odd)) begin
+                assert ((l4_addr_even == l4_addr_odd) & (l4_half_even != l4_half_odd));
+            end
+            if (bin_write_next & (l1_index_even == l1_index_odd)) begin
+                assert ((l1_addr_even == l1_addr_odd) & (l1_half_even != l1_half_odd));
+            end
         end
     end
 

@@ -5,6 +5,7 @@
 module mud_dec_tap (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         free_rst_n,
 
     // pass reads, tap0 even codes and tap1 odd codes
     input  wire [1:0]   read,
@@ -135,8 +136,20 @@ module mud_dec_tap (
     // ------------------------------------------------------------------
     // design checks
     // ------------------------------------------------------------------
-    always @(posedge clk) begin
-        assert (!(write_go & busy));
+    reg checking;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            checking <= 1'b0;
+        else
+            checking <= 1'b1;
+    end
+
+    always @(posedge clk or negedge free_rst_n) begin
+        if (!free_rst_n) begin
+        end else if (checking) begin
+            assert (!(write_go & busy));
+        end
     end
 
 endmodule

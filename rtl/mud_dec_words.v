@@ -5,6 +5,7 @@
 module mud_dec_words (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         free_rst_n,
 
     // pass start
     input  wire         start,
@@ -388,10 +389,22 @@ module mud_dec_words (
     // ------------------------------------------------------------------
     // design checks
     // ------------------------------------------------------------------
-    always @(posedge clk) begin
-        assert (!(use_word & ~head_full));
-        assert (!(push & queue_valid[1] & ~write_gnt));
-        assert (!(start & start_fetch & fetching));
+    reg checking;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            checking <= 1'b0;
+        else
+            checking <= 1'b1;
+    end
+
+    always @(posedge clk or negedge free_rst_n) begin
+        if (!free_rst_n) begin
+        end else if (checking) begin
+            assert (!(use_word & ~head_full));
+            assert (!(push & queue_valid[1] & ~write_gnt));
+            assert (!(start & start_fetch & fetching));
+        end
     end
 
 endmodule

@@ -6,6 +6,7 @@ module mud_out (
     input  wire         clk,
     input  wire         clk_free,
     input  wire         rst_n,
+    input  wire         free_rst_n,
     input  wire         clk_sym,
     input  wire         sym_phase,
     input  wire         sym_rst_n,
@@ -443,9 +444,21 @@ module mud_out (
     // ------------------------------------------------------------------
     // checks
     // ------------------------------------------------------------------
+    // Checks start one edge after the domain reset ends. They also wait for
+    // the chip reset, whose level is set before the first clock edge even in
+    // a simulation that starts from random flop states.
+    reg checking;
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-        end else begin
+        if (!rst_n)
+            checking <= 1'b0;
+        else
+            checking <= 1'b1;
+    end
+
+    always @(posedge clk or negedge free_rst_n) begin
+        if (!free_rst_n) begin
+        end else if (checking) begin
             assert (queue_level <= 4'd4);
             assert (!sw_gnt | sw_req);
             assert (!sr_gnt | sr_req);

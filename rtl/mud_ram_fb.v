@@ -3,6 +3,9 @@
 // ============================================================================
 
 module mud_ram_fb (
+    // reset of the BIST controller, for the checks
+    input  wire         free_rst_n,
+
     // write port, sample clock
     input  wire         clk_smp,
     input  wire         a_men,
@@ -84,16 +87,26 @@ module mud_ram_fb (
     always @(posedge clk_smp) begin
         smp_bist_en_last <= bist_en;
         smp_access_last  <= a_men;
-        if (bist_en != smp_bist_en_last) begin
-            assert (!a_men);
-            assert (!smp_access_last);
-        end
     end
 
     always @(posedge clk_core) begin
         core_bist_en_last <= bist_en;
         core_access_last  <= b_men | bist_a_men | bist_b_men;
-        if (bist_en != core_bist_en_last) begin
+    end
+
+    // The checks wait for the BIST controller's reset, whose level is set
+    // before the first clock edge even from random flop states.
+    always @(posedge clk_smp or negedge free_rst_n) begin
+        if (!free_rst_n) begin
+        end else if (bist_en != smp_bist_en_last) begin
+            assert (!a_men);
+            assert (!smp_access_last);
+        end
+    end
+
+    always @(posedge clk_core or negedge free_rst_n) begin
+        if (!free_rst_n) begin
+        end else if (bist_en != core_bist_en_last) begin
             assert (!(b_men | bist_a_men | bist_b_men));
             assert (!core_access_last);
         end

@@ -4,6 +4,7 @@
 
 module mud_ram_tap (
     input  wire         clk,
+    input  wire         free_rst_n,
 
     // functional port
     input  wire         men,
@@ -57,7 +58,11 @@ module mud_ram_tap (
     always @(posedge clk) begin
         bist_en_last <= bist_en;
         access_last  <= men | bist_men;
-        if (bist_en != bist_en_last) begin
+    end
+
+    always @(posedge clk or negedge free_rst_n) begin
+        if (!free_rst_n) begin
+        end else if (bist_en != bist_en_last) begin
             assert (!(men | bist_men));
             assert (!access_last);
         end

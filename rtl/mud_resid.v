@@ -5,6 +5,7 @@
 module mud_resid (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         free_rst_n,
 
     // pass commands and job context
     input  wire         cmd_valid,
@@ -374,9 +375,21 @@ module mud_resid (
     // ------------------------------------------------------------------
     // checks
     // ------------------------------------------------------------------
+    // Checks start one edge after the domain reset ends. They also wait for
+    // the chip reset, whose level is set before the first clock edge even in
+    // a simulation that starts from random flop states.
+    reg checking;
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-        end else begin
+        if (!rst_n)
+            checking <= 1'b0;
+        else
+            checking <= 1'b1;
+    end
+
+    always @(posedge clk or negedge free_rst_n) begin
+        if (!free_rst_n) begin
+        end else if (checking) begin
             assert (!(start & pass_busy));
             assert (!(req_on & job_pair) | (lane0_fb != lane1_fb));
             assert (!(regen_on[0] & (regen_index[1:0] == regen_index[3:2])));

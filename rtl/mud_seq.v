@@ -6,8 +6,10 @@ module mud_seq #(
     parameter PAIR_WINDOW = 128
 ) (
     input  wire         clk,
+    input  wire         clk_free,
     input  wire         rst_n,
     input  wire         xs_rst_n,
+    input  wire         free_rst_n,
 
     // interval events from the sample unit
     input  wire [3:0]   ival_start,
@@ -46,7 +48,8 @@ module mud_seq #(
     // unit activity and root gate enables
     input  wire         out_busy,
     input  wire         dec_busy,
-    output reg  [5:0]   gate_en
+    output reg  [5:0]   gate_en,
+    output reg          seq_gate_en
 );
 
     localparam [2:0] LOAD = 3'd0;
@@ -73,15 +76,17 @@ module mud_seq #(
     wire [7:0]  take;
     wire [15:0] config0;
     wire [15:0] config1;
+    wire        choice_settled;
     reg         next_pair;
     reg  [2:0]  next_entry0;
     reg  [1:0]  next_entry1;
 
     mud_seq_ival #(
-        .PAIR_WINDOW (PAIR_WINDOW)
+        .PAIR_WINDOW     (PAIR_WINDOW)
     ) u_ival (
         .clk             (clk),
         .xs_rst_n        (xs_rst_n),
+        .free_rst_n      (free_rst_n),
         .ival_start      (ival_start),
         .ival_start_slot (ival_start_slot),
         .ival_done       (ival_done),
@@ -98,7 +103,8 @@ module mud_seq #(
         .read_entry0     (next_entry0),
         .read_entry1     (next_entry1),
         .read_config0    (config0),
-        .read_config1    (config1)
+        .read_config1    (config1),
+        .settled         (choice_settled)
     );
 
     // ------------------------------------------------------------------
@@ -257,7 +263,7 @@ module mud_seq #(
             held <= 8'd0;
     end
 
-    always @(posedge clk or negedge xs_rst_n) begin
+    always @(posedge clk_free or negedge xs_rst_n) begin
         if (!xs_rst_n) begin
             xs_settled <= 1'b0;
             slot_free  <= 8'd0;
@@ -373,6 +379,25 @@ module mud_seq #(
     end
 
     // ------------------------------------------------------------------
+    // own root gate
+    // ------------------------------------------------------------------
+    // The gated state stops only at rest, where no flop behind the gate
+    // would change, and every input that starts it again comes from a flop
+    // on the free clock. Interval events wait in their receivers until
+    // seq_gate_en lets the gated clock take them.
+    wire at_rest = live & ~busy & ~staged & ~cmd_valid & ~job_end & tap_idle &
+                   (engine_count == 5'd0) & (residual_count == 7'd0) &
+                   (decision_count == 7'd0) & ~output_window & choice_settled;
+    wire wake    = (|cfg_enable) | (|ival_start) | (|ival_done) | tap_req | out_busy | dec_busy;
+
+    always @(posedge clk_free or negedge rst_n) begin
+        if (!rst_n)
+            seq_gate_en <= 1'b1;
+        else
+            seq_gate_en <= wake | ~at_rest;
+    end
+
+    // ------------------------------------------------------------------
     // checks
     // ------------------------------------------------------------------
     // At a step the hold counters give the distance to the last step of each
@@ -381,8 +406,9 @@ module mud_seq #(
     wire last_transform = (cmd_type == FHT) | (cmd_type == IFHT);
     wire turn           = last_transform & ((cmd_pass == 2'd2) != (step_pass == 2'd2));
 
-    always @(posedge clk) begin
-        if (live) begin
+    always @(posedge clk or negedge free_rst_n) begin
+        if (!free_rst_n) begin
+        end else if (live) begin
             if (step_engine) begin
                 assert (engine_count <= 5'd11);
                 assert (residual_count <= 7'd5);

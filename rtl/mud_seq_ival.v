@@ -7,6 +7,7 @@ module mud_seq_ival #(
 ) (
     input  wire         clk,
     input  wire         xs_rst_n,
+    input  wire         free_rst_n,
 
     // interval events, entry = channel x 2 + slot
     input  wire [3:0]   ival_start,
@@ -31,7 +32,10 @@ module mud_seq_ival #(
     input  wire [2:0]   read_entry0,
     input  wire [1:0]   read_entry1,
     output wire [15:0]  read_config0,
-    output wire [15:0]  read_config1
+    output wire [15:0]  read_config1,
+
+    // nothing ready, chosen or waiting for a partner
+    output wire         settled
 );
 
     localparam WAIT_BITS = $clog2(PAIR_WINDOW + 1);
@@ -208,6 +212,8 @@ module mud_seq_ival #(
         end
     end
 
+    assign settled = ~(ready0 | ready1) & ~choice_valid & (&expired);
+
     // ------------------------------------------------------------------
     // checks
     // ------------------------------------------------------------------
@@ -222,8 +228,9 @@ module mud_seq_ival #(
 
     // events only on free or started entries, exactly one oldest entry on a
     // frame buffer with any ready
-    always @(posedge clk) begin
-        if (checking) begin
+    always @(posedge clk or negedge free_rst_n) begin
+        if (!free_rst_n) begin
+        end else if (checking) begin
             assert ((start_hit & ready) == 8'd0);
             assert ((done_hit & ~started) == 8'd0);
             assert ((oldest[3:0] & (oldest[3:0] - 1'b1)) == 4'd0);

@@ -5,6 +5,7 @@
 module mud_smp_in (
     // sample domain
     input  wire         smp_clk,
+    input  wire         clk_wr,
     input  wire         smp_rst_n,
     input  wire         smp_xs_rst_n,
     input  wire [15:0]  smp_data,
@@ -14,13 +15,16 @@ module mud_smp_in (
     output wire [3:0]   err_short_tgl,
     output wire [3:0]   err_long_tgl,
     output wire [3:0]   err_ovf_tgl,
+    output reg          smpwr_gate_en,
 
     // core domain
     input  wire         clk,
     input  wire         clk_rd,
     input  wire         rst_n,
     input  wire         xs_rst_n,
+    input  wire         free_rst_n,
     input  wire [3:0]   cfg_enable,
+    input  wire         ival_take,
     output wire [3:0]   ival_start,
     output wire [3:0]   ival_start_slot,
     output wire [3:0]   ival_done,
@@ -53,6 +57,8 @@ module mud_smp_in (
     // ------------------------------------------------------------------
     // bus capture
     // ------------------------------------------------------------------
+    // The bus registers run on the free clock, so the chip that the channel
+    // state sees on the first edge of the capture clock is a fresh one.
     reg  [15:0] chip;
     reg  [1:0]  chip_chan;
     reg         chip_valid;
@@ -134,6 +140,16 @@ module mud_smp_in (
     wire [3:0]  chan_write;
     wire [3:0]  chan_write_slot;
     wire [27:0] chan_write_column;
+    wire [3:0]  chan_open;
+    reg         checking;
+
+    // slot checks from one edge after the crossing reset
+    always @(posedge smp_clk or negedge smp_xs_rst_n) begin
+        if (!smp_xs_rst_n)
+            checking <= 1'b0;
+        else
+            checking <= 1'b1;
+    end
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_chan
@@ -172,16 +188,14 @@ module mud_smp_in (
             assign accept     = first_chip & chan_enabled[i] & slot_found;
             assign last_chip  = next_chip & open & (count == 7'd127);
 
-            always @(posedge smp_clk or negedge smp_xs_rst_n) begin
+            always @(posedge clk_wr or negedge smp_xs_rst_n) begin
                 if (!smp_xs_rst_n) begin
-                    open       <= 1'b0;
-                    after_last <= 1'b0;
-                    count      <= 7'd0;
-                    column     <= 7'd0;
-                    fill_slot  <= 1'b0;
+                    open      <= 1'b0;
+                    count     <= 7'd0;
+                    column    <= 7'd0;
+                    fill_slot <= 1'b0;
                 end else if (first_chip) begin
-                    open       <= accept;
-                    after_last <= 1'b0;
+                    open <= accept;
                     if (accept) begin
                         count     <= 7'd1;
                         column    <= COLUMN_CHIP1;
@@ -190,14 +204,24 @@ module mud_smp_in (
                 end else if (next_chip & open) begin
                     count  <= count + 7'd1;
                     column <= {column[3] ^ column[0], column[6:1]};
-                    if (last_chip) begin
-                        open       <= 1'b0;
-                        after_last <= 1'b1;
-                    end
+                    if (last_chip)
+                        open <= 1'b0;
                 end
             end
 
-            // slot ownership
+            // The end-of-interval flag and the slot ownership stay on the
+            // free clock, so that a chip 0 of a disabled channel clears the
+            // flag and a slot release is taken while the capture clock is
+            // stopped.
+            always @(posedge smp_clk or negedge smp_xs_rst_n) begin
+                if (!smp_xs_rst_n)
+                    after_last <= 1'b0;
+                else if (first_chip)
+                    after_last <= 1'b0;
+                else if (last_chip)
+                    after_last <= 1'b1;
+            end
+
             always @(posedge smp_clk or negedge smp_xs_rst_n) begin
                 if (!smp_xs_rst_n) begin
                     held <= 2'b11;
@@ -212,7 +236,7 @@ module mud_smp_in (
             end
 
             // interval events to the core
-            always @(posedge smp_clk or negedge smp_xs_rst_n) begin
+            always @(posedge clk_wr or negedge smp_xs_rst_n) begin
                 if (!smp_xs_rst_n) begin
                     start_event      <= 1'b0;
                     start_event_slot <= 1'b0;
@@ -253,15 +277,19 @@ module mud_smp_in (
             assign short_toggle[i] = short_event;
             assign long_toggle[i]  = long_event;
             assign ovf_toggle[i]   = ovf_event;
+            assign chan_open[i]    = open;
 
             assign chan_write[i]               = accept | (next_chip & open);
             assign chan_write_slot[i]          = chip_frame ? new_slot : fill_slot;
             assign chan_write_column[7*i +: 7] = chip_frame ? 7'd0 : column;
 
             // The core releases only slots that it holds
-            always @(posedge smp_clk) begin
-                assert (!((release_slot[2*i] === 1'b1) && (held[0] === 1'b0)));
-                assert (!((release_slot[2*i+1] === 1'b1) && (held[1] === 1'b0)));
+            always @(posedge smp_clk or negedge free_rst_n) begin
+                if (!free_rst_n) begin
+                end else if (checking) begin
+                    assert (!((release_slot[2*i] === 1'b1) && (held[0] === 1'b0)));
+                    assert (!((release_slot[2*i+1] === 1'b1) && (held[1] === 1'b0)));
+                end
             end
         end
     endgenerate
@@ -269,6 +297,18 @@ module mud_smp_in (
     assign err_short_tgl = short_toggle;
     assign err_long_tgl  = long_toggle;
     assign err_ovf_tgl   = ovf_toggle;
+
+    // ------------------------------------------------------------------
+    // capture root gate
+    // ------------------------------------------------------------------
+    // The capture clock also runs while an interval is open, so that an
+    // interval in flight completes after its channel is disabled.
+    always @(posedge smp_clk or negedge smp_xs_rst_n) begin
+        if (!smp_xs_rst_n)
+            smpwr_gate_en <= 1'b1;
+        else
+            smpwr_gate_en <= (|chan_enabled) | (|chan_open);
+    end
 
     // ------------------------------------------------------------------
     // frame-buffer write port registers
@@ -283,7 +323,7 @@ module mud_smp_in (
     assign write_any    = |chan_write;
     assign write_column = chan_write_column[7*chip_chan +: 7];
 
-    always @(posedge smp_clk or negedge smp_rst_n) begin
+    always @(posedge clk_wr or negedge smp_rst_n) begin
         if (!smp_rst_n) begin
             wr_en <= 2'b00;
         end else begin
@@ -292,7 +332,7 @@ module mud_smp_in (
         end
     end
 
-    always @(posedge smp_clk) begin
+    always @(posedge clk_wr) begin
         if (write_any) begin
             wr_addr <= {chip_chan[0], chan_write_slot[chip_chan], write_column[6:1]};
             wr_half <= write_column[0];
@@ -334,11 +374,13 @@ module mud_smp_in (
         end
     endgenerate
 
+    // An event stays pending until the sequencer's clock runs, which
+    // ival_take announces for the next edge. The sequencer wakes on it.
     always @(posedge clk or negedge xs_rst_n) begin
         if (!xs_rst_n) begin
             start_last <= 4'd0;
             done_last  <= 4'd0;
-        end else begin
+        end else if (ival_take) begin
             start_last <= start_seen;
             done_last  <= done_seen;
         end
@@ -395,7 +437,8 @@ module mud_smp_in (
     assign wr_bm = {{16{wr_half}}, {16{~wr_half}}};
 
     mud_ram_fb u_fb0 (
-        .clk_smp     (smp_clk),
+        .free_rst_n  (free_rst_n),
+        .clk_smp     (clk_wr),
         .a_men       (wr_en[0]),
         .a_wen       (wr_en[0]),
         .a_addr      (wr_addr),
@@ -417,7 +460,8 @@ module mud_smp_in (
     );
 
     mud_ram_fb u_fb1 (
-        .clk_smp     (smp_clk),
+        .free_rst_n  (free_rst_n),
+        .clk_smp     (clk_wr),
         .a_men       (wr_en[1]),
         .a_wen       (wr_en[1]),
         .a_addr      (wr_addr),

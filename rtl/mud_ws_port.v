@@ -5,6 +5,7 @@
 module mud_ws_port (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         free_rst_n,
 
     // pass requests of the transform engine
     input  wire [7:0]   eng_en,
@@ -110,6 +111,15 @@ module mud_ws_port (
     wire [511:0] mac_din;
     wire [511:0] mac_bm;
     wire [511:0] mac_dout;
+    reg          checking;
+
+    // driver checks from one edge after reset
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            checking <= 1'b0;
+        else
+            checking <= 1'b1;
+    end
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_port
@@ -210,10 +220,13 @@ module mud_ws_port (
             assign ws_rdata[64*i +: 64]   = capture;
 
             // single pass driver
-            always @(posedge clk) begin
-                assert (!(eng_sel & res_sel));
-                assert (!(eng_sel & dec_sel));
-                assert (!(res_sel & dec_sel));
+            always @(posedge clk or negedge free_rst_n) begin
+                if (!free_rst_n) begin
+                end else if (checking) begin
+                    assert (!(eng_sel & res_sel));
+                    assert (!(eng_sel & dec_sel));
+                    assert (!(res_sel & dec_sel));
+                end
             end
         end
     endgenerate
@@ -222,139 +235,147 @@ module mud_ws_port (
     // macros
     // ------------------------------------------------------------------
     mud_ram_ws u_ws0 (
-        .clk       (clk),
-        .men       (mac_men[0]),
-        .wen       (mac_wen[0]),
-        .ren       (mac_ren[0]),
-        .addr      (mac_addr[5:0]),
-        .din       (mac_din[63:0]),
-        .bm        (mac_bm[63:0]),
-        .dout      (mac_dout[63:0]),
-        .bist_en   (bist_en[0]),
-        .bist_men  (bist_men[0]),
-        .bist_wen  (bist_wen[0]),
-        .bist_ren  (bist_ren[0]),
-        .bist_addr (bist_addr[5:0]),
-        .bist_din  (bist_din[63:0])
+        .clk        (clk),
+        .free_rst_n (free_rst_n),
+        .men        (mac_men[0]),
+        .wen        (mac_wen[0]),
+        .ren        (mac_ren[0]),
+        .addr       (mac_addr[5:0]),
+        .din        (mac_din[63:0]),
+        .bm         (mac_bm[63:0]),
+        .dout       (mac_dout[63:0]),
+        .bist_en    (bist_en[0]),
+        .bist_men   (bist_men[0]),
+        .bist_wen   (bist_wen[0]),
+        .bist_ren   (bist_ren[0]),
+        .bist_addr  (bist_addr[5:0]),
+        .bist_din   (bist_din[63:0])
     );
 
     mud_ram_ws u_ws1 (
-        .clk       (clk),
-        .men       (mac_men[1]),
-        .wen       (mac_wen[1]),
-        .ren       (mac_ren[1]),
-        .addr      (mac_addr[11:6]),
-        .din       (mac_din[127:64]),
-        .bm        (mac_bm[127:64]),
-        .dout      (mac_dout[127:64]),
-        .bist_en   (bist_en[1]),
-        .bist_men  (bist_men[1]),
-        .bist_wen  (bist_wen[1]),
-        .bist_ren  (bist_ren[1]),
-        .bist_addr (bist_addr[11:6]),
-        .bist_din  (bist_din[127:64])
+        .clk        (clk),
+        .free_rst_n (free_rst_n),
+        .men        (mac_men[1]),
+        .wen        (mac_wen[1]),
+        .ren        (mac_ren[1]),
+        .addr       (mac_addr[11:6]),
+        .din        (mac_din[127:64]),
+        .bm         (mac_bm[127:64]),
+        .dout       (mac_dout[127:64]),
+        .bist_en    (bist_en[1]),
+        .bist_men   (bist_men[1]),
+        .bist_wen   (bist_wen[1]),
+        .bist_ren   (bist_ren[1]),
+        .bist_addr  (bist_addr[11:6]),
+        .bist_din   (bist_din[127:64])
     );
 
     mud_ram_ws u_ws2 (
-        .clk       (clk),
-        .men       (mac_men[2]),
-        .wen       (mac_wen[2]),
-        .ren       (mac_ren[2]),
-        .addr      (mac_addr[17:12]),
-        .din       (mac_din[191:128]),
-        .bm        (mac_bm[191:128]),
-        .dout      (mac_dout[191:128]),
-        .bist_en   (bist_en[2]),
-        .bist_men  (bist_men[2]),
-        .bist_wen  (bist_wen[2]),
-        .bist_ren  (bist_ren[2]),
-        .bist_addr (bist_addr[17:12]),
-        .bist_din  (bist_din[191:128])
+        .clk        (clk),
+        .free_rst_n (free_rst_n),
+        .men        (mac_men[2]),
+        .wen        (mac_wen[2]),
+        .ren        (mac_ren[2]),
+        .addr       (mac_addr[17:12]),
+        .din        (mac_din[191:128]),
+        .bm         (mac_bm[191:128]),
+        .dout       (mac_dout[191:128]),
+        .bist_en    (bist_en[2]),
+        .bist_men   (bist_men[2]),
+        .bist_wen   (bist_wen[2]),
+        .bist_ren   (bist_ren[2]),
+        .bist_addr  (bist_addr[17:12]),
+        .bist_din   (bist_din[191:128])
     );
 
     mud_ram_ws u_ws3 (
-        .clk       (clk),
-        .men       (mac_men[3]),
-        .wen       (mac_wen[3]),
-        .ren       (mac_ren[3]),
-        .addr      (mac_addr[23:18]),
-        .din       (mac_din[255:192]),
-        .bm        (mac_bm[255:192]),
-        .dout      (mac_dout[255:192]),
-        .bist_en   (bist_en[3]),
-        .bist_men  (bist_men[3]),
-        .bist_wen  (bist_wen[3]),
-        .bist_ren  (bist_ren[3]),
-        .bist_addr (bist_addr[23:18]),
-        .bist_din  (bist_din[255:192])
+        .clk        (clk),
+        .free_rst_n (free_rst_n),
+        .men        (mac_men[3]),
+        .wen        (mac_wen[3]),
+        .ren        (mac_ren[3]),
+        .addr       (mac_addr[23:18]),
+        .din        (mac_din[255:192]),
+        .bm         (mac_bm[255:192]),
+        .dout       (mac_dout[255:192]),
+        .bist_en    (bist_en[3]),
+        .bist_men   (bist_men[3]),
+        .bist_wen   (bist_wen[3]),
+        .bist_ren   (bist_ren[3]),
+        .bist_addr  (bist_addr[23:18]),
+        .bist_din   (bist_din[255:192])
     );
 
     mud_ram_ws u_ws4 (
-        .clk       (clk),
-        .men       (mac_men[4]),
-        .wen       (mac_wen[4]),
-        .ren       (mac_ren[4]),
-        .addr      (mac_addr[29:24]),
-        .din       (mac_din[319:256]),
-        .bm        (mac_bm[319:256]),
-        .dout      (mac_dout[319:256]),
-        .bist_en   (bist_en[4]),
-        .bist_men  (bist_men[4]),
-        .bist_wen  (bist_wen[4]),
-        .bist_ren  (bist_ren[4]),
-        .bist_addr (bist_addr[29:24]),
-        .bist_din  (bist_din[319:256])
+        .clk        (clk),
+        .free_rst_n (free_rst_n),
+        .men        (mac_men[4]),
+        .wen        (mac_wen[4]),
+        .ren        (mac_ren[4]),
+        .addr       (mac_addr[29:24]),
+        .din        (mac_din[319:256]),
+        .bm         (mac_bm[319:256]),
+        .dout       (mac_dout[319:256]),
+        .bist_en    (bist_en[4]),
+        .bist_men   (bist_men[4]),
+        .bist_wen   (bist_wen[4]),
+        .bist_ren   (bist_ren[4]),
+        .bist_addr  (bist_addr[29:24]),
+        .bist_din   (bist_din[319:256])
     );
 
     mud_ram_ws u_ws5 (
-        .clk       (clk),
-        .men       (mac_men[5]),
-        .wen       (mac_wen[5]),
-        .ren       (mac_ren[5]),
-        .addr      (mac_addr[35:30]),
-        .din       (mac_din[383:320]),
-        .bm        (mac_bm[383:320]),
-        .dout      (mac_dout[383:320]),
-        .bist_en   (bist_en[5]),
-        .bist_men  (bist_men[5]),
-        .bist_wen  (bist_wen[5]),
-        .bist_ren  (bist_ren[5]),
-        .bist_addr (bist_addr[35:30]),
-        .bist_din  (bist_din[383:320])
+        .clk        (clk),
+        .free_rst_n (free_rst_n),
+        .men        (mac_men[5]),
+        .wen        (mac_wen[5]),
+        .ren        (mac_ren[5]),
+        .addr       (mac_addr[35:30]),
+        .din        (mac_din[383:320]),
+        .bm         (mac_bm[383:320]),
+        .dout       (mac_dout[383:320]),
+        .bist_en    (bist_en[5]),
+        .bist_men   (bist_men[5]),
+        .bist_wen   (bist_wen[5]),
+        .bist_ren   (bist_ren[5]),
+        .bist_addr  (bist_addr[35:30]),
+        .bist_din   (bist_din[383:320])
     );
 
     mud_ram_ws u_ws6 (
-        .clk       (clk),
-        .men       (mac_men[6]),
-        .wen       (mac_wen[6]),
-        .ren       (mac_ren[6]),
-        .addr      (mac_addr[41:36]),
-        .din       (mac_din[447:384]),
-        .bm        (mac_bm[447:384]),
-        .dout      (mac_dout[447:384]),
-        .bist_en   (bist_en[6]),
-        .bist_men  (bist_men[6]),
-        .bist_wen  (bist_wen[6]),
-        .bist_ren  (bist_ren[6]),
-        .bist_addr (bist_addr[41:36]),
-        .bist_din  (bist_din[447:384])
+        .clk        (clk),
+        .free_rst_n (free_rst_n),
+        .men        (mac_men[6]),
+        .wen        (mac_wen[6]),
+        .ren        (mac_ren[6]),
+        .addr       (mac_addr[41:36]),
+        .din        (mac_din[447:384]),
+        .bm         (mac_bm[447:384]),
+        .dout       (mac_dout[447:384]),
+        .bist_en    (bist_en[6]),
+        .bist_men   (bist_men[6]),
+        .bist_wen   (bist_wen[6]),
+        .bist_ren   (bist_ren[6]),
+        .bist_addr  (bist_addr[41:36]),
+        .bist_din   (bist_din[447:384])
     );
 
     mud_ram_ws u_ws7 (
-        .clk       (clk),
-        .men       (mac_men[7]),
-        .wen       (mac_wen[7]),
-        .ren       (mac_ren[7]),
-        .addr      (mac_addr[47:42]),
-        .din       (mac_din[511:448]),
-        .bm        (mac_bm[511:448]),
-        .dout      (mac_dout[511:448]),
-        .bist_en   (bist_en[7]),
-        .bist_men  (bist_men[7]),
-        .bist_wen  (bist_wen[7]),
-        .bist_ren  (bist_ren[7]),
-        .bist_addr (bist_addr[47:42]),
-        .bist_din  (bist_din[511:448])
+        .clk        (clk),
+        .free_rst_n (free_rst_n),
+        .men        (mac_men[7]),
+        .wen        (mac_wen[7]),
+        .ren        (mac_ren[7]),
+        .addr       (mac_addr[47:42]),
+        .din        (mac_din[511:448]),
+        .bm         (mac_bm[511:448]),
+        .dout       (mac_dout[511:448]),
+        .bist_en    (bist_en[7]),
+        .bist_men   (bist_men[7]),
+        .bist_wen   (bist_wen[7]),
+        .bist_ren   (bist_ren[7]),
+        .bist_addr  (bist_addr[47:42]),
+        .bist_din   (bist_din[511:448])
     );
 
 endmodule

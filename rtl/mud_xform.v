@@ -6,6 +6,7 @@ module mud_xform (
     input  wire         clk_eng,
     input  wire         clk_wsp,
     input  wire         rst_n,
+    input  wire         free_rst_n,
 
     // pass commands
     input  wire         cmd_valid,
@@ -404,8 +405,9 @@ module mud_xform (
         end
     end
 
-    always @(posedge clk_eng) begin
-        if (check_on) begin
+    always @(posedge clk_eng or negedge free_rst_n) begin
+        if (!free_rst_n) begin
+        end else if (check_on) begin
             assert ((|wr_en) == check_read[5]);
             assert (!(|wr_en) || (wr_member == check_member[5]));
             assert ((rd_en & wr_en) == 8'd0);
@@ -420,51 +422,52 @@ module mud_xform (
     // port block
     // ------------------------------------------------------------------
     mud_ws_port u_port (
-        .clk       (clk_wsp),
-        .rst_n     (rst_n),
-        .eng_en    (eng_en),
-        .eng_we    (wr_en),
-        .eng_addr  (eng_addr),
-        .eng_wdata (eng_wdata),
-        .eng_wmask ({16{1'b1}}),
-        .res_en    (res_ws_en),
-        .res_we    (res_ws_we),
-        .res_addr  (res_ws_addr),
-        .res_wdata (res_ws_wdata),
-        .res_wmask (res_ws_wmask),
-        .dec_en    (dec_ws_en),
-        .dec_we    (dec_ws_we),
-        .dec_addr  (dec_ws_addr),
-        .dec_wdata (dec_ws_wdata),
-        .dec_wmask (dec_ws_wmask),
-        .d1_req    (d1_req),
-        .d1_we     (d1_we),
-        .d1_macro  (d1_macro),
-        .d1_addr   (d1_addr),
-        .d1_wdata  (d1_wdata),
-        .d1_gnt    (d1_gnt),
-        .d2_req    (d2_req),
-        .d2_we     (d2_we),
-        .d2_macro  (d2_macro),
-        .d2_addr   (d2_addr),
-        .d2_wdata  (d2_wdata),
-        .d2_gnt    (d2_gnt),
-        .sw_req    (sw_req),
-        .sw_macro  (sw_macro),
-        .sw_addr   (sw_addr),
-        .sw_wdata  (sw_wdata),
-        .sw_gnt    (sw_gnt),
-        .sr_req    (sr_req),
-        .sr_macro  (sr_macro),
-        .sr_addr   (sr_addr),
-        .sr_gnt    (sr_gnt),
-        .ws_rdata  (ws_rdata),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din)
+        .clk        (clk_wsp),
+        .rst_n      (rst_n),
+        .free_rst_n (free_rst_n),
+        .eng_en     (eng_en),
+        .eng_we     (wr_en),
+        .eng_addr   (eng_addr),
+        .eng_wdata  (eng_wdata),
+        .eng_wmask  ({16{1'b1}}),
+        .res_en     (res_ws_en),
+        .res_we     (res_ws_we),
+        .res_addr   (res_ws_addr),
+        .res_wdata  (res_ws_wdata),
+        .res_wmask  (res_ws_wmask),
+        .dec_en     (dec_ws_en),
+        .dec_we     (dec_ws_we),
+        .dec_addr   (dec_ws_addr),
+        .dec_wdata  (dec_ws_wdata),
+        .dec_wmask  (dec_ws_wmask),
+        .d1_req     (d1_req),
+        .d1_we      (d1_we),
+        .d1_macro   (d1_macro),
+        .d1_addr    (d1_addr),
+        .d1_wdata   (d1_wdata),
+        .d1_gnt     (d1_gnt),
+        .d2_req     (d2_req),
+        .d2_we      (d2_we),
+        .d2_macro   (d2_macro),
+        .d2_addr    (d2_addr),
+        .d2_wdata   (d2_wdata),
+        .d2_gnt     (d2_gnt),
+        .sw_req     (sw_req),
+        .sw_macro   (sw_macro),
+        .sw_addr    (sw_addr),
+        .sw_wdata   (sw_wdata),
+        .sw_gnt     (sw_gnt),
+        .sr_req     (sr_req),
+        .sr_macro   (sr_macro),
+        .sr_addr    (sr_addr),
+        .sr_gnt     (sr_gnt),
+        .ws_rdata   (ws_rdata),
+        .bist_en    (bist_en),
+        .bist_men   (bist_men),
+        .bist_wen   (bist_wen),
+        .bist_ren   (bist_ren),
+        .bist_addr  (bist_addr),
+        .bist_din   (bist_din)
     );
 
 endmodule
