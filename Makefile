@@ -18,7 +18,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
 
-.PHONY: all synth floorplan place check model bench early ci clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route final gds check model bench early ci \
+        signoff clean-flow FORCE
 all: check
 
 # ----------------------------------------------------------------------------
@@ -30,9 +31,14 @@ SYNTH_INPUTS     = $(VERILOG_FILES) flow/config.mk flow/synth.tcl \
                    constraints/leola_mud_func.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pad.tcl \
                    flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl \
-                   flow/macro_place.tcl flow/pdn.tcl
+                   flow/macro_place.tcl flow/clock_place.tcl flow/pdn.tcl
 PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl \
                    flow/detail_place.tcl
+CTS_INPUTS       = flow/config.mk flow/cts_repair.tcl flow/clock_balance.tcl \
+                   flow/mode_repair.tcl \
+                   $(wildcard constraints/*.sdc)
+ROUTE_INPUTS     = flow/config.mk flow/fastroute.tcl flow/decap.tcl
+FINAL_INPUTS     = flow/config.mk
 
 $(STAMPS)/synth: FORCE
 	@flow/stamp.sh $@ $(SYNTH_INPUTS)
@@ -42,6 +48,15 @@ $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	@flow/stamp.sh $@ $(STAMPS)/floorplan $(PLACE_INPUTS)
+
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	@flow/stamp.sh $@ $(STAMPS)/place $(CTS_INPUTS)
+
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	@flow/stamp.sh $@ $(STAMPS)/cts $(ROUTE_INPUTS)
+
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	@flow/stamp.sh $@ $(STAMPS)/route $(FINAL_INPUTS)
 
 # ----------------------------------------------------------------------------
 # stages
@@ -61,6 +76,45 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(RESULTS)/1_synth.odb
 $(RESULTS)/3_place.odb: $(STAMPS)/place $(RESULTS)/2_floorplan.odb
 	$(ORFS) clean_place
 	$(ORFS) do-place
+
+# The flow's tree step balances the root-gate trees and repairs setup. Hold
+# is repaired in one session a mode with the fast corner alone, and setup is
+# checked again at the slow corner. The last result becomes the tree
+# stage's database.
+REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_repair.tcl
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	REPAIR_MODE=func REPAIR_KIND=hold REPAIR_INPUT=$(RESULTS)/4_1_cts.odb \
+	    REPAIR_OUTPUT=$(RESULTS)/4_2_hold_func.odb $(REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=4_2_hold_func
+	REPAIR_MODE=shift REPAIR_KIND=hold REPAIR_INPUT=$(RESULTS)/4_2_hold_func.odb \
+	    REPAIR_OUTPUT=$(RESULTS)/4_3_hold_shift.odb $(REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=4_3_hold_shift
+	REPAIR_MODE=mbist REPAIR_KIND=hold REPAIR_INPUT=$(RESULTS)/4_3_hold_shift.odb \
+	    REPAIR_OUTPUT=$(RESULTS)/4_4_hold_mbist.odb $(REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=4_4_hold_mbist
+	REPAIR_MODE=func REPAIR_KIND=setup REPAIR_INPUT=$(RESULTS)/4_4_hold_mbist.odb \
+	    REPAIR_OUTPUT=$(RESULTS)/4_5_setup_func.odb $(REPAIR) CORNERS=slow RUN_LOG_NAME_STEM=4_5_setup_func
+	cp $(RESULTS)/4_5_setup_func.odb $(RESULTS)/4_cts.odb
+
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb: $(STAMPS)/final $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# The flow's merged GDS gets the kit's seal ring and the density fill.
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds_finish.py
+	$(ORFS) do-gds
+	$(MAKE) --no-print-directory -f flow/handoff.mk finish-gds RESULTS=$(RESULTS)
 
 # ----------------------------------------------------------------------------
 # checks of the placed design
@@ -90,6 +144,25 @@ bench:
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/leola_mud.toml -j 8 --early $(RESULTS)/3_place.odb \
 	    --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# sign-off
+# ----------------------------------------------------------------------------
+# Every stage is rebuilt from the committed files when its inputs changed,
+# then the sign-off command judges the layout and the project's own checks
+# measure what it does not. Both run in full before the target fails.
+OWN_CHECKS = scan-shift reset-x idle-macros power gate-coverage utilisation \
+             clock-tree pad-sides tm2-spacing
+
+signoff: gds
+	failed=0; \
+	signoff run signoff/leola_mud.toml -j 8 --out build/signoff/leola_mud || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	exit $$failed
+
+-include checks/sim.mk checks/layout.mk flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # continuous integration

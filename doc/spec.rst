@@ -923,18 +923,35 @@ gates follow resources, not passes, as listed below.
    * - BIST
      - BIST is running (enabled by the BIST controller)
    * - sequencer
-     - a channel is enabled, an interval event, tap request or slot release
-       is pending, or a job runs
+     - a channel is enabled, an interval event or tap request is pending,
+       the decision or output unit is busy, or the sequencer's own state is
+       not at rest (a job, a tap write or a hold counter running)
    * - sample capture
-     - a channel is enabled (synchronised into ``smp_clk``)
+     - a channel is enabled (synchronised into ``smp_clk``) or an interval
+       is still arriving
 
 The crossing receivers, the ring frame receiver and the clock and reset
-logic are ungated. The second-level gates follow each pipeline stage's valid bit, and
+logic are ungated. So are the enable registers of the sequencer and sample
+capture gates and the sequencer's slot-release register. On the sample side
+the bus registers, the end-of-interval flags, the slot ownership and the
+error flags also stay ungated, so that a chip 0 of a disabled channel and a
+slot release are seen while the capture clock is stopped. The sequencer and
+sample capture gates are open while the crossing between the core and
+sample domains is in reset, which covers a reset of either domain. The sym
+bus registers run on the divided clock, which
+also makes the forwarded clock and never stops, so they have a second-level
+gate and no root gate. The second-level gates follow each pipeline stage's valid bit, and
 the decision and output passes skip inactive codes. Macro enables are low on
 every cycle without an access, and disabled channels are neither written
 nor processed. The targets are idle power at most 15% and one channel with
 32 active codes at most 35% of full-load standard-cell power; the design
 holds idle to 10%.
+
+An interval event that finds the sequencer's clock stopped waits one cycle
+in its receiver while the clock starts. While the capture clock is stopped,
+a channel that is enabled takes its chip 0 one ``smp_clk`` cycle later than
+the synchronised enable alone would allow, which stays inside the window in
+which the order is free (interface section 5.1).
 
 11 Floorplan
 ============
@@ -979,11 +996,15 @@ The bands, from the south edge of the core, are listed below.
      - tap0 (FS) and tap1 (N) facing a channel with their port registers
      - 338
 
-The macro column is 784 um wide and leaves a 30 um lane at the west edge for
-the sample bus. The east column of about 420 um holds both crossbars, the
-butterfly, the decision, residual and output units and the sym bus
-registers. A pair sends about 280 nets along its channel on Metal3 and
-Metal5, which sets the 100 um channel height.
+The macro column is 784 um wide and leaves a 100 um lane at the west edge.
+The SRAMs block every vertical routing layer, so the lane carries the
+sample bus and the control nets between the south band and the channels,
+which cannot cross the column. The lane has no rows.
+
+The east column of about 800 um holds both crossbars, the butterfly, the
+decision, residual and output units and the sym bus registers. A pair
+sends about 280 nets along its channel on Metal3 and Metal5, which sets the
+100 um channel height.
 
 12 Timing
 =========

@@ -86,40 +86,38 @@ foreach {lower upper} {u_fb0 u_fb1 u_ws0 u_ws1 u_ws2 u_ws3 u_ws4 u_ws5 u_ws6 u_w
     }
 }
 
-# The macro column stands 30 um from the west edge, and the lane it leaves
-# is a placement blockage that no cell enters.
-set lane_width 0.0
+# The macro column stands 100 um from the west edge, and the lane it leaves
+# has no rows and no cells.
 dict for {key inst} $macros {
     set west [um [expr {[[$inst getBBox] xMin] - [$core xMin]}]]
-    if {$west < 30.0 || $west > 31.0} {
-        fail [format "%s stands %.2f um from the core's west edge, not 30" $key $west]
+    if {$west < 100.0 || $west > 101.0} {
+        fail [format "%s stands %.2f um from the core's west edge, not 100" $key $west]
     }
 }
-set lane ""
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] == [$core xMin] && [um [$box getDX]] >= 30.0 && ![$blockage isSoft]} {
-        set lane $box
+set lane_x1 [expr {[$core xMin] + round(100.0 * [$block getDbUnitsPerMicron])}]
+set lane_y0 [tcl::mathfunc::min {*}[lmap inst [dict values $macros] {[$inst getBBox] yMin}]]
+set lane_y1 [tcl::mathfunc::max {*}[lmap inst [dict values $macros] {[$inst getBBox] yMax}]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $lane_x1 && [$box yMin] >= $lane_y0 && [$box yMax] <= $lane_y1} {
+        fail "row [$row getName] reaches into the west lane"
+        break
     }
 }
-if {$lane eq ""} {
-    fail "no placement blockage over the sample-bus lane"
-} else {
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isCore]} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {[$box xMin] < [$lane xMax] && [$lane xMin] < [$box xMax]
-            && [$box yMin] < [$lane yMax] && [$lane yMin] < [$box yMax]} {
-            fail "cell [$inst getName] lies in the sample-bus lane"
-            break
-        }
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < $lane_x1 && [$box yMin] >= $lane_y0 && [$box yMin] < $lane_y1} {
+        fail "cell [$inst getName] lies in the west lane"
+        break
     }
 }
 
 # The sequencer, ring, BIST controller and clock unit stay in the south band,
-# below the frame buffers.
+# below the frame buffers, except the symbol clock divider and its mux and
+# reset synchroniser, which sit by the output unit.
 set region [$block findRegion south_band]
 if {$region eq "NULL" || [llength [$region getGroups]] == 0} {
     fail "no south band region for the control units"
@@ -140,6 +138,7 @@ if {$region eq "NULL" || [llength [$region getGroups]] == 0} {
     }
     foreach inst [$block getInsts] {
         if {[regexp {^u_core/(u_seq|u_ring|u_clkrst)/} [$inst getName]] && [[$inst getMaster] isCore]
+            && ![regexp {^u_core/u_clkrst/(divider|u_sym_clk_mux/|u_rst_sym/)} [$inst getName]]
             && [$inst getGroup] eq "NULL" && ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             fail "[$inst getName] is in no group of the south band"
             break

@@ -34,6 +34,9 @@ export SLOW_LIB_FILES = $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
                         $(LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+export TYP_LIB_FILES  = $(LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
+                        $(LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
 # ----------------------------------------------------------------------------
@@ -66,8 +69,9 @@ export FLOORPLAN_UTILIZATION = 0.56
 export FLOORPLAN_ALLOWANCE   = 0.18
 export FLOORPLAN_CORE_MARGIN = 40
 
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
-export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/clock_place.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 
 # ----------------------------------------------------------------------------
 # placement
@@ -88,3 +92,34 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/detail_place.tcl
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# ----------------------------------------------------------------------------
+# clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8
+# sinks at most, and the trunks from the root gates to their units are
+# buffered every 150 um. The hook balances the root-gate trees against the
+# free registers and repairs setup.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                  -distance_between_buffers 150
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+
+# A hold margin of 0.1 ns covers the step from placement parasitics to
+# extracted ones.
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# ----------------------------------------------------------------------------
+# routing stages
+# ----------------------------------------------------------------------------
+# Repair at global route would see the divided clock with both corners
+# loaded, so timing is closed at the tree stage and by the routed ECO.
+export SKIP_INCREMENTAL_REPAIR     = 1
+export GLOBAL_ROUTE_ARGS           = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/decap.tcl
+export FILL_CELLS                  = sg13g2_fill_2 sg13g2_fill_1
+export SKIP_REPORT_METRICS         = 1

@@ -131,7 +131,7 @@ foreach inst [$block getInsts] {
         set macro_column [expr {max($macro_column, double([$master getWidth]) / $dbu)}]
     }
 }
-set min_width  [expr {30.0 + $macro_column + 100.0}]
+set min_width  [expr {100.0 + $macro_column + 100.0}]
 set core_width [expr {$core_need / $core_height}]
 if {$core_width < $min_width} {
     utl::warn FLW 901 "core width [format %.1f $core_width] um is below the macro column's [format %.1f $min_width] um"

@@ -53,7 +53,10 @@ proc place_in_band {macros key x y orientation} {
 set ::macro_y0  $core_y0
 set ::macro_row $row_height
 
-set lane    30.0
+# The macros block every vertical layer, so the column is a wall from the
+# frame buffers to the taps. The west lane carries the sample bus and the
+# control nets between the south band and the channels, about 450 of them.
+set lane    100.0
 set south   200.0
 set channel 100.0
 set column_x [expr {$core_x0 + [snap_up $lane $site_width]}]
@@ -79,23 +82,16 @@ dict for {key inst} $macros {
 }
 
 # ----------------------------------------------------------------------------
-# keep-outs
-# ----------------------------------------------------------------------------
-# The lane west of the macro column carries the sample bus to the frame
-# buffers' channel and holds no cells.
-odb::dbBlockage_create $block \
-    [expr {round($core_x0 * $dbu)}] [expr {round($band_bottom * $dbu)}] \
-    [expr {round($column_x * $dbu)}] [expr {round($band_top * $dbu)}]
-
-# ----------------------------------------------------------------------------
 # south band
 # ----------------------------------------------------------------------------
 # The sequencer, the ring, the BIST controller and the clock and reset unit
 # with its root gates stay in the band below the frame buffers, under the
 # macro column. The placer keeps other cells out of a region, so the band
 # east of the column stays open to the logic there. The BIST collars stay
-# free, to sit in the macros' channels. The region's edges lie on the rows
-# and sites, so that no cell straddles them.
+# free, to sit in the macros' channels, and so do the symbol clock divider,
+# its mux and the symbol domain's reset synchroniser, to sit by the output
+# unit that they clock and the sym_clk pad. The region's edges lie on the
+# rows and sites, so that no cell straddles them.
 set column_right [$core xMax]
 if {[dict size $macros]} {
     set column_right [tcl::mathfunc::max {*}[lmap inst [dict values $macros] {[$inst getBBox] xMax}]]
@@ -113,11 +109,41 @@ set members 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^u_core/(u_seq|u_ring|u_clkrst|u_mbist)/} $name]
-        && ![string match u_core/u_mbist/u_collar_* $name]} {
+        && ![regexp {^u_core/(u_mbist/u_collar_|u_clkrst/(divider|u_sym_clk_mux/|u_rst_sym/))} $name]} {
         $group addInst $inst
         incr members
     }
 }
 
+# ----------------------------------------------------------------------------
+# west lane
+# ----------------------------------------------------------------------------
+# The lane west of the macro column is kept for routing and holds no cells.
+# Its rows are cut back to the column's edge rather than blocked, since the
+# global placer counts the whole of any placement blockage into the fixed
+# area of every region.
+set lane_x1 [expr {round($column_x * $dbu)}]
+set lane_y0 $region_y1
+set lane_y1 [expr {round($band_top * $dbu)}]
+set cut_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $lane_y0 || [$box yMax] > $lane_y1 || [$box xMin] >= $lane_x1} {
+        continue
+    }
+    set site    [$row getSite]
+    set spacing [$row getSpacing]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set sites   [expr {([$box xMax] - $lane_x1) / $spacing}]
+    set y       [$box yMin]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site $lane_x1 $y $orient HORIZONTAL $sites $spacing
+    }
+    incr cut_rows
+}
+
 puts [format "Macros: column at x %.2f um, bands from y %.2f to %.2f um" $column_x $band_bottom $band_top]
-puts "Macros: $members cells in the south band"
+puts "Macros: $members cells in the south band, $cut_rows rows cut back from the west lane"
+

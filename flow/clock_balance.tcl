@@ -1,0 +1,385 @@
+# ============================================================================
+# clock_balance.tcl  Divided clock mux and root-gate latencies after the tree
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# divided clock mux
+# ----------------------------------------------------------------------------
+# The tree builder splits the divider's net between gates and registers by
+# cloning its mux, a clone known by its divider and select inputs, since
+# the test clock input joins the tree. sym_clk_div is defined on the mux's
+# own output, so the clone's loads go back to that output and the clone is
+# removed.
+set mux [$block findInst u_core/u_clkrst/u_sym_clk_mux/u_mux]
+if {$mux eq "NULL"} {
+    utl::error FLW 960 "no divided clock mux u_core/u_clkrst/u_sym_clk_mux/u_mux"
+}
+set mux_inputs [lmap pin {A0 S} {[$mux findITerm $pin] getNet}]
+set mux_net    [[$mux findITerm X] getNet]
+foreach inst [$block getInsts] {
+    if {$inst eq $mux || [$inst getMaster] ne [$mux getMaster]} {
+        continue
+    }
+    if {[lmap pin {A0 S} {[$inst findITerm $pin] getNet}] ne $mux_inputs} {
+        continue
+    }
+    set clone_net [[$inst findITerm X] getNet]
+    foreach iterm [$clone_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $mux_net
+        }
+    }
+    puts "Clock: clone [$inst getName] of the divided clock mux merged back"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $clone_net
+}
+
+# ----------------------------------------------------------------------------
+# root gate drive
+# ----------------------------------------------------------------------------
+# A root gate is a unit-strength cell, and the builder starts each unit's
+# trunk far from it, so each gate gets a strong buffer beside it to drive
+# that wire.
+set drive_master [[ord::get_db] findMaster sg13g2_buf_16]
+foreach inst [$block getInsts] {
+    if {![string match u_core/u_clkrst/u_gate_*/u_gate [$inst getName]]} {
+        continue
+    }
+    set gclk [$inst findITerm GCLK]
+    set trunk [$gclk getNet]
+    if {$trunk eq "NULL"} {
+        continue
+    }
+    set unit   [lindex [split [$inst getName] /] 2]
+    set buffer [odb::dbInst_create $block $drive_master root_drive_$unit]
+    set stub   [odb::dbNet_create $block root_drive_net_$unit]
+    $stub setSigType CLOCK
+    $gclk disconnect
+    $gclk connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm X] connect $trunk
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x [expr {$y + [[$inst getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# sinks by root
+# ----------------------------------------------------------------------------
+# Every unit's tree hangs below its root gate beside the clock pad, while
+# the free registers of the domain hang on the pad's own tree, whose
+# latency is far shorter. Each register is traced up to its root gate, or
+# to the pad when it has none.
+estimate_parasitics -placement
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# A register's root is its root gate, the divider for the divided clock,
+# or else its clock pad.
+proc root_of {net} {
+    global root_cache
+    set path {}
+    set root unknown
+    while {$net ne "NULL"} {
+        if {[info exists root_cache($net)]} {
+            set root $root_cache($net)
+            break
+        }
+        lappend path $net
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match u_core/u_clkrst/u_gate_*/u_gate [$inst getName]]} {
+            set root [$inst getName]
+            break
+        }
+        if {[[$inst getMaster] isPad]} {
+            set root [$inst getName]
+            break
+        }
+        if {[$inst findITerm Q] ne "NULL"} {
+            set root divided
+            break
+        }
+        set next "NULL"
+        foreach pin {CLK A A0} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL"} {
+                set next [$iterm getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    foreach step $path {
+        set root_cache($step) $root
+    }
+    return $root
+}
+
+# A root gate belongs to the domain of the pad that clocks it.
+proc domain_of {block root} {
+    if {[string match u_pad_* $root]} {
+        return $root
+    }
+    return [root_of [[[$block findInst $root] findITerm CLK] getNet]]
+}
+
+proc group_latencies {block} {
+    global root_cache
+    array unset root_cache
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst findITerm Q] eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+            continue
+        }
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net eq "NULL"} {
+            continue
+        }
+        set root [root_of $clock_net]
+        set pin [get_pins -quiet "[$inst getName]/CLK"]
+        if {$pin eq ""} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e10} {
+            continue
+        }
+        dict lappend groups $root $arrival
+    }
+    return $groups
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# ----------------------------------------------------------------------------
+# balance
+# ----------------------------------------------------------------------------
+# The late arrival at the slow corner is made alike for every group of a
+# domain, by delay cells ahead of each root gate's clock pin and ahead of
+# each root of the free tree. The divided clock's divider stays where it is,
+# since its tree already brings the symbol registers near the gated units.
+set coarse_cell   sg13g2_dlygate4sd3_1
+set fine_cell     sg13g2_buf_8
+set ::balance_index 0
+
+set groups [group_latencies $block]
+dict for {root values} $groups {
+    puts [format "Clock: %-36s %5d registers, mean latency %.3f ns" $root [llength $values] [mean $values]]
+}
+set targets [dict create]
+set domains [dict create]
+dict for {root values} $groups {
+    if {$root in {divided unknown}} {
+        continue
+    }
+    set domain [domain_of $block $root]
+    dict set domains $root $domain
+    if {![dict exists $targets $domain] || [mean $values] > [dict get $targets $domain]} {
+        dict set targets $domain [mean $values]
+    }
+}
+
+# A pad's free tree starts at the loads of the pad's net whose cones hold
+# no root gate, after the test clock mux where there is one.
+proc free_roots {block pad} {
+    set pad_net [[[$block findInst $pad] findITerm p2c] getNet]
+    set pending [list $pad_net]
+    set roots {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match u_core/u_clkrst/u_gate_*/u_gate [$inst getName]]
+                || [string match u_core/u_clkrst/divider* [$inst getName]]} {
+                continue
+            }
+            set out [passing_output $inst]
+            if {$out ne "" && [cone_has_root_gate [$out getNet]]} {
+                lappend pending [$out getNet]
+                continue
+            }
+            lappend roots "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $roots
+}
+
+# Buffers, inverters and muxes pass the clock on. Registers and gates end
+# a tree's branch.
+proc passing_output {inst} {
+    if {[$inst findITerm Q] ne "NULL" || [$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+        return ""
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# A cone that holds a root gate, or the divider of the divided clock, is
+# split further, so that neither is delayed with the free registers.
+proc cone_has_root_gate {net} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match u_core/u_clkrst/u_gate_*/u_gate [$inst getName]]
+                || [string match u_core/u_clkrst/divider* [$inst getName]]} {
+                return 1
+            }
+            set out [passing_output $inst]
+            if {$out ne ""} {
+                lappend pending [$out getNet]
+            }
+        }
+    }
+    return 0
+}
+
+# The mean latency of the registers below one pin.
+proc cone_latency {pin} {
+    set block [ord::get_db_block]
+    set inst  [$block findInst [file dirname $pin]]
+    set start [$inst findITerm [file tail $pin]]
+    set pending [list $start]
+    set values {}
+    while {[llength $pending]} {
+        set iterm [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set inst [$iterm getInst]
+        if {[$inst findITerm Q] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+            set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+            if {$arrival ne "" && $arrival < 1e10} {
+                lappend values $arrival
+            }
+            continue
+        }
+        set out [passing_output $inst]
+        if {$out eq ""} {
+            set out [$inst findITerm GCLK]
+            if {$out eq "NULL"} {
+                continue
+            }
+        }
+        foreach load [[$out getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend pending $load
+            }
+        }
+    }
+    return $values
+}
+
+# Each buffer goes between a pin and its net, beside the pin's cell. The
+# database is edited directly, since the resizer's insert_buffer fails to
+# name cells in this hierarchy.
+proc add_delay {pins count cell} {
+    global balance_index
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    foreach pin $pins {
+        set inst  [$block findInst [file dirname $pin]]
+        set iterm [$inst findITerm [file tail $pin]]
+        lassign [$inst getLocation] x y
+        for {set step 0} {$step < $count} {incr step} {
+            incr balance_index
+            set net    [$iterm getNet]
+            set buffer [odb::dbInst_create $block $master clock_balance_$balance_index]
+            set output [odb::dbNet_create $block clock_balance_net_$balance_index]
+            $output setSigType CLOCK
+            $iterm disconnect
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            $iterm connect $output
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+    }
+}
+
+# Each root pin gets delay cells for the bulk of its shortfall and buffers
+# for the rest. A cell's delay is measured once on the first root gate, since
+# arrivals behind second-level gates are not always updated after an edit.
+proc cell_step {pin cell} {
+    set before [mean [cone_latency $pin]]
+    add_delay [list $pin] 1 $cell
+    estimate_parasitics -placement
+    return [expr {[mean [cone_latency $pin]] - $before}]
+}
+
+set inserted 0
+set coarse_step ""
+set fine_step   ""
+dict for {root values} $groups {
+    if {$root in {divided unknown}} {
+        continue
+    }
+    set domain [dict get $domains $root]
+    set target [dict get $targets $domain]
+    set pins   [expr {$root eq $domain ? [free_roots $block $domain] : [list "$root/CLK"]}]
+    foreach pin $pins {
+        set before [cone_latency $pin]
+        if {![llength $before]} {
+            continue
+        }
+        set deficit [expr {$target - [mean $before]}]
+        if {$coarse_step eq "" && $deficit > 0.7} {
+            set coarse_step [cell_step $pin $coarse_cell]
+            set deficit [expr {$deficit - $coarse_step}]
+            incr inserted
+            puts [format "Clock: %s takes %.3f ns" $coarse_cell $coarse_step]
+        }
+        set coarse [expr {$coarse_step eq "" ? 0 : int(floor($deficit / $coarse_step + 0.25))}]
+        if {$coarse > 0} {
+            add_delay [list $pin] $coarse $coarse_cell
+            set deficit [expr {$deficit - $coarse * $coarse_step}]
+        }
+        if {$fine_step eq "" && $deficit > 0.15} {
+            set fine_step [cell_step $pin $fine_cell]
+            set deficit [expr {$deficit - $fine_step}]
+            incr inserted
+            puts [format "Clock: %s takes %.3f ns" $fine_cell $fine_step]
+        }
+        set fine [expr {$fine_step eq "" ? 0 : int(round($deficit / $fine_step))}]
+        if {$fine > 0} {
+            add_delay [list $pin] $fine $fine_cell
+        }
+        incr inserted [expr {max(0, $coarse) + max(0, $fine)}]
+        puts [format "Clock: %s from %.3f ns toward %.3f ns, %d delay cells and %d buffers" \
+            $pin [mean $before] $target [expr {max(0, $coarse)}] [expr {max(0, $fine)}]]
+    }
+}
+estimate_parasitics -placement
+
+dict for {root values} [group_latencies $block] {
+    puts [format "Clock: %-36s balanced mean latency %.3f ns" $root [mean $values]]
+}
+puts "Clock: $inserted balance buffers inserted"

@@ -1,0 +1,10 @@
+# ============================================================================
+# decap.tcl  Decoupling cells in the free rows before detailed routing
+# ============================================================================
+
+# Decaps placed after routing meet its Metal1 and break the kit's Metal1
+# spacing, while placed before it they are routed round. The narrow gaps
+# left get plain fillers after routing.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4}
+global_connect
+puts "Decaps: [llength [lsearch -all -regexp [lmap inst [[ord::get_db_block] getInsts] {[[$inst getMaster] getName]}] {^sg13g2_decap_}]] placed"

@@ -1,0 +1,67 @@
+# ============================================================================
+# handoff.mk  Seal ring, fill and the hand-off views
+# ============================================================================
+
+RESULTS          ?= $(CURDIR)/build/flow/results/ihp-sg13g2/leola_mud/$(or $(FLOW_VARIANT),base)
+HANDOFF          ?= $(CURDIR)/build/handoff
+HANDOFF_CORNERS  ?= slow typ fast
+HANDOFF_MODES     = $(patsubst constraints/leola_mud_%.sdc,%,$(wildcard constraints/leola_mud_*.sdc))
+PYTHON_EXE       ?= python3
+FINISH_THREADS   ?= 8
+FINISH_WORK      ?= $(subst /results/,/objects/,$(RESULTS))/gds_finish
+FINISH_LOG       ?= $(subst /results/,/logs/,$(RESULTS))/6_2_gds_finish.log
+
+.PHONY: finish-gds handoff
+
+# ----------------------------------------------------------------------------
+# seal ring and fill
+# ----------------------------------------------------------------------------
+# ORFS streams the routed design into 6_1_merged.gds and copies that to
+# 6_final.gds. The copy is removed first, so that a failed finish leaves no
+# unsealed 6_final.gds behind, and the merged GDS stays beside it. This runs
+# alone under the gds target, without the Makefile's shell settings, so the
+# exit status is kept by hand.
+finish-gds:
+	test -s $(RESULTS)/6_1_merged.gds
+	rm -f $(RESULTS)/6_final.gds
+	mkdir -p $(dir $(FINISH_LOG))
+	status=0; \
+	$(PYTHON_EXE) flow/gds_finish.py --input $(RESULTS)/6_1_merged.gds \
+	    --output $(RESULTS)/6_final.gds --top leola_mud --work $(FINISH_WORK) \
+	    --threads $(FINISH_THREADS) > $(FINISH_LOG) 2>&1 || status=$$?; \
+	cat $(FINISH_LOG); \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# hand-off views
+# ----------------------------------------------------------------------------
+handoff: $(HANDOFF)/leola_mud.gds \
+         $(HANDOFF)/leola_mud.lef \
+         $(HANDOFF)/leola_mud.v \
+         $(HANDOFF)/leola_mud_pg.v \
+         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/leola_mud_$(corner).lib) \
+         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/leola_mud_$(corner).spef) \
+         $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/leola_mud_$(mode).sdc)
+
+$(HANDOFF)/leola_mud.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/leola_mud.lef $(HANDOFF)/leola_mud.v $(HANDOFF)/leola_mud_pg.v &: \
+        $(RESULTS)/6_final.odb flow/handoff_netlist.tcl
+	mkdir -p $(HANDOFF)
+	rm -f $(HANDOFF)/leola_mud.lef $(HANDOFF)/leola_mud.v $(HANDOFF)/leola_mud_pg.v
+	HANDOFF_DIR=$(HANDOFF) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_netlist.tcl RUN_LOG_NAME_STEM=handoff_netlist
+
+# Each corner gets a session of its own.
+$(HANDOFF)/leola_mud_%.lib $(HANDOFF)/leola_mud_%.spef: \
+        $(RESULTS)/6_final.odb constraints/leola_mud_func.sdc flow/handoff_corner.tcl
+	mkdir -p $(HANDOFF)
+	rm -f $(HANDOFF)/leola_mud_$*.lib $(HANDOFF)/leola_mud_$*.spef
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_SDC=$(CURDIR)/constraints/leola_mud_func.sdc \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_corner.tcl RUN_LOG_NAME_STEM=handoff_$*
+
+$(HANDOFF)/leola_mud_%.sdc: constraints/leola_mud_%.sdc
+	mkdir -p $(HANDOFF)
+	cp $< $@
