@@ -34,10 +34,10 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pad.tcl \
                    flow/macro_place.tcl flow/clock_place.tcl flow/pdn.tcl
 PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl \
                    flow/detail_place.tcl
-CTS_INPUTS       = flow/config.mk flow/cts_repair.tcl flow/clock_balance.tcl \
+CTS_INPUTS       = flow/config.mk flow/cts_repair.tcl flow/clock_balance.tcl flow/unchain.tcl \
                    flow/mode_repair.tcl \
                    $(wildcard constraints/*.sdc)
-ROUTE_INPUTS     = flow/config.mk flow/fastroute.tcl flow/decap.tcl
+ROUTE_INPUTS     = flow/config.mk flow/grt_layers.tcl flow/decap.tcl
 FINAL_INPUTS     = flow/config.mk
 
 $(STAMPS)/synth: FORCE

@@ -117,6 +117,7 @@ export SETUP_SLACK_MARGIN = 0.05
 # Repair at global route would see the divided clock with both corners
 # loaded, so timing is closed at the tree stage and by the routed ECO.
 export SKIP_INCREMENTAL_REPAIR     = 1
+export PRE_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/grt_layers.tcl
 export GLOBAL_ROUTE_ARGS           = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

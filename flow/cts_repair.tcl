@@ -6,6 +6,7 @@
 # are balanced, and setup and hold are repaired on propagated clocks with
 # both corners loaded, so that hold buffers go where setup allows them.
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_balance.tcl]
+source [file join [file dirname $::env(POST_CTS_TCL)] unchain.tcl]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -19,6 +20,7 @@ set_false_path -hold -to   $divided_clocks
 set_false_path -hold -from $divided_clocks
 
 repair_timing_helper
+remove_rebuffer_chains
 
 detailed_placement
 puts "Placement violations after clock-tree repair: [check_placement -verbose]"

@@ -3,12 +3,13 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] unchain.tcl]
 
 # Each session loads one corner and one mode. Hold is repaired at the fast
 # corner under each mode's constraints, since shift paths end on the scan
 # inputs and clk also reaches the sample and ring domains through the test
 # clock muxes in shift mode, and the BIST constraints switch every macro to
-# its BIST port. Setup is then checked again at the slow corner. One mode's
+# its BIST port. Setup and hold are then repaired at the slow corner. One mode's
 # clocks and case analysis cannot be taken back in a session, hence one
 # session each.
 set mode   $::env(REPAIR_MODE)
@@ -28,10 +29,14 @@ puts "Repair: $kind in $mode mode at corner $::env(CORNERS)"
 report_worst_slack -min
 report_worst_slack -max
 
+# The slow session repairs setup, and the hold that the slow corner sees,
+# without removing the hold buffers of the fast sessions.
 if {$kind eq "hold"} {
     repair_timing_helper -hold
 } else {
-    repair_timing_helper -setup -skip_buffer_removal
+    remove_rebuffer_chains
+    repair_timing_helper -skip_buffer_removal
+    remove_rebuffer_chains
 }
 
 detailed_placement
