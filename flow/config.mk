@@ -100,7 +100,10 @@ export MAX_ROUTING_LAYER = Metal5
 # sinks at most, and the trunks from the root gates to their units are
 # buffered every 150 um. The hook balances the root-gate trees against the
 # free registers and repairs setup.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+# The tree's nets keep the default rule: with double spacing the router
+# took the rule off one group of clock nets after another round the macro
+# column, each after thirty iterations (r004).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                   -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
                   -distance_between_buffers 150
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -118,7 +121,10 @@ export SETUP_SLACK_MARGIN = 0.05
 # loaded, so timing is closed at the tree stage and by the routed ECO.
 export SKIP_INCREMENTAL_REPAIR     = 1
 export PRE_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/grt_layers.tcl
-export GLOBAL_ROUTE_ARGS           = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# What overflow is left after thirty iterations is for detailed routing to
+# clear, rather than a stop.
+export GLOBAL_ROUTE_ARGS           = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                                     -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/decap.tcl

@@ -5,6 +5,10 @@
 # repair_design before this hook only mends slew, capacitance and fanout, and
 # leaves unit-size drivers on long placed nets. Timing is repaired here, on
 # placement parasitics, and detailed placement legalises the changes after.
+# Long nets are buffered first, since weak gates left on them gave slews
+# of 2 ns and more into the port registers.
+estimate_parasitics -placement
+repair_design -max_wire_length 400
 estimate_parasitics -placement
 repair_timing_helper -setup
 

@@ -273,6 +273,7 @@ module mud_out (
     // other one, if allocated, is the older.
     reg  [2:0]  slot_reserve;
     reg  [2:0]  slot_fill;
+    reg  [2:0]  slot_shown;
     reg  [2:0]  slot_read;
     reg  [1:0]  sym_index;
     reg  [2:0]  fetch_valid;
@@ -361,7 +362,7 @@ module mud_out (
         end
     endgenerate
 
-    assign fifo_ready = slot_fill != slot_read;
+    assign fifo_ready = slot_shown != slot_read;
     assign head_word  = slot_data[64*slot_read[1:0] +: 64];
     assign head_sym   = head_word[16*sym_index +: 16];
     assign head_chan  = slot_chan[2*slot_read[1:0] +: 2];
@@ -371,13 +372,16 @@ module mud_out (
     // The sym registers load at the clk edge that ends a cycle with
     // sym_phase low, so the FIFO pops at the edge after, when sym_phase is
     // high and sym_valid shows what was taken. Its read side therefore
-    // never changes at a clk_sym rising edge.
+    // never changes at a clk_sym rising edge. A filled slot is shown to the
+    // sym registers only at an edge with sym_phase high, so that its write
+    // side doesn't change there either.
     assign pop = sym_phase & sym_valid_q & fifo_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_reserve <= 3'd0;
             slot_fill    <= 3'd0;
+            slot_shown   <= 3'd0;
             slot_read    <= 3'd0;
             sym_index    <= 2'd0;
             fetch_valid  <= 3'd0;
@@ -390,6 +394,9 @@ module mud_out (
             end
             if (fetch_valid[2]) begin
                 slot_fill <= slot_fill + 3'd1;
+            end
+            if (sym_phase) begin
+                slot_shown <= slot_fill + {2'd0, fetch_valid[2]};
             end
             if (pop) begin
                 if (sym_index == head_last) begin
