@@ -37,7 +37,8 @@ PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl \
 CTS_INPUTS       = flow/config.mk flow/cts_repair.tcl flow/clock_balance.tcl flow/unchain.tcl \
                    flow/mode_repair.tcl \
                    $(wildcard constraints/*.sdc)
-ROUTE_INPUTS     = flow/config.mk flow/grt_layers.tcl flow/decap.tcl
+ROUTE_INPUTS     = flow/config.mk flow/global_route.tcl flow/grt_layers.tcl \
+                   flow/decap.tcl
 FINAL_INPUTS     = flow/config.mk
 
 $(STAMPS)/synth: FORCE
@@ -100,7 +101,8 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
 	$(ORFS) clean_route
-	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -f $@
 
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb

@@ -1,0 +1,40 @@
+# ============================================================================
+# global_route.tcl  Global route and antenna repair of the built tree
+# ============================================================================
+
+# The flow's own step reroutes after a power-recovery pass without allowing
+# congestion, and so stops on any overflow left after its iterations. This
+# step routes once, repairs antennas and leaves what overflow remains to
+# detailed routing, which reports it.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+read_sdc $::env(RESULTS_DIR)/4_cts.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# ----------------------------------------------------------------------------
+# antennas
+# ----------------------------------------------------------------------------
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# ----------------------------------------------------------------------------
+# timing on global-route parasitics
+# ----------------------------------------------------------------------------
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+write_guides $::env(RESULTS_DIR)/route.guide
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
