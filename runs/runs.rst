@@ -7,8 +7,10 @@ Leola-MUD flow runs
 ====================
 
 Each run that decided something is listed below, with a record of its own.
-Timing is func mode at the slow corner with 5% OCV and 0.23 ns uncertainty;
-before the clock tree it is read with ideal clocks and placement parasitics.
+Timing is func mode at the slow corner with 5% OCV and 0.23 ns uncertainty.
+Before the clock tree it is read with ideal clocks and placement parasitics,
+and from r003 on it is read after the tree stage, with propagated clocks and
+placement parasitics. Hold is the worst of the fast and slow corners.
 
 .. list-table::
    :header-rows: 1
@@ -41,3 +43,30 @@ before the clock tree it is read with ideal clocks and placement parasitics.
      - not run
      - not run
      - 812,045 (with synthesis buffers)
+   * - r003
+     - e01637b
+     - tree
+     - -0.815
+     - -9.32
+     - +0.11
+     - 372 (placed, trial)
+     - not run
+     - not recorded
+   * - r004
+     - dfd3695
+     - global route (stopped)
+     - -0.96
+     - -11.39
+     - +0.10
+     - 20,923
+     - not run
+     - not recorded
+   * - r005
+     - 80c90fe
+     - global route
+     - -0.70
+     - see record
+     - +0.10
+     - 32,347
+     - not run
+     - 1,130,687 (cells, 58.5%)

@@ -6,10 +6,14 @@ include = "signoff/leola_mud.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's variant whose results are judged; make builds base.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/leola_mud/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/leola_mud/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/leola_mud/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/leola_mud/$variant/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/leola_mud/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/leola_mud/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # corners: the pads' own Liberty beside the kit's cells

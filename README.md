@@ -8,63 +8,79 @@ codes twice, and sends 8-bit I/Q soft symbols on a source-synchronous bus.
 The chip has 12 SRAM macros and 66 pads; the design is one flat level,
 `leola_mud`.
 
-<img src="runs/r001_place.png" width="320" alt="Placed design, run r001">
+<img src="runs/r003_grt.png" width="320" alt="Placed design with global-route overflow, run r003">
 
-**Status: not signed off.** The RTL is complete and passes its testbench,
-and the design is placed; placed timing meets its target on every core path but not yet on
-the sym bus outputs, and nothing has been routed. Figures below come from
-run r001 (commit 7e61a93) and run r002 (the commit that adds
-`runs/r002_timing_rtl.rst`) for the layout, and from commit 2615f27 for the
-testbench, unless a row says otherwise.
+**Status: not signed off.** The RTL is complete and passes its testbench on
+the RTL and on the synthesised netlist. The flow runs through the clock tree
+with balanced root-gate trees and mode-by-mode repair, and stops at global
+routing: after the tree, the frame buffers' region overflows (32,347 on run
+r005), so nothing has been detailed-routed, no GDS exists, and the
+sign-off checks of the layout have not run. Layout figures come from run
+r005 (commit 80c90fe) unless a row names another; testbench and mutant
+figures from the CI run of commit b38208d.
 
 ## Targets and results
 
+The targets of the requirements are listed below against what was measured.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Interval latency, last chip in to last symbol out (workload) | 3,325 cycles | 2,779 cycles | testbench run `workload` |
+| Interval latency, last chip in to last symbol out (workload) | 3,325 cycles | 2,780 cycles | testbench run `workload` |
 | Worst latency over channel phase offsets | 3,325 cycles | 3,213 cycles | model sweep (`make model`) |
-| Testbench runs on the RTL | 12 pass | 12 pass | `signoff --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (open, listed in `signoff/pending`) | `signoff --only mutants`, run r002 |
-| Core clock, func, slow corner, placed, core paths | WNS >= -0.376 ns | -0.020 ns | run r002 |
-| Core clock, func, slow corner, placed, sym bus outputs | WNS >= -0.376 ns | -2.437 ns | run r002 (open: constraint of the forwarded clock) |
-| Hold, func, slow corner, placed (ideal clocks) | >= 0 | -0.72 ns | run r002 (open, repaired after the tree) |
-| Setup, shift, slow corner, placed | >= 0 | +4.10 ns | run r001 |
-| Utilisation at floorplan | 56% | 56.0% | run r001 |
-| Flops behind clock gates | 90% | 94.6% (synthesis count) | run r001 |
-| Cells, synthesised | 96,000 (1.5 x 64,000) | 53,555 | run r001 |
-| Die | fixed at RTL freeze | 2,401 x 2,666 um | run r001 |
-| Global-route overflow | 0 | 16,451 | trial route on r001 (open) |
-| Routing, DRC, LVS, IR drop, power ratios | as specified | not run | open |
+| Testbench runs on the RTL | all pass | 11 of 11 | `signoff --only bench` |
+| Testbench runs on the synthesised netlist | all pass, 4 starts | 44 of 44 | `signoff --only gatesim`, r005 (final netlist not built) |
+| Mutants caught | 26 of 30, 14 of 20 in control | met (survivors listed by the run) | `signoff --only mutants` |
+| Line and branch coverage | 90% | 98.9% and 98.7% | `signoff --only coverage`, r005 |
+| Cells, synthesised | 96,000 (1.5 x 64,000) | 62,019 | `signoff --only size`, r005 |
+| Core clock, func, slow, after the tree (placement parasitics) | WNS >= 0 | -0.70 ns | r005 tree stage |
+| Hold, func, fast and slow, after the tree | >= 0 | +0.10 ns | r005 tree stage |
+| Register clock latency spread, by root gate | balanced | 3.18 to 3.81 ns | r005 tree stage |
+| Core utilisation | 56% | 58.5% after the tree | `make utilisation`, r005 (open) |
+| Flops behind clock gates, two levels | 90%, a root gate per unit | 96.1%, 88.4% behind a root gate | `make gate-coverage`, r005 (open: two gates in the sample unit) |
+| Pad sides | as specified | pass | `make pad-sides`, r005 |
+| Global-route overflow | 0 | 32,347 | r005 (open) |
+| Routing, DRC, LVS, antennas, IR drop, power ratios, sign-off timing | as specified | not run | open |
 
 ## What is closed and what is open
 
 Closed:
 
 - specification, interface specification and design review
-  (`doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`);
+  (`doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`, DR-1 to
+  DR-24);
 - the reference model with its layout, request-table and schedule checks,
   and the test vectors in `tests/cases/`;
-- the RTL of every unit and the top with its pads, at full size;
-- the top-level testbench, whose twelve runs pass on the RTL;
-- constraints for the modes func, shift and mbist, and the flow through
-  detailed placement with its floorplan, pad ring, macro placement, power
-  grid and scan chains, with the checks that CI runs.
+- the RTL of every unit and the top with its pads, at full size, with the
+  root gates of every unit that the specification lists, and assertions
+  that wait for reset;
+- the top-level testbench, whose eleven runs pass on the RTL and on the
+  synthesised netlist, and whose mutant score meets both bars;
+- constraints for the modes func, shift and mbist;
+- the flow through the clock tree: floorplan with a 100 um west lane,
+  pad ring, macro pairs, power grid, scan chains, placement, root gates
+  beside the clock pad, tree balance, and hold repair in every mode;
+- seal ring, density fill and hand-off views as make targets
+  (`flow/gds_finish.py`, `flow/handoff.mk`), tried on a placed database only;
+- the project's own layout checks (`checks/layout.mk`), each with a bad
+  input that it fails on.
 
 Open:
 
-- timing at placement on the 20 sym bus outputs, whose forwarded clock the
-  constraints define without its own register, inverter and pad delay
-  (`runs/r002_timing_rtl.rst`);
-- global-route overflow on the first placement;
-- clock tree, routing, GDS, and every sign-off check after placement;
-- the root gates of the sequencer and of the sample capture side, which
-  the specification gives (section 10) and the RTL does not have yet;
-- mutants: 25 of 30 caught against a bar of 26; the survivors, among them
-  the decision write-queue grant and bit 5 of the main-tap power, each
-  still need a better test (listed by `signoff --only mutants`); coverage
-  joins CI at RTL freeze;
-- the project's own scripts for scan shift, four-state reset, power ratios,
-  gate coverage, TM2.bR and clock slew.
+- global routing after the tree overflows round the frame buffers, where
+  the south band's fan-out to the whole chip meets the macro column and
+  about 280 hold buffers sit on the SRAM inputs (`runs/r005_route.rst`);
+  detailed routing, GDS and every sign-off check of the layout wait for it;
+- setup at the tree stage (-0.70 ns, regeneration sums into the port
+  registers);
+- core utilisation of 58.5% after the tree against 56%, since the repair
+  allowance of the floorplan is too small;
+- two second-level gates of the sample unit without a root gate above
+  them (the sample bus register and the event receivers on the free
+  sample clock);
+- the project's own netlist simulations (scan shift, four-state reset,
+  macro enables when idle, activity for the power ratios) are not yet in
+  the repository;
+- RTL freeze is not declared, and coverage is not yet in CI.
 
 Known weaknesses found by the unit tests and reviews, not yet covered:
 
@@ -75,8 +91,8 @@ Known weaknesses found by the unit tests and reviews, not yet covered:
 - an assertion of the sample crossing reset alone close to a clock edge can
   leave a job launch half taken, since the interval state resets
   asynchronously;
-- the RTL's assertions are not qualified by reset, so a simulation from a
-  random start reports them before reset has acted.
+- `flow/config.mk` is an input of every stage, so any change to it reruns
+  the flow from synthesis.
 
 ## Tools
 
@@ -89,10 +105,12 @@ Verilog, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the CI test command: installs what is missing and runs `make ci` |
-| `make ci` | model checks, `signoff --only lock,design,bench`, the flow through placement, the placed checks and `signoff --early` |
+| `make ci` | model checks, `signoff --only lock,design,bench,mutants`, the flow through placement, the placed checks and `signoff --early` |
 | `make model` | the reference model's code-set, layout, request-table, schedule and vector checks |
-| `make place` | synthesis, floorplan, scan and placement in `build/flow` |
+| `make place`, `cts`, `grt`, `route`, `final`, `gds` | the flow in `build/flow`, each stage rerun when its inputs' content changes |
 | `make check` | constraint, macro, supply, floorplan and scan checks on the placed design |
+| `make signoff` | the flow to GDS, then `signoff run` and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC in `build/handoff` |
 
 `build/` is a work folder and is never committed; it may be a link to a
 cache folder.
@@ -108,5 +126,6 @@ cache folder.
 | `tests/cases/` | vectors generated by the model |
 | `constraints/` | SDC by mode |
 | `flow/` | flow configuration and hooks |
+| `checks/` | the project's own checks of the layout and netlist |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | table of runs and their records |
