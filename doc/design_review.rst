@@ -232,3 +232,14 @@ and the test or run that covers it.
      - The west lane is 100 um wide, kept free of rows, and carries those
        nets beside the sample bus (specification section 11).
      - floorplan check in CI; global-route overflow in the run records
+   * - DR-25
+     - With the south band below the macro column, every net of the
+       sequencer, ring and BIST controller must pass the frame buffers to
+       reach the channels and the east column. After the tree, global
+       routing overflowed there (20,923 and 32,347 in runs r004 and r005)
+       and setup stayed at -0.70 ns.
+     - high
+     - The macro column stands on the core's south edge and the south band
+       lies east of it, below the east column and beside the clock pad
+       (specification section 11.2).
+     - global-route overflow and tree-stage timing in the run records

@@ -973,7 +973,8 @@ All macros stay in N or FS orientation, so that the Metal5 straps of the
 macro grid cross their Metal4 supply pins. Macros with their pins on one
 long edge are placed in mirrored pairs that face a shared horizontal
 channel, which holds their port registers, BIST collars and hold buffers.
-The bands, from the south edge of the core, are listed below.
+The macro column stands on the south edge of the core, and its bands,
+from south to north, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -982,9 +983,6 @@ The bands, from the south edge of the core, are listed below.
    * - Band
      - Contents
      - Height (um)
-   * - South
-     - sequencer, ring, BIST controller, clocks and resets, unit root gates
-     - 200
    * - Frame buffers
      - fb0 (FS) and fb1 (N) at the west edge, facing one channel with the
        sample capture and frame-buffer read side
@@ -998,8 +996,14 @@ The bands, from the south edge of the core, are listed below.
 
 The macro column is 784 um wide and leaves a 100 um lane at the west edge.
 The SRAMs block every vertical routing layer, so the lane carries the
-sample bus and the control nets between the south band and the channels,
-which cannot cross the column. The lane has no rows.
+sample bus and the control nets between the channels that cannot cross the
+column. The lane has no rows.
+
+The sequencer, ring, BIST controller, clocks and resets and the unit root
+gates sit in a south band, 200 um high, east of the macro column and below
+the east column, with the root gates above the clock pad. Their nets reach
+every unit, and the east column gives them vertical routes that the macro
+column does not.
 
 The east column of about 800 um holds both crossbars, the butterfly, the
 decision, residual and output units and the sym bus registers. A pair

@@ -61,8 +61,9 @@ set south   200.0
 set channel 100.0
 set column_x [expr {$core_x0 + [snap_up $lane $site_width]}]
 
-# Frame buffers at the west edge, facing one channel.
-set band_bottom [expr {$core_y0 + $south}]
+# The column stands on the core's south edge, frame buffers first, facing
+# one channel.
+set band_bottom $core_y0
 set y [place_in_band $macros u_fb0 $column_x $band_bottom MX]
 set y [place_in_band $macros u_fb1 $column_x [expr {$y + $channel}] R0]
 
@@ -85,9 +86,10 @@ dict for {key inst} $macros {
 # south band
 # ----------------------------------------------------------------------------
 # The sequencer, the ring, the BIST controller and the clock and reset unit
-# with its root gates stay in the band below the frame buffers, under the
-# macro column. The placer keeps other cells out of a region, so the band
-# east of the column stays open to the logic there. The BIST collars stay
+# with its root gates stay in a band on the core's south edge, east of the
+# macro column and beside the clock pad. Their nets reach the whole chip,
+# and from below the column every one had to pass the frame buffers. The
+# placer keeps other cells out of a region. The BIST collars stay
 # free, to sit in the macros' channels, and so do the symbol clock divider,
 # its mux and the symbol domain's reset synchroniser, to sit by the output
 # unit that they clock and the sym_clk pad. The region's edges lie on the
@@ -98,11 +100,11 @@ if {[dict size $macros]} {
 }
 set site_dbu    [expr {round($site_width * $dbu)}]
 set row_dbu     [expr {round($row_height * $dbu)}]
-set region_x1   [expr {[$core xMin] + ($column_right - [$core xMin]) / $site_dbu * $site_dbu}]
+set region_x0   [expr {[$core xMin] + ($column_right - [$core xMin] + $site_dbu - 1) / $site_dbu * $site_dbu}]
 set region_y1   [expr {[$core yMin] + round([snap_up $south $row_height] * $dbu) / $row_dbu * $row_dbu}]
 set region [odb::dbRegion_create $block south_band]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [$core yMin] $region_x1 $region_y1
+odb::dbBox_create $region $region_x0 [$core yMin] [$core xMax] $region_y1
 set group [odb::dbGroup_create $region south_band]
 
 set members 0
@@ -123,7 +125,7 @@ foreach inst [$block getInsts] {
 # global placer counts the whole of any placement blockage into the fixed
 # area of every region.
 set lane_x1 [expr {round($column_x * $dbu)}]
-set lane_y0 $region_y1
+set lane_y0 [$core yMin]
 set lane_y1 [expr {round($band_top * $dbu)}]
 set cut_rows 0
 foreach row [$block getRows] {

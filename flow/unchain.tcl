@@ -5,8 +5,7 @@
 # Setup repair strings dozens of unit buffers in series on some paths that
 # it then fails to close, such as the regeneration sums into the port
 # registers, where a chain of 35 added 3.9 ns. Buffers that drive only
-# another such buffer, or are driven by one, go again. The list is never
-# empty when remove_buffers runs, since an empty one strips every buffer.
+# another such buffer, or are driven by one, go again.
 proc remove_rebuffer_chains {} {
     set block [ord::get_db_block]
     set names {}
@@ -29,8 +28,19 @@ proc remove_rebuffer_chains {} {
             lappend names [$inst getName]
         }
     }
-    puts "Unchain: [llength $names] chained rebuffers removed"
-    if {[llength $names]} {
-        remove_buffers {*}$names
+
+    # Only cells found by name go to remove_buffers, since a name that
+    # matches nothing, or an empty list, makes it strip every buffer.
+    # Escaped hierarchical names are skipped.
+    set cells {}
+    foreach name $names {
+        set cell [get_cells -quiet $name]
+        if {[llength $cell] == 1} {
+            lappend cells $cell
+        }
+    }
+    puts "Unchain: [llength $names] chained rebuffers, [llength $cells] removed"
+    if {[llength $cells]} {
+        remove_buffers {*}$cells
     }
 }

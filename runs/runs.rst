@@ -70,3 +70,12 @@ placement parasitics. Hold is the worst of the fast and slow corners.
      - 32,347
      - not run
      - 1,130,687 (cells, 58.5%)
+   * - r006
+     - see record
+     - global route (stopped)
+     - +0.04
+     - 0.00
+     - +0.10
+     - 27,952 (20 of 30 iterations)
+     - not run
+     - 1,112,742 (cells, 58.0%)
