@@ -8,15 +8,17 @@ codes twice, and sends 8-bit I/Q soft symbols on a source-synchronous bus.
 The chip has 12 SRAM macros and 66 pads; the design is one flat level,
 `leola_mud`.
 
-<img src="runs/r003_grt.png" width="320" alt="Placed design with global-route overflow, run r003">
+<img src="runs/r006_tree.png" width="320" alt="Design after the clock tree, run r006">
 
 **Status: not signed off.** The RTL is complete and passes its testbench on
-the RTL and on the synthesised netlist. The flow runs through the clock tree
-with balanced root-gate trees and mode-by-mode repair, and stops at global
-routing: after the tree, the frame buffers' region overflows (32,347 on run
-r005), so nothing has been detailed-routed, no GDS exists, and the
-sign-off checks of the layout have not run. Layout figures come from run
-r005 (commit 80c90fe) unless a row names another; testbench and mutant
+the RTL and on the synthesised netlist. The flow runs through the clock tree,
+where setup and hold close on placement parasitics, and stops at global
+routing: the nets that the engine's port block runs between the working
+store's channels cannot cross the macros, and the router overflows there
+(27,952 after twenty iterations on run r006). Nothing has been
+detailed-routed, no GDS exists, and the sign-off checks of the layout have
+not run. Layout figures come from run r006 (the flow of commit 69d6319 on
+the RTL of commit 80c90fe) unless a row names another; testbench and mutant
 figures from the CI run of commit b38208d.
 
 ## Targets and results
@@ -32,13 +34,13 @@ The targets of the requirements are listed below against what was measured.
 | Mutants caught | 26 of 30, 14 of 20 in control | met (survivors listed by the run) | `signoff --only mutants` |
 | Line and branch coverage | 90% | 98.9% and 98.7% | `signoff --only coverage`, r005 |
 | Cells, synthesised | 96,000 (1.5 x 64,000) | 62,019 | `signoff --only size`, r005 |
-| Core clock, func, slow, after the tree (placement parasitics) | WNS >= 0 | -0.70 ns | r005 tree stage |
-| Hold, func, fast and slow, after the tree | >= 0 | +0.10 ns | r005 tree stage |
-| Register clock latency spread, by root gate | balanced | 3.18 to 3.81 ns | r005 tree stage |
-| Core utilisation | 56% | 58.5% after the tree | `make utilisation`, r005 (open) |
-| Flops behind clock gates, two levels | 90%, a root gate per unit | 96.1%, 88.4% behind a root gate | `make gate-coverage`, r005 (open: two gates in the sample unit) |
-| Pad sides | as specified | pass | `make pad-sides`, r005 |
-| Global-route overflow | 0 | 32,347 | r005 (open) |
+| Core clock, func, slow, after the tree (placement parasitics) | WNS >= 0 | +0.04 ns | r006 tree stage |
+| Hold, func, fast and slow, after the tree | >= 0 | +0.10 ns | r006 tree stage |
+| Register clock latency, mean by root gate | balanced | 3.46 to 4.00 ns | r006 tree stage |
+| Core utilisation | 56% | 58.0% after the tree | `make utilisation`, r006 (open) |
+| Flops behind clock gates, two levels | 90%, a root gate per unit | 96.1%, 88.4% behind a root gate | `make gate-coverage`, r006 (open: two gates in the sample unit) |
+| Pad sides | as specified | pass | `make pad-sides`, r006 |
+| Global-route overflow | 0 | 27,952 after 20 iterations | r006 (open; r005 32,347) |
 | Routing, DRC, LVS, antennas, IR drop, power ratios, sign-off timing | as specified | not run | open |
 
 ## What is closed and what is open
@@ -47,7 +49,7 @@ Closed:
 
 - specification, interface specification and design review
   (`doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`, DR-1 to
-  DR-24);
+  DR-25);
 - the reference model with its layout, request-table and schedule checks,
   and the test vectors in `tests/cases/`;
 - the RTL of every unit and the top with its pads, at full size, with the
@@ -56,9 +58,11 @@ Closed:
 - the top-level testbench, whose eleven runs pass on the RTL and on the
   synthesised netlist, and whose mutant score meets both bars;
 - constraints for the modes func, shift and mbist;
-- the flow through the clock tree: floorplan with a 100 um west lane,
-  pad ring, macro pairs, power grid, scan chains, placement, root gates
-  beside the clock pad, tree balance, and hold repair in every mode;
+- the flow through the clock tree: floorplan with a 100 um west lane and
+  the macro column on the south edge, pad ring, macro pairs, power grid,
+  scan chains, placement, root gates beside the clock pad, tree balance,
+  and hold repair in every mode, closing setup and hold on placement
+  parasitics;
 - seal ring, density fill and hand-off views as make targets
   (`flow/gds_finish.py`, `flow/handoff.mk`), tried on a placed database only;
 - the project's own layout checks (`checks/layout.mk`), each with a bad
@@ -66,13 +70,12 @@ Closed:
 
 Open:
 
-- global routing after the tree overflows round the frame buffers, where
-  the south band's fan-out to the whole chip meets the macro column and
-  about 280 hold buffers sit on the SRAM inputs (`runs/r005_route.rst`);
-  detailed routing, GDS and every sign-off check of the layout wait for it;
-- setup at the tree stage (-0.70 ns, regeneration sums into the port
-  registers);
-- core utilisation of 58.5% after the tree against 56%, since the repair
+- global routing after the tree overflows over the working store, where
+  the port block's shared logic and auxiliary muxes drive port registers
+  in other channels across the macros (`runs/r006_south_band.rst`); the
+  next step holds that logic in the east column. Detailed routing, GDS and
+  every sign-off check of the layout wait for it;
+- core utilisation of 58.0% after the tree against 56%, since the repair
   allowance of the floorplan is too small;
 - two second-level gates of the sample unit without a root gate above
   them (the sample bus register and the event receivers on the free
