@@ -80,9 +80,11 @@ Open:
 - two second-level gates of the sample unit without a root gate above
   them (the sample bus register and the event receivers on the free
   sample clock);
-- the project's own netlist simulations (scan shift, four-state reset,
-  macro enables when idle, activity for the power ratios) are not yet in
-  the repository;
+- the project's own netlist simulations (`checks/sim.mk`: scan shift,
+  four-state reset in Icarus, macro enables when idle, activity for the
+  power ratios, each with a bad input) are committed as written; they have
+  run only on placed databases while being written, not on a final netlist,
+  and no figure of theirs is claimed here;
 - RTL freeze is not declared, and coverage is not yet in CI.
 
 Known weaknesses found by the unit tests and reviews, not yet covered:
