@@ -80,11 +80,18 @@ Open:
 - two second-level gates of the sample unit without a root gate above
   them (the sample bus register and the event receivers on the free
   sample clock);
-- the project's own netlist simulations (`checks/sim.mk`: scan shift,
-  four-state reset in Icarus, macro enables when idle, activity for the
-  power ratios, each with a bad input) are committed as written; they have
-  run only on placed databases while being written, not on a final netlist,
-  and no figure of theirs is claimed here;
+- the project's own netlist simulations (`checks/sim.mk`, each with a bad
+  input that it fails on) have not run on a final netlist. On the netlist
+  after the tree of run r004 (RTL of commit dfd3695) they gave: scan shift
+  through 4 chains of 1,598, 1,598, 1,597 and 1,598 flops with all-zero,
+  all-one and alternating patterns and no reset falling while shifting;
+  no unknown on 104 control outputs and macro enables after reset in
+  Icarus; no macro enable high in the idle run's window; activity of the
+  full-load, idle and partial runs with 95.1% of pins annotated (the clock
+  network is not traced, since Verilator stops on it). The idle check
+  judges from the window's start, after a tap command write that enables
+  u_tap1 for one cycle; the simulations start from all-zero flops and give
+  the divider a 10 ps clock-to-output delay;
 - RTL freeze is not declared, and coverage is not yet in CI.
 
 Known weaknesses found by the unit tests and reviews, not yet covered:
