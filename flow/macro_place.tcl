@@ -118,6 +118,41 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# east column
+# ----------------------------------------------------------------------------
+# The decision, residual and output units, the butterfly and the engine's
+# crossbars stay east of the macro column and above it (DR-9). So does the
+# working-store port block's shared logic: its request muxes, which merge
+# every pass and the auxiliary ports, and its grants. A mux placed in one
+# channel and driving the port registers of another has no vertical route
+# across the macros between them. The channels keep each macro's port and
+# capture registers, the tap ports, the BIST collars and the hold buffers.
+set region_y0 $region_y1
+set top_y0    [expr {[$core yMin] + round([snap_up [expr {$band_top - $core_y0}] $row_height] * $dbu) / $row_dbu * $row_dbu}]
+set top_x0    [expr {round($column_x * $dbu)}]
+set region [odb::dbRegion_create $block east_column]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $region_x0 $region_y0 [$core xMax] [$core yMax]
+if {$top_y0 < [$core yMax]} {
+    odb::dbBox_create $region $top_x0 $top_y0 $region_x0 [$core yMax]
+}
+set group [odb::dbGroup_create $region east_column]
+
+set east_members 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[regexp {^u_core/(u_dec|u_resid|u_out|u_xform)/} $name]
+        && ![regexp {^u_core/u_dec/(u_tap_port|u_tap0|u_tap1)/} $name]
+        && ![regexp {^u_core/u_xform/u_port/(g_port|u_ws)} $name]} {
+        $group addInst $inst
+        incr east_members
+    }
+}
+
+# ----------------------------------------------------------------------------
 # west lane
 # ----------------------------------------------------------------------------
 # The lane west of the macro column is kept for routing and holds no cells.
@@ -147,5 +182,6 @@ foreach row [$block getRows] {
 }
 
 puts [format "Macros: column at x %.2f um, bands from y %.2f to %.2f um" $column_x $band_bottom $band_top]
-puts "Macros: $members cells in the south band, $cut_rows rows cut back from the west lane"
+puts "Macros: $members cells in the south band, $east_members in the east column"
+puts "Macros: $cut_rows rows cut back from the west lane"
 

@@ -23,8 +23,8 @@ module mud_smp_in (
     input  wire         rst_n,
     input  wire         xs_rst_n,
     input  wire         free_rst_n,
+    input  wire         clk_seq,
     input  wire [3:0]   cfg_enable,
-    input  wire         ival_take,
     output wire [3:0]   ival_start,
     output wire [3:0]   ival_start_slot,
     output wire [3:0]   ival_done,
@@ -58,7 +58,9 @@ module mud_smp_in (
     // bus capture
     // ------------------------------------------------------------------
     // The bus registers run on the free clock, so the chip that the channel
-    // state sees on the first edge of the capture clock is a fresh one.
+    // state sees on the first edge of the capture clock is a fresh one. The
+    // data and channel load on every edge, since only a valid chip is used,
+    // and so need no clock gate without a root gate above it.
     reg  [15:0] chip;
     reg  [1:0]  chip_chan;
     reg         chip_valid;
@@ -75,10 +77,8 @@ module mud_smp_in (
     end
 
     always @(posedge smp_clk) begin
-        if (smp_valid) begin
-            chip      <= smp_data;
-            chip_chan <= smp_ch;
-        end
+        chip      <= smp_data;
+        chip_chan <= smp_ch;
     end
 
     // ------------------------------------------------------------------
@@ -374,13 +374,14 @@ module mud_smp_in (
         end
     endgenerate
 
-    // An event stays pending until the sequencer's clock runs, which
-    // ival_take announces for the next edge. The sequencer wakes on it.
-    always @(posedge clk or negedge xs_rst_n) begin
+    // An event stays pending until the sequencer's gated clock runs, and
+    // is taken on the edge at which the sequencer sees it, so the edge
+    // detectors run on that clock.
+    always @(posedge clk_seq or negedge xs_rst_n) begin
         if (!xs_rst_n) begin
             start_last <= 4'd0;
             done_last  <= 4'd0;
-        end else if (ival_take) begin
+        end else begin
             start_last <= start_seen;
             done_last  <= done_seen;
         end
