@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
 
-.PHONY: all synth floorplan place cts grt route final gds check model bench early ci \
+.PHONY: all synth floorplan place cts grt route final gds check check-bad model bench early ci \
         signoff clean-flow FORCE
 all: check
 
@@ -32,7 +32,7 @@ SYNTH_INPUTS     = $(VERILOG_FILES) flow/config.mk flow/synth.tcl \
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pad.tcl \
                    flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl \
                    flow/macro_place.tcl flow/clock_place.tcl flow/pdn.tcl
-PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl \
+PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/region_release.tcl flow/place_repair.tcl \
                    flow/detail_place.tcl
 CTS_INPUTS       = flow/config.mk flow/cts_repair.tcl flow/clock_balance.tcl flow/unchain.tcl \
                    flow/mode_repair.tcl \
@@ -133,6 +133,16 @@ check: $(RESULTS)/3_place.odb
 	    RUN_LOG_NAME_STEM=check_floorplan || failed=1; \
 	exit $$failed
 
+# The floorplan check must fail on a decision-unit cell moved into a channel.
+check-bad: $(RESULTS)/3_place.odb
+	if CHECK_EDIT=$(CURDIR)/tests/cases/layout/unit_in_channel.tcl $(ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad; then \
+	    echo "bad input of check_floorplan was not caught"; exit 1; \
+	fi; \
+	grep -q "cells of the east-column units lie west of it" \
+	    $(WORK)/logs/ihp-sg13g2/leola_mud/$(FLOW_VARIANT)/check_floorplan_bad.log; \
+	echo "bad input of check_floorplan failed as it must"
+
 # ----------------------------------------------------------------------------
 # model and bench
 # ----------------------------------------------------------------------------
@@ -169,7 +179,7 @@ signoff: gds
 # ----------------------------------------------------------------------------
 # continuous integration
 # ----------------------------------------------------------------------------
-ci: model bench check early
+ci: model bench check check-bad early
 
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/leola_mud/$(FLOW_VARIANT) \

@@ -1005,10 +1005,17 @@ the east column, with the root gates above the clock pad. Their nets reach
 every unit, and the east column gives them vertical routes that the macro
 column does not.
 
-The east column of about 800 um holds both crossbars, the butterfly, the
-decision, residual and output units and the sym bus registers. A pair
-sends about 280 nets along its channel on Metal3 and Metal5, which sets the
-100 um channel height.
+The east column of about 860 um holds both crossbars, the butterfly, the
+decision, residual and output units and the sym bus registers. It also
+holds the working-store port block's request muxes and grants, which every
+macro shares: placed in one channel, they drive port registers in another,
+with no vertical route across the macros between them. A channel keeps only
+its macros' port and capture registers, the tap ports, the BIST collars and
+the hold buffers. A pair sends about 280 nets along its channel on Metal3
+and Metal5, which sets the 100 um channel height. Placement regions hold the
+south band and the east column during global placement and are released
+before legalisation, since the legaliser keeps the later repair and clock
+buffers out of any region.
 
 12 Timing
 =========

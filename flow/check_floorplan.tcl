@@ -12,6 +12,9 @@ proc fail {text} {
 }
 
 read_db $design
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -117,37 +120,59 @@ foreach inst [$block getInsts] {
 
 # The sequencer, ring, BIST controller and clock unit stay in the south band,
 # below the frame buffers, except the symbol clock divider and its mux and
-# reset synchroniser, which sit by the output unit.
-set region [$block findRegion south_band]
-if {$region eq "NULL" || [llength [$region getGroups]] == 0} {
-    fail "no south band region for the control units"
-} else {
-    set band_top [[lindex [$region getBoundaries] 0] yMax]
-    if {abs([um [expr {$band_top - [$core yMin]}]] - 200.0) > 1.0} {
-        fail [format "south band is %.1f um high, not 200" [um [expr {$band_top - [$core yMin]}]]]
-    }
-    set outside 0
-    set members 0
-    foreach group [$region getGroups] {
-        foreach inst [$group getInsts] {
-            incr members
-            if {[[$inst getBBox] yMax] > $band_top} {
-                incr outside
-            }
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {[regexp {^u_core/(u_seq|u_ring|u_clkrst)/} [$inst getName]] && [[$inst getMaster] isCore]
-            && ![regexp {^u_core/u_clkrst/(divider|u_sym_clk_mux/|u_rst_sym/)} [$inst getName]]
-            && [$inst getGroup] eq "NULL" && ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            fail "[$inst getName] is in no group of the south band"
-            break
-        }
-    }
-    if {$outside} {
-        fail "$outside of $members control cells lie above the south band"
+# reset synchroniser, which sit by the output unit, and the BIST collars.
+# The decision, residual, output and engine units stay east of the macro
+# column, except the port and capture registers and the tap ports. Regions
+# steer global placement and are then released, so the cells are judged by
+# where they lie, with a margin for legalisation. Buffers, delay cells and
+# inverters are left out, since the repair and tree steps place them along
+# the wires.
+set column_right [$core xMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set column_right [expr {max($column_right, [[$inst getBBox] xMax])}]
     }
 }
+set band_top   [expr {[$core yMin] + round(200.0 * $dbu)}]
+set band_slack [expr {round(2 * 3.78 * $dbu)}]
+set east_slack [expr {round(20.0 * $dbu)}]
+set control_total 0
+set control_out   0
+set east_total    0
+set east_out      0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [regexp {^sg13g2_(buf|dlygate|inv)} [$master getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {[regexp {^u_core/(u_seq|u_ring|u_clkrst|u_mbist)/} $name]
+        && ![regexp {^u_core/(u_mbist/u_collar_|u_clkrst/(divider|u_sym_clk_mux/|u_rst_sym/))} $name]} {
+        incr control_total
+        if {[$box yMax] > $band_top + $band_slack || [$box xMin] < $column_right - $east_slack} {
+            incr control_out
+        }
+    }
+    if {[regexp {^u_core/(u_dec|u_resid|u_out|u_xform)/} $name]
+        && ![regexp {^u_core/u_dec/(u_tap_port|u_tap0|u_tap1)/} $name]
+        && ![regexp {^u_core/u_xform/u_port/(g_port|u_ws)} $name]} {
+        incr east_total
+        if {[$box xMin] < $column_right - $east_slack} {
+            incr east_out
+        }
+    }
+}
+if {$control_total == 0 || $east_total == 0} {
+    fail "no control or east-column cells found ($control_total, $east_total)"
+}
+if {$control_out} {
+    fail "$control_out of $control_total control cells lie outside the south band"
+}
+if {$east_out} {
+    fail "$east_out of $east_total cells of the east-column units lie west of it"
+}
+puts "Floorplan: $control_total control cells in the south band, $east_total cells east of the macro column"
 
 # ----------------------------------------------------------------------------
 # pad sides

@@ -121,21 +121,17 @@ foreach inst [$block getInsts] {
 # east column
 # ----------------------------------------------------------------------------
 # The decision, residual and output units, the butterfly and the engine's
-# crossbars stay east of the macro column and above it (DR-9). So does the
+# crossbars stay east of the macro column (DR-9). So does the
 # working-store port block's shared logic: its request muxes, which merge
 # every pass and the auxiliary ports, and its grants. A mux placed in one
 # channel and driving the port registers of another has no vertical route
 # across the macros between them. The channels keep each macro's port and
 # capture registers, the tap ports, the BIST collars and the hold buffers.
-set region_y0 $region_y1
-set top_y0    [expr {[$core yMin] + round([snap_up [expr {$band_top - $core_y0}] $row_height] * $dbu) / $row_dbu * $row_dbu}]
-set top_x0    [expr {round($column_x * $dbu)}]
+# The region is one box, since the global placer spreads a region's members
+# over the bounding box of its boxes, macros included.
 set region [odb::dbRegion_create $block east_column]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region $region_x0 $region_y0 [$core xMax] [$core yMax]
-if {$top_y0 < [$core yMax]} {
-    odb::dbBox_create $region $top_x0 $top_y0 $region_x0 [$core yMax]
-}
+odb::dbBox_create $region $region_x0 $region_y1 [$core xMax] [$core yMax]
 set group [odb::dbGroup_create $region east_column]
 
 set east_members 0
