@@ -33,6 +33,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pad.tcl \
                    flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl \
                    flow/macro_place.tcl flow/clock_place.tcl flow/pdn.tcl
 PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/region_release.tcl flow/place_repair.tcl \
+                   flow/channel_buffers.tcl \
                    flow/detail_place.tcl
 CTS_INPUTS       = flow/config.mk flow/cts_repair.tcl flow/clock_balance.tcl flow/unchain.tcl \
                    flow/mode_repair.tcl \

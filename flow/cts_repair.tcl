@@ -7,6 +7,7 @@
 # both corners loaded, so that hold buffers go where setup allows them.
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_balance.tcl]
 source [file join [file dirname $::env(POST_CTS_TCL)] unchain.tcl]
+source [file join [file dirname $::env(POST_CTS_TCL)] channel_buffers.tcl]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -21,6 +22,7 @@ set_false_path -hold -from $divided_clocks
 
 repair_timing_helper
 remove_rebuffer_chains
+keep_buffers_in_channels
 
 detailed_placement
 puts "Placement violations after clock-tree repair: [check_placement -verbose]"

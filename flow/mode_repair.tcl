@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] unchain.tcl]
+source [file join [file dirname [info script]] channel_buffers.tcl]
 
 # Each session loads one corner and one mode. Hold is repaired at the fast
 # corner under each mode's constraints, since shift paths end on the scan
@@ -38,6 +39,7 @@ if {$kind eq "hold"} {
     repair_timing_helper -skip_buffer_removal
     remove_rebuffer_chains
 }
+keep_buffers_in_channels
 
 detailed_placement
 puts "Placement violations after $mode $kind repair: [check_placement -verbose]"

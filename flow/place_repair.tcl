@@ -14,3 +14,6 @@ repair_timing_helper -setup
 
 report_tns
 report_wns
+
+source [file join [file dirname $::env(POST_RESIZE_TCL)] channel_buffers.tcl]
+keep_buffers_in_channels
