@@ -39,7 +39,8 @@ CTS_INPUTS       = flow/config.mk flow/cts_repair.tcl flow/clock_balance.tcl flo
                    flow/mode_repair.tcl \
                    $(wildcard constraints/*.sdc)
 ROUTE_INPUTS     = flow/config.mk flow/global_route.tcl flow/grt_layers.tcl \
-                   flow/decap.tcl
+                   flow/channel_buffers.tcl flow/unchain.tcl
+DROUTE_INPUTS    = flow/config.mk flow/decap.tcl
 FINAL_INPUTS     = flow/config.mk
 
 $(STAMPS)/synth: FORCE
@@ -57,8 +58,11 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	@flow/stamp.sh $@ $(STAMPS)/cts $(ROUTE_INPUTS)
 
-$(STAMPS)/final: $(STAMPS)/route FORCE
-	@flow/stamp.sh $@ $(STAMPS)/route $(FINAL_INPUTS)
+$(STAMPS)/droute: $(STAMPS)/route FORCE
+	@flow/stamp.sh $@ $(STAMPS)/route $(DROUTE_INPUTS)
+
+$(STAMPS)/final: $(STAMPS)/droute FORCE
+	@flow/stamp.sh $@ $(STAMPS)/droute $(FINAL_INPUTS)
 
 # ----------------------------------------------------------------------------
 # stages
@@ -102,12 +106,16 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
 	$(ORFS) clean_route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt CORNERS=slow
 	test -f $@
 
+# Detailed routing takes most of the run, so it gets twelve threads; the
+# other stages keep eight, and each runs alone at a fixed count.
+ROUTE_CORES = 12
+
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_route.odb: $(STAMPS)/droute $(RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/final $(RESULTS)/5_route.odb

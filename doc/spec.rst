@@ -986,13 +986,13 @@ from south to north, are listed below.
    * - Frame buffers
      - fb0 (FS) and fb1 (N) at the west edge, facing one channel with the
        sample capture and frame-buffer read side
-     - 374
+     - 414
    * - Working store
-     - four pairs (ws0, ws1 to ws6, ws7), each facing a 100 um channel
-     - 915
+     - four pairs (ws0, ws1 to ws6, ws7), each facing a 140 um channel
+     - 1,077
    * - Taps
      - tap0 (FS) and tap1 (N) facing a channel with their port registers
-     - 338
+     - 378
 
 The macro column is 784 um wide and leaves a 100 um lane at the west edge.
 The SRAMs block every vertical routing layer, so the lane carries the
@@ -1012,10 +1012,14 @@ macro shares: placed in one channel, they drive port registers in another,
 with no vertical route across the macros between them. A channel keeps only
 its macros' port and capture registers, the tap ports, the BIST collars and
 the hold buffers. A pair sends about 280 nets along its channel on Metal3
-and Metal5, which sets the 100 um channel height. Placement regions hold the
-south band and the east column during global placement and are released
-before legalisation, since the legaliser keeps the later repair and clock
-buffers out of any region.
+and Metal5, and the cells at the channel's mouth take part of those layers
+too. Channels of 100 um overflowed at their mouths in global routing, so
+they are 140 um high, which the core height allows. Placement regions hold
+the south band and the east column during global placement and are
+released before legalisation, since the legaliser keeps the later repair
+and clock buffers out of any region. Each channel's cells are then moved
+into it where the placer left them outside, and repair buffers are kept to
+the channel that their chain serves or moved to the column's east edge.
 
 12 Timing
 =========

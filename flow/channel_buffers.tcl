@@ -76,8 +76,10 @@ proc keep_buffers_in_channels {} {
     }
 
     # A point is west of the column, east of it or above it, in a channel,
-    # or over a macro.
-    set where [list apply {{x y column_x0 column_x1 column_y0 column_y1 channels} {
+    # or over a macro. A macro's pins lie on the edge that faces its
+    # channel, so a point within a few microns of a channel counts as in it.
+    set reach [expr {round(12.0 * $dbu)}]
+    set where [list apply {{x y column_x0 column_x1 column_y0 column_y1 channels reach} {
         if {$x < $column_x0} {
             return west
         }
@@ -86,7 +88,7 @@ proc keep_buffers_in_channels {} {
         }
         set index 0
         foreach channel $channels {
-            if {$y >= [lindex $channel 0] && $y <= [lindex $channel 1]} {
+            if {$y >= [lindex $channel 0] - $reach && $y <= [lindex $channel 1] + $reach} {
                 return $index
             }
             incr index
@@ -104,7 +106,7 @@ proc keep_buffers_in_channels {} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set here [{*}$where $x $y $column_x0 $column_x1 $column_y0 $column_y1 $channels]
+        set here [{*}$where $x $y $column_x0 $column_x1 $column_y0 $column_y1 $channels $reach]
         if {$here in {west east}} {
             continue
         }
@@ -126,7 +128,7 @@ proc keep_buffers_in_channels {} {
             }
             set end_x [expr {([$end_box xMin] + [$end_box xMax]) / 2}]
             set end_y [expr {([$end_box yMin] + [$end_box yMax]) / 2}]
-            set place [{*}$where $end_x $end_y $column_x0 $column_x1 $column_y0 $column_y1 $channels]
+            set place [{*}$where $end_x $end_y $column_x0 $column_x1 $column_y0 $column_y1 $channels $reach]
             if {[string is integer $place]} {
                 if {$place ni $served} {
                     lappend served $place

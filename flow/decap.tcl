@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Decaps placed after routing meet its Metal1 and break the kit's Metal1
-# spacing, while placed before it they are routed round. The narrow gaps
-# left get plain fillers after routing.
-filler_placement {sg13g2_decap_8 sg13g2_decap_4}
+# spacing, while placed before it they are routed round. Gaps of an odd
+# number of sites take a plain filler as well, since the placer must close
+# every gap.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 puts "Decaps: [llength [lsearch -all -regexp [lmap inst [[ord::get_db_block] getInsts] {[[$inst getMaster] getName]}] {^sg13g2_decap_}]] placed"

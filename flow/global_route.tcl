@@ -19,6 +19,34 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # ----------------------------------------------------------------------------
+# setup repair on global-route parasitics
+# ----------------------------------------------------------------------------
+# The step runs with the slow corner alone. Long nets in the east column
+# read about 1.8 ns slower here than on placement parasitics (r009), mostly
+# single gates left driving several hundred microns. Hold was repaired mode
+# by mode at the tree stage and is not touched.
+source [file join [file dirname [info script]] unchain.tcl]
+source [file join [file dirname [info script]] channel_buffers.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+repair_design_helper
+keep_buffers_in_channels
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup -skip_buffer_removal
+remove_rebuffer_chains
+keep_buffers_in_channels
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+
+# ----------------------------------------------------------------------------
 # antennas
 # ----------------------------------------------------------------------------
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)

@@ -56,9 +56,11 @@ set ::macro_row $row_height
 # The macros block every vertical layer, so the column is a wall from the
 # frame buffers to the taps. The west lane carries the sample bus and the
 # control nets between the south band and the channels, about 450 of them.
+# Channels of 100 um overflowed at their mouths in global routing (r008),
+# so they take 140 um of the height that the column leaves free at the top.
 set lane    100.0
 set south   200.0
-set channel 100.0
+set channel 140.0
 set column_x [expr {$core_x0 + [snap_up $lane $site_width]}]
 
 # The column stands on the core's south edge, frame buffers first, facing
