@@ -39,8 +39,9 @@ CTS_INPUTS       = flow/config.mk flow/cts_repair.tcl flow/clock_balance.tcl flo
                    flow/mode_repair.tcl \
                    $(wildcard constraints/*.sdc)
 ROUTE_INPUTS     = flow/config.mk flow/global_route.tcl flow/grt_layers.tcl \
-                   flow/channel_buffers.tcl flow/unchain.tcl
+                   flow/channel_buffers.tcl
 DROUTE_INPUTS    = flow/config.mk flow/decap.tcl
+ECO_INPUTS       = flow/config.mk flow/eco.tcl flow/unchain.tcl $(wildcard constraints/*.sdc)
 FINAL_INPUTS     = flow/config.mk
 
 $(STAMPS)/synth: FORCE
@@ -61,8 +62,11 @@ $(STAMPS)/route: $(STAMPS)/cts FORCE
 $(STAMPS)/droute: $(STAMPS)/route FORCE
 	@flow/stamp.sh $@ $(STAMPS)/route $(DROUTE_INPUTS)
 
-$(STAMPS)/final: $(STAMPS)/droute FORCE
-	@flow/stamp.sh $@ $(STAMPS)/droute $(FINAL_INPUTS)
+$(STAMPS)/eco: $(STAMPS)/droute FORCE
+	@flow/stamp.sh $@ $(STAMPS)/droute $(ECO_INPUTS)
+
+$(STAMPS)/final: $(STAMPS)/eco FORCE
+	@flow/stamp.sh $@ $(STAMPS)/eco $(FINAL_INPUTS)
 
 # ----------------------------------------------------------------------------
 # stages
@@ -114,8 +118,20 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
 ROUTE_CORES = 12
 
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(STAMPS)/droute $(RESULTS)/5_1_grt.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/droute $(RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
+
+# The routed ECO repairs setup at the slow corner and then hold at the fast
+# one, on extracted wires, and reroutes only the nets that it touched.
+ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl NUM_CORES=$(ROUTE_CORES)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_3_fillcell.odb
+	ECO_MODE=func ECO_KIND=setup ECO_INPUT=$(RESULTS)/5_3_fillcell.odb \
+	    ECO_OUTPUT=$(RESULTS)/5_4_eco_setup.odb $(ECO) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_setup
+	ECO_MODE=func ECO_KIND=hold ECO_INPUT=$(RESULTS)/5_4_eco_setup.odb \
+	    ECO_OUTPUT=$(RESULTS)/5_5_eco_hold.odb $(ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_5_eco_hold
+	cp $(RESULTS)/5_5_eco_hold.odb $@
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/final $(RESULTS)/5_route.odb
@@ -159,7 +175,7 @@ model:
 	python3 model/leola_model.py --check
 
 bench:
-	signoff run signoff/leola_mud.toml -j 8 --only lock,design,bench,mutants \
+	signoff run signoff/leola_mud.toml -j 8 --only lock,design,bench,mutants,coverage \
 	    --out build/signoff/bench
 
 early: $(RESULTS)/3_place.odb

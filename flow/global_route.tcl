@@ -25,7 +25,6 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
 # read about 1.8 ns slower here than on placement parasitics (r009), mostly
 # single gates left driving several hundred microns. Hold was repaired mode
 # by mode at the tree stage and is not touched.
-source [file join [file dirname [info script]] unchain.tcl]
 source [file join [file dirname [info script]] channel_buffers.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -38,8 +37,9 @@ global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
+# Chained rebuffers are left in: removing a buffer while the router holds
+# its nets stops the session (signal 11 in GlobalRouter::removeNet).
 repair_timing_helper -setup -skip_buffer_removal
-remove_rebuffer_chains
 keep_buffers_in_channels
 global_route -start_incremental
 detailed_placement

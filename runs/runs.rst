@@ -79,3 +79,21 @@ placement parasitics. Hold is the worst of the fast and slow corners.
      - 27,952 (20 of 30 iterations)
      - not run
      - 1,112,742 (cells, 58.0%)
+   * - r007
+     - 60c87da
+     - global route (stopped)
+     - +0.05
+     - 0.00
+     - +0.11
+     - 9,826 (20 of 30 iterations)
+     - not run
+     - 1,102,566 (cells, 55.8%)
+   * - r008
+     - 2d2dd90
+     - global route (stopped)
+     - +0.03
+     - 0.00
+     - +0.12
+     - 3,490 (20 of 30 iterations)
+     - not run
+     - not recorded
