@@ -8,4 +8,10 @@
 # every gap.
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-puts "Decaps: [llength [lsearch -all -regexp [lmap inst [[ord::get_db_block] getInsts] {[[$inst getMaster] getName]}] {^sg13g2_decap_}]] placed"
+set decaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        incr decaps
+    }
+}
+puts "Decaps: $decaps placed"
