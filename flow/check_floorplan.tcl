@@ -73,7 +73,7 @@ foreach key {u_fb0 u_fb1 u_ws0 u_ws1 u_ws2 u_ws3 u_ws4 u_ws5 u_ws6 u_ws7 u_tap0 
 }
 
 # Each pair faces its channel: the lower macro in FS, the upper in N, with
-# 100 um between them.
+# 140 um between them, rounded up to whole rows.
 foreach {lower upper} {u_fb0 u_fb1 u_ws0 u_ws1 u_ws2 u_ws3 u_ws4 u_ws5 u_ws6 u_ws7 u_tap0 u_tap1} {
     if {![dict exists $macros $lower] || ![dict exists $macros $upper]} {
         continue
@@ -84,8 +84,8 @@ foreach {lower upper} {u_fb0 u_fb1 u_ws0 u_ws1 u_ws2 u_ws3 u_ws4 u_ws5 u_ws6 u_w
         fail "$lower and $upper are [$low getOrient] and [$high getOrient], not FS and N"
     }
     set channel [um [expr {[[$high getBBox] yMin] - [[$low getBBox] yMax]}]]
-    if {$channel < 100.0 || $channel > 110.0} {
-        fail [format "channel between %s and %s is %.1f um, not 100" $lower $upper $channel]
+    if {$channel < 140.0 || $channel > 140.0 + 2 * 3.78} {
+        fail [format "channel between %s and %s is %.1f um, not 140" $lower $upper $channel]
     }
 }
 
@@ -122,11 +122,11 @@ foreach inst [$block getInsts] {
 # below the frame buffers, except the symbol clock divider and its mux and
 # reset synchroniser, which sit by the output unit, and the BIST collars.
 # The decision, residual, output and engine units stay east of the macro
-# column, except the port and capture registers and the tap ports. Regions
-# steer global placement and are then released, so the cells are judged by
-# where they lie, with a margin for legalisation. Buffers, delay cells and
-# inverters are left out, since the repair and tree steps place them along
-# the wires.
+# column, except the port and capture registers, their clock gates and the
+# tap ports. Regions steer global placement and are then released, so the
+# cells are judged by where they lie, with a margin for legalisation.
+# Buffers, delay cells and inverters are left out, since the repair and tree
+# steps place them along the wires.
 set column_right [$core xMin]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -156,7 +156,8 @@ foreach inst [$block getInsts] {
     }
     if {[regexp {^u_core/(u_dec|u_resid|u_out|u_xform)/} $name]
         && ![regexp {^u_core/u_dec/(u_tap_port|u_tap0|u_tap1)/} $name]
-        && ![regexp {^u_core/u_xform/u_port/(g_port|u_ws)} $name]} {
+        && ![regexp {^u_core/u_xform/u_port/(g_port|u_ws)} $name]
+        && !([regexp {^u_core/u_xform/u_port/[^/]+$} $name] && [regexp {^sg13g2_s?lgcp} [$master getName]])} {
         incr east_total
         if {[$box xMin] < $column_right - $east_slack} {
             incr east_out

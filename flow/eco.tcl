@@ -47,7 +47,13 @@ proc net_pins {block} {
     return $pins
 }
 
-remove_fillers
+# The plain fillers make room for the repair. The decaps are fixed and stay,
+# since they were placed before routing and the wires run round them.
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
 set cells_before [cell_state $block]
 set pins_before  [net_pins $block]
 global_route -start_incremental
