@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
 
-.PHONY: all synth floorplan place cts grt route final gds check check-bad model bench early ci \
+.PHONY: all synth floorplan place cts grt route eco final gds check check-bad model bench early ci \
         signoff clean-flow FORCE
 all: check
 
@@ -41,7 +41,6 @@ CTS_INPUTS       = flow/config.mk flow/cts_repair.tcl flow/clock_balance.tcl flo
 ROUTE_INPUTS     = flow/config.mk flow/global_route.tcl flow/grt_layers.tcl \
                    flow/channel_buffers.tcl
 DROUTE_INPUTS    = flow/config.mk flow/decap.tcl
-ECO_INPUTS       = flow/config.mk flow/eco.tcl flow/unchain.tcl $(wildcard constraints/*.sdc)
 FINAL_INPUTS     = flow/config.mk
 
 $(STAMPS)/synth: FORCE
@@ -62,11 +61,8 @@ $(STAMPS)/route: $(STAMPS)/cts FORCE
 $(STAMPS)/droute: $(STAMPS)/route FORCE
 	@flow/stamp.sh $@ $(STAMPS)/route $(DROUTE_INPUTS)
 
-$(STAMPS)/eco: $(STAMPS)/droute FORCE
-	@flow/stamp.sh $@ $(STAMPS)/droute $(ECO_INPUTS)
-
-$(STAMPS)/final: $(STAMPS)/eco FORCE
-	@flow/stamp.sh $@ $(STAMPS)/eco $(FINAL_INPUTS)
+$(STAMPS)/final: $(STAMPS)/droute FORCE
+	@flow/stamp.sh $@ $(STAMPS)/droute $(FINAL_INPUTS)
 
 # ----------------------------------------------------------------------------
 # stages
@@ -118,20 +114,20 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
 ROUTE_CORES = 12
 
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/droute $(RESULTS)/5_1_grt.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
+$(RESULTS)/5_route.odb: $(STAMPS)/droute $(RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The routed ECO repairs setup at the slow corner and then hold at the fast
-# one, on extracted wires, and reroutes only the nets that it touched.
+# The routed ECO repairs setup and hold at the slow corner and then hold at
+# the fast one, on extracted wires, and reroutes only the nets that it
+# touched. It is not part of the chain: this build's detailed router stops
+# on the routed database's own wires at the macro pins (DRT-1010, r009).
 ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl NUM_CORES=$(ROUTE_CORES)
 
-$(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_3_fillcell.odb
-	ECO_MODE=func ECO_KIND=setup ECO_INPUT=$(RESULTS)/5_3_fillcell.odb \
-	    ECO_OUTPUT=$(RESULTS)/5_4_eco_setup.odb $(ECO) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_setup
-	ECO_MODE=func ECO_KIND=hold ECO_INPUT=$(RESULTS)/5_4_eco_setup.odb \
+eco: $(RESULTS)/5_route.odb
+	ECO_MODE=func ECO_KIND=slow ECO_INPUT=$(RESULTS)/5_route.odb \
+	    ECO_OUTPUT=$(RESULTS)/5_4_eco_slow.odb $(ECO) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_slow
+	ECO_MODE=func ECO_KIND=hold ECO_INPUT=$(RESULTS)/5_4_eco_slow.odb \
 	    ECO_OUTPUT=$(RESULTS)/5_5_eco_hold.odb $(ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_5_eco_hold
-	cp $(RESULTS)/5_5_eco_hold.odb $@
-	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/final $(RESULTS)/5_route.odb

@@ -3,7 +3,6 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source [file join [file dirname [info script]] unchain.tcl]
 
 # Each session loads one corner and one mode, as at the tree stage, and
 # times the routed wires from their extraction. Only the nets whose pins
@@ -58,12 +57,13 @@ set cells_before [cell_state $block]
 set pins_before  [net_pins $block]
 global_route -start_incremental
 
+# At the slow corner setup and hold are repaired together, since the
+# macros' hold times are longest there (up to 1.05 ns).
 if {$kind eq "hold"} {
     repair_timing_helper -hold
 } else {
     repair_design_helper
-    repair_timing_helper -setup -skip_buffer_removal
-    remove_rebuffer_chains
+    repair_timing_helper -skip_buffer_removal
 }
 detailed_placement
 

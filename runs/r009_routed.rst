@@ -1,0 +1,94 @@
+.. ==========================================================================
+.. r009_routed.rst  First routed run: 140 um channels, routed ECO
+.. ==========================================================================
+
+=====================================
+r009 First routed run and its ECO
+=====================================
+
+1 Result
+========
+
+Run r009 is the first to reach detailed routing and GDS. The channels are
+140 um high, and each channel's port and capture registers, clock gates,
+BIST collars and, for the frame buffers, the sample unit are moved into it
+after global placement. Global routing finished with no overflow, and
+detailed routing converged to no violation in 21 minutes at twelve
+threads. The RTL is that of r007 (commit 032dece).
+
+.. image:: r009_route.png
+   :width: 480
+
+2 Figures
+=========
+
+The figures are listed below against r008. Timing is func mode; after the
+tree with placement parasitics, at global route with its estimate, and
+after routing with extraction by OpenRCX, each at one corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - r008
+     - r009
+   * - overflow, five iterations
+     - 9,609
+     - 848
+   * - overflow at the end
+     - 3,490 (stopped after 20)
+     - 0 (after 15)
+   * - setup WNS after the tree stage
+     - +0.03 ns
+     - -0.19 ns
+   * - setup WNS at global route, before and after its repair
+     - not run
+     - -2.38 ns, +0.05 ns
+   * - setup WNS after routing, slow
+     - not run
+     - +1.43 ns
+   * - hold WNS after routing, slow and fast
+     - not run
+     - -0.88 ns, -0.36 ns
+   * - detailed-route violations, first and last iteration
+     - not run
+     - 31,009, 0
+   * - antenna violations after routing
+     - not run
+     - 0
+
+3 Faults met on the way
+=======================
+
+Global routing first read setup 1.8 ns worse than placement parasitics,
+on single gates left driving several hundred microns in the east column
+(an o21ai_1 into 0.188 pF, 2.2 ns). The global-route step now repairs
+design rules and setup at the slow corner. Removing chained rebuffers
+under the router stopped the session (signal 11 in
+``GlobalRouter::removeNet``), so the chains stay at that step.
+
+The decap step filled every gap, and the antenna repair after routing then
+could not place its diodes:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 25 antenna violations.
+   [INFO DPL-0034] Detailed placement failed on the following 39 instances:
+   [INFO DPL-0035]  ANTENNA_150
+
+Decaps now take only the part of each gap beyond its first eight sites.
+The rerun found no antenna violation after routing. The decap step also
+first failed on a gap of an odd number of sites, and on a name called as a
+command.
+
+4 Hold after routing
+====================
+
+Hold misses after routing lie on the macros' inputs: the frame buffers'
+BIST inputs from their collars (-0.88 ns slow, -0.36 ns fast) and the
+working-store inputs (-0.22 ns slow, -0.08 ns fast). The macros' hold
+times are longest at the slow corner, which the tree stage repaired on
+placement parasitics only. The routed ECO (``flow/eco.tcl``) repairs setup
+and hold at the slow corner and then hold at the fast one, on extracted
+wires, and reroutes only the nets that it touched.
