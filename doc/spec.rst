@@ -964,7 +964,23 @@ and the bond-pad and seal-ring offset of 140 um on each side give 2,640 um.
 The core uses the height that the ring leaves, about 1,920 um. Its width
 follows from the cell area at 56% utilisation, macros included, with every
 flop counted at the scan flop's area (63.5 um2 against 49.0) and the clock
-tree and repair allowance added. The die is fixed at RTL freeze.
+tree and repair allowance added, 25% of the cell area. The die is fixed at
+RTL freeze, with the outline below (run r009, utilisation 56.0% after
+routing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Outline
+     - Size (um)
+     - Area (um2)
+   * - die
+     - 2,462.0 x 2,666.0
+     - 6,563,692
+   * - core
+     - 1,741.9 x 1,939.1
+     - 3,377,827
 
 11.2 Macro placement
 --------------------

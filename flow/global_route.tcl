@@ -19,15 +19,12 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # ----------------------------------------------------------------------------
-# setup and hold repair on global-route parasitics
+# setup repair on global-route parasitics
 # ----------------------------------------------------------------------------
 # The step runs with the slow corner alone. Long nets in the east column
 # read about 1.8 ns slower here than on placement parasitics (r009), mostly
-# single gates left driving several hundred microns. The macros' clock pins
-# sit at the ends of the channels' clock wires, which placement parasitics
-# underrate, and after routing their inputs missed hold at the slow corner,
-# where the macros' hold times are longest (r009: -0.88 ns on the frame
-# buffers' BIST inputs), so hold is repaired here too.
+# single gates left driving several hundred microns. Hold was repaired mode
+# by mode at the tree stage and is not touched.
 source [file join [file dirname [info script]] channel_buffers.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -48,13 +45,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
-
-estimate_parasitics -global_routing
-repair_timing_helper -hold
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_hold.rpt
 
 # ----------------------------------------------------------------------------
 # antennas

@@ -55,6 +55,47 @@ name = "mbist"
 sdc  = ["constraints/leola_mud_mbist.sdc"]
 
 # ----------------------------------------------------------------------------
+# scan inserted after synthesis
+# ----------------------------------------------------------------------------
+# The flow swaps every flop for its scan twin and stitches four chains, whose
+# outputs it muxes onto sym_data[3:0] under test_mode. The functional mode
+# holds both test inputs low.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["sym_data[0]", "sym_data[1]", "sym_data[2]", "sym_data[3]"]
+stage  = "layout"
+reason = "scan chains and their output muxes are added by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# clock-domain crossings
+# ----------------------------------------------------------------------------
+# Every event between domains is a toggle or a level into a two-flop
+# synchroniser, and every status bit that the ring reads is one too.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_mbist.busy", "u_core.u_mbist.done", "u_core.u_mbist.failed", "u_core.u_mbist.u_collar_fb0.failed", "u_core.u_mbist.u_collar_fb1.failed", "u_core.u_mbist.u_collar_tap0.failed", "u_core.u_mbist.u_collar_tap1.failed", "u_core.u_mbist.u_collar_ws*.failed", "u_core.u_ring.bist_start_toggle", "u_core.u_ring.bist_stop_toggle", "u_core.u_ring.cfg_ack", "u_core.u_ring.cfg_core", "u_core.u_ring.cfg_toggle", "u_core.u_ring.tap_ack", "u_core.u_ring.tap_toggle", "u_core.u_smp_in.free_toggle", "u_core.u_smp_in.g_chan[*].done_event", "u_core.u_smp_in.g_chan[*].long_event", "u_core.u_smp_in.g_chan[*].ovf_event", "u_core.u_smp_in.g_chan[*].short_event", "u_core.u_smp_in.g_chan[*].start_event"]
+reason = "toggles, levels and status bits, each into its own two-flop synchroniser (mud_sync)"
+
+# The pad reset and the domain reset requests assert asynchronously and
+# release through a reset synchroniser in each domain.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_core.u_clkrst.smp_running", "u_core.u_clkrst.u_core_state_sync.sync_out", "u_core.u_clkrst.u_smp_state_sync.sync_out", "u_core.u_mbist.busy", "u_core.u_ring.ctrl"]
+reason = "pad reset and domain reset requests into the reset synchronisers (mud_rst_sync)"
+
+# Data held stable in the sending domain while its request toggle crosses,
+# and read only on the synchronised toggle's edge.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_smp_in.g_chan[*].done_event_slot", "u_core.u_smp_in.g_chan[*].fill_slot", "u_core.u_smp_in.g_chan[*].start_event_slot"]
+reason = "frame-buffer slot held with each interval event toggle; the sequencer takes it on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ring.cfg_hold", "u_core.u_ring.tap_hold"]
+reason = "ring configuration and tap words held until the synchronised request toggle loads them into the core domain"
+
+# ----------------------------------------------------------------------------
 # macros
 # ----------------------------------------------------------------------------
 [[macro]]
