@@ -185,7 +185,7 @@ early: $(RESULTS)/3_place.odb
 # then the sign-off command judges the layout and the project's own checks
 # measure what it does not. Both run in full before the target fails.
 OWN_CHECKS = scan-shift reset-x idle-macros power gate-coverage utilisation \
-             clock-tree pad-sides tm2-spacing
+             clock-tree pad-sides tm2-spacing signal-layers
 
 signoff: gds
 	failed=0; \

@@ -8,6 +8,7 @@
 LAYOUT_RESULTS   ?= $(CURDIR)/build/flow/results/ihp-sg13g2/leola_mud/$(or $(FLOW_VARIANT),base)
 LAYOUT_ODB       ?= $(LAYOUT_RESULTS)/6_final.odb
 LAYOUT_GDS       ?= $(LAYOUT_RESULTS)/6_final.gds
+LAYOUT_DEF       ?= $(LAYOUT_RESULTS)/6_final.def
 SIGNOFF_OUT      ?= $(CURDIR)/build/signoff/leola_mud
 SPEF_SLOW        ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 SPEF_TYP         ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
@@ -26,8 +27,8 @@ LAYOUT_MAKE   = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 export OPENROAD_EXE PYTHON_EXE
 
 .PHONY: layout-checks power gate-coverage utilisation clock-tree clock-tree-corner pad-sides tm2-spacing \
-        layout-checks-bad power-bad gate-coverage-bad utilisation-bad clock-tree-bad \
-        pad-sides-bad tm2-spacing-bad
+        signal-layers layout-checks-bad power-bad gate-coverage-bad utilisation-bad clock-tree-bad \
+        pad-sides-bad tm2-spacing-bad signal-layers-bad
 
 # ----------------------------------------------------------------------------
 # check runner
@@ -64,7 +65,7 @@ endef
 # ----------------------------------------------------------------------------
 # checks
 # ----------------------------------------------------------------------------
-layout-checks: power gate-coverage utilisation clock-tree pad-sides tm2-spacing
+layout-checks: power gate-coverage utilisation clock-tree pad-sides tm2-spacing signal-layers
 
 power:
 	$(call layout_check,power,$(LAYOUT_CHECK_OUT)/power.log, \
@@ -103,10 +104,18 @@ tm2-spacing:
 	    $(PYTHON_EXE) checks/tm2_spacing.py $(LAYOUT_GDS) \
 	    --report $(LAYOUT_CHECK_OUT)/tm2_spacing.txt)
 
+# Sign-off's routing check counts the bond pads' port pins on TopMetal2 as
+# signal routing, so this check holds the routed wires and vias alone to
+# Metal1 to Metal5.
+signal-layers:
+	$(call layout_check,signal_layers,$(LAYOUT_CHECK_OUT)/signal_layers.log, \
+	    $(PYTHON_EXE) checks/signal_layers.py $(LAYOUT_DEF))
+
 # ----------------------------------------------------------------------------
 # bad inputs
 # ----------------------------------------------------------------------------
-layout-checks-bad: power-bad gate-coverage-bad utilisation-bad clock-tree-bad pad-sides-bad tm2-spacing-bad
+layout-checks-bad: power-bad gate-coverage-bad utilisation-bad clock-tree-bad pad-sides-bad tm2-spacing-bad \
+                   signal-layers-bad
 
 power-bad:
 	@tests/cases/layout/busy_idle.sh $(ACTIVITY_DIR) $(LAYOUT_BAD)/activity
@@ -147,3 +156,8 @@ tm2-spacing-bad:
 	$(call layout_bad,tm2_spacing,$(LAYOUT_BAD)/tm2_spacing.log, \
 	    $(PYTHON_EXE) checks/tm2_spacing.py $(LAYOUT_BAD)/tm2_lines.gds, \
 	    markers=3$$)
+
+signal-layers-bad:
+	$(call layout_bad,signal_layers,$(LAYOUT_BAD)/signal_layers.log, \
+	    $(PYTHON_EXE) checks/signal_layers.py tests/cases/layout/net_on_topmetal.def, \
+	    net_high on TopMetal1)

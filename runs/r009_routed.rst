@@ -82,13 +82,38 @@ The rerun found no antenna violation after routing. The decap step also
 first failed on a gap of an odd number of sites, and on a name called as a
 command.
 
-4 Hold after routing
-====================
+4 Sign-off of the routed design
+===============================
 
-Hold misses after routing lie on the macros' inputs: the frame buffers'
-BIST inputs from their collars (-0.88 ns slow, -0.36 ns fast) and the
-working-store inputs (-0.22 ns slow, -0.08 ns fast). The macros' hold
-times are longest at the slow corner, which the tree stage repaired on
-placement parasitics only. The routed ECO (``flow/eco.tcl``) repairs setup
-and hold at the slow corner and then hold at the fast one, on extracted
-wires, and reroutes only the nets that it touched.
+The whole sign-off run on r009 (``signoff run -D variant=r009``) failed
+crossings and equivalence for want of configuration: no crossing was
+listed, and the scan that the flow inserts was not declared. With both
+entries written, each passed when run again alone (8 of 8 and 6 of 6
+items). The rest is listed in ``signoff/pending`` with its figures.
+
+Timing misses at sign-off differ from what the flow saw. The worst setup
+path (-3.36 ns, slow) runs through an a21oi_1 that drives 381 fF, two
+thirds of it coupling, with a 4.86 ns slew; global routing had estimated
+such nets at half that. Most slew misses (751 pins at the slow corner)
+are on the working-store port block's select nets, such as a nor3_2 that
+drives 71 loads with an 8.4 ns slew already at placement. The flow never
+repairs them: under the functional constraints' case analysis the timer
+finds no path through those nets, and the resizer passes them over, while
+sign-off still judges their slew. The next step is a flow SDC that leaves
+the test inputs free, as the tree and placement repair need, and
+design-rule repair with a slew margin.
+
+A routed timing session of the flow (OpenRCX extraction, one corner)
+showed hold misses on the macros' inputs (-0.88 ns slow), and the routed
+ECO (``flow/eco.tcl``) repaired them in the database (310 hold buffers),
+but its incremental detailed route stopped on wires that the first route
+had left at the macro pins:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(528.96, 635.88)
+   end=(531.36, 642.73), layer Metal2 on net net1006
+
+Sign-off's own hold misses lie elsewhere, on the symbol registers of the
+output unit and on shift-mode reset removal, so the ECO stays a separate
+target, and r009's database is the one judged.

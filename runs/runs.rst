@@ -10,7 +10,8 @@ Each run that decided something is listed below, with a record of its own.
 Timing is func mode at the slow corner with 5% OCV and 0.23 ns uncertainty.
 Before the clock tree it is read with ideal clocks and placement parasitics,
 and from r003 on it is read after the tree stage, with propagated clocks and
-placement parasitics. Hold is the worst of the fast and slow corners.
+placement parasitics, except r009, whose figures are sign-off's on the
+extracted layout. Hold is the worst of the fast and slow corners.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +98,12 @@ placement parasitics. Hold is the worst of the fast and slow corners.
      - 3,490 (20 of 30 iterations)
      - not run
      - not recorded
+   * - r009
+     - d19a296
+     - GDS, whole sign-off run
+     - -3.36 (sign-off, slow)
+     - -321.4
+     - -0.87 (sign-off, slow)
+     - 0
+     - 0 (router); see record
+     - 1,108,963 (cells, 56.0%)
