@@ -8,18 +8,19 @@ codes twice, and sends 8-bit I/Q soft symbols on a source-synchronous bus.
 The chip has 12 SRAM macros and 66 pads; the design is one flat level,
 `leola_mud`.
 
-<img src="runs/r006_tree.png" width="320" alt="Design after the clock tree, run r006">
+<img src="runs/r009_route.png" width="320" alt="Routed design, run r009">
 
-**Status: not signed off.** The RTL is complete and passes its testbench on
-the RTL and on the synthesised netlist. The flow runs through the clock tree,
-where setup and hold close on placement parasitics, and stops at global
-routing: the nets that the engine's port block runs between the working
-store's channels cannot cross the macros, and the router overflows there
-(27,952 after twenty iterations on run r006). Nothing has been
-detailed-routed, no GDS exists, and the sign-off checks of the layout have
-not run. Layout figures come from run r006 (the flow of commit 69d6319 on
-the RTL of commit 80c90fe) unless a row names another; testbench and mutant
-figures from the CI run of commit b38208d.
+**Status: not signed off.** The full design has been routed, streamed with
+its seal ring and density fill, and judged by a whole sign-off run in the
+three modes at the slow, typical and fast corners (run r009). Placement,
+antennas, the power grid, IR drop, power, crossings, equivalence, the
+gate-level and RTL comparisons and the testbench pass; setup, hold, slew,
+clock slew, DRC and LVS do not, and the misses stand in `signoff/pending`
+with their figures. DRC and LVS fail mostly on one cell row left under a
+frame buffer, whose Metal1 rails touch the macro's Metal1. Layout figures come
+from run r009 (the flow of commit d19a296 on the RTL of commit 032dece),
+and sign-off figures from the whole run on it with the configuration of
+commit 53dfaa2, unless a row names another source.
 
 ## Targets and results
 
@@ -29,19 +30,28 @@ The targets of the requirements are listed below against what was measured.
 |---|---|---|---|
 | Interval latency, last chip in to last symbol out (workload) | 3,325 cycles | 2,780 cycles | testbench run `workload` |
 | Worst latency over channel phase offsets | 3,325 cycles | 3,213 cycles | model sweep (`make model`) |
-| Testbench runs on the RTL | all pass | 11 of 11 | `signoff --only bench` |
-| Testbench runs on the synthesised netlist | all pass, 4 starts | 44 of 44 | `signoff --only gatesim`, r005 (final netlist not built) |
-| Mutants caught | 26 of 30, 14 of 20 in control | met (survivors listed by the run) | `signoff --only mutants` |
-| Line and branch coverage | 90% | 98.9% and 98.7% | `signoff --only coverage`, r005 |
-| Cells, synthesised | 96,000 (1.5 x 64,000) | 62,019 | `signoff --only size`, r005 |
-| Core clock, func, slow, after the tree (placement parasitics) | WNS >= 0 | +0.04 ns | r006 tree stage |
-| Hold, func, fast and slow, after the tree | >= 0 | +0.10 ns | r006 tree stage |
-| Register clock latency, mean by root gate | balanced | 3.46 to 4.00 ns | r006 tree stage |
-| Core utilisation | 56% | 58.0% after the tree | `make utilisation`, r006 (open) |
-| Flops behind clock gates, two levels | 90%, a root gate per unit | 96.1%, 88.4% behind a root gate | `make gate-coverage`, r006 (open: two gates in the sample unit) |
-| Pad sides | as specified | pass | `make pad-sides`, r006 |
-| Global-route overflow | 0 | 27,952 after 20 iterations | r006 (open; r005 32,347) |
-| Routing, DRC, LVS, antennas, IR drop, power ratios, sign-off timing | as specified | not run | open |
+| Testbench runs on the RTL | all pass | 11 of 11 | sign-off `bench`, r009 run |
+| Mutants caught | 26 of 30, 14 of 20 in control | met (survivors listed by the run) | sign-off `mutants` |
+| Line and branch coverage | 90% | 98.9% and 98.7% | sign-off `coverage`, also in CI |
+| Core clock, func, slow, extracted | WNS >= 0 | -3.36 ns, 394 endpoints | sign-off `slack`, r009 (open) |
+| Hold, every mode, slow and fast, extracted | >= 0 | -0.87 ns slow, -0.26 ns fast | sign-off `slack`, r009 (open) |
+| Slew, capacitance, fanout | Liberty limits | 751 slew, 81 capacitance pins over (slow) | sign-off `electrical`, r009 (open) |
+| Static IR drop | 2% a rail at 1.25 x full load | pass | sign-off `ir`, r009 |
+| Idle power against full load (standard cells) | at most 15% | 9.9% (3.36 of 33.93 mW) | `make power`, r009 |
+| One channel, 32 codes, against full load | at most 35% | 30.3% (10.26 mW) | `make power`, r009 |
+| Macro enables on idle cycles | none | none in the idle window | `make idle-macros`, r009 netlist |
+| Core utilisation | 56% | 56.0% after routing | `make utilisation`, r009 |
+| Flops behind clock gates, two levels | 90%, a root gate per unit | 95.8%, 88.5% behind a root gate | `make gate-coverage`, r009 |
+| Scan chains | four, nearly equal | 1,598, 1,599, 1,598, 1,599 flops, shift passes | `make scan-shift`, r009 netlist |
+| Control outputs after reset (Icarus) | none unknown | 104 of 104 known | `make reset-x`, r009 netlist |
+| Pad sides | as specified | pass | `make pad-sides`, r009 |
+| TopMetal2 spacing (TM2.bR) | no marker | 0 markers | `make tm2-spacing`, r009 GDS |
+| Global-route overflow | 0 | 0 | r009 |
+| Detailed-route violations, antennas | 0 | 0, 0 | r009, sign-off `routing`, `antenna` |
+| Signal wires and vias on Metal1 to Metal5 | none above | none above (1,162,996 segments) | `make signal-layers`, r009 DEF |
+| Clock insertion and skew, func | reported | clk 3.47 ns mean, 3.22 ns spread of all sinks at slow | `make clock-tree`, r009 |
+| Sign-off checks that pass on r009 | all | lock, design, bench, coverage, size, structure, placement, macros, grid, antenna, parasitics, corners, power, ir, sdc, constrained, exceptions, gatesim (final netlist), rtl; crossings and equiv after their configuration (see below) | whole run and `--only` reruns, r009 |
+| Sign-off checks that fail on r009 | none | slack, electrical, clocks, drc, lvs, routing (bond-pad ports, a fault of the check) | `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -52,47 +62,54 @@ Closed:
   DR-25);
 - the reference model with its layout, request-table and schedule checks,
   and the test vectors in `tests/cases/`;
-- the RTL of every unit and the top with its pads, at full size, with the
-  root gates of every unit that the specification lists, and assertions
-  that wait for reset;
-- the top-level testbench, whose eleven runs pass on the RTL and on the
-  synthesised netlist, and whose mutant score meets both bars;
-- constraints for the modes func, shift and mbist;
-- the flow through the clock tree: floorplan with a 100 um west lane and
-  the macro column on the south edge, pad ring, macro pairs, power grid,
-  scan chains, placement, root gates beside the clock pad, tree balance,
-  and hold repair in every mode, closing setup and hold on placement
-  parasitics;
-- seal ring, density fill and hand-off views as make targets
-  (`flow/gds_finish.py`, `flow/handoff.mk`), tried on a placed database only;
-- the project's own layout checks (`checks/layout.mk`), each with a bad
-  input that it fails on.
+- the RTL of every unit and the top with its pads, at full size, with a
+  root gate ahead of every unit's tree and second-level gates below them;
+- the top-level testbench, whose eleven runs pass on the RTL, with mutants
+  and coverage in CI;
+- constraints for the modes func, shift and mbist, with every crossing
+  listed by scheme for sign-off;
+- the flow to a sealed and filled GDS: floorplan with a 100 um west lane,
+  the macro column on the south edge with 140 um channels, pad ring,
+  power grid, four scan chains, placement steered by regions that are
+  released before legalisation, repair buffers kept to their channels,
+  root gates beside the clock pad with a balanced tree, hold repair in
+  every mode, setup repair at global route, decaps before routing and a
+  clean detailed route;
+- the project's own checks of the layout and the netlist
+  (`checks/layout.mk`, `checks/sim.mk`), each seen to fail on a bad input,
+  all passing on r009.
+
+RTL freeze: declared at commit 032dece, whose RTL the runs r007 to r009 were built
+from. On the final netlist of r009 the testbench passes from random starts
+(gatesim), the netlist matches the RTL (rtl) and the synthesised netlist
+(equiv), every crossing has its scheme, and the own scan, reset and idle
+simulations pass, so none of the misses calls for an RTL change. From here
+on an RTL change needs a reason from a report, a review or a failing test,
+recorded below. The die is 2,462.0 x 2,666.0 um (6,563,692 um2) and the
+core 1,741.9 x 1,939.1 um (3,377,827 um2), at 56.0% utilisation after
+routing (specification section 11.1).
+
+The whole sign-off run on r009 failed crossings, for want of `[[crossing]]`
+entries, and equivalence, for want of the `[[inserted]]` scan. With both
+written (commit 53dfaa2), each passed when run again alone on the same
+layout (8 of 8 and 6 of 6 items). `runs/signoff.csv` holds the figures of
+a recording run of the quicker checks; the DRC, LVS, IR, gate-level,
+mutant and RTL figures are those of the whole run and are not in it.
 
 Open:
 
-- global routing after the tree overflows over the working store, where
-  the port block's shared logic and auxiliary muxes drive port registers
-  in other channels across the macros (`runs/r006_south_band.rst`); the
-  next step holds that logic in the east column. Detailed routing, GDS and
-  every sign-off check of the layout wait for it;
-- core utilisation of 58.0% after the tree against 56%, since the repair
-  allowance of the floorplan is too small;
-- two second-level gates of the sample unit without a root gate above
-  them (the sample bus register and the event receivers on the free
-  sample clock);
-- the project's own netlist simulations (`checks/sim.mk`, each with a bad
-  input that it fails on) have not run on a final netlist. On the netlist
-  after the tree of run r004 (RTL of commit dfd3695) they gave: scan shift
-  through 4 chains of 1,598, 1,598, 1,597 and 1,598 flops with all-zero,
-  all-one and alternating patterns and no reset falling while shifting;
-  no unknown on 104 control outputs and macro enables after reset in
-  Icarus; no macro enable high in the idle run's window; activity of the
-  full-load, idle and partial runs with 95.1% of pins annotated (the clock
-  network is not traced, since Verilator stops on it). The idle check
-  judges from the window's start, after a tap command write that enables
-  u_tap1 for one cycle; the simulations start from all-zero flops and give
-  the divider a 10 ps clock-to-output delay;
-- RTL freeze is not declared, and coverage is not yet in CI.
+- setup, hold, slew and capacitance at sign-off (`signoff/pending`). The
+  working-store port block's select nets are never repaired by the flow,
+  since under the functional constraints' case analysis the timer finds no
+  path through them, and long east-column nets carry more coupling than
+  the flow's estimates (`runs/r009_routed.rst`). The next run gives the
+  flow an SDC that leaves the test inputs free, and repairs design rules
+  with a slew margin;
+- the routed ECO (`make eco`, `flow/eco.tcl`) repairs timing in the
+  database, but this build's detailed router stops on its own wires at the
+  macro pins (DRT-1010), so it is not part of the chain;
+- clock slew at the typical corner on 32 clock pins of the BIST collars,
+  and the port skew of the symbol clock divider in shift mode.
 
 Known weaknesses found by the unit tests and reviews, not yet covered:
 
@@ -103,6 +120,9 @@ Known weaknesses found by the unit tests and reviews, not yet covered:
 - an assertion of the sample crossing reset alone close to a clock edge can
   leave a job launch half taken, since the interval state resets
   asynchronously;
+- the own netlist simulations start from all-zero flops, give the divider
+  a 10 ps clock-to-output delay and do not trace the clock network, since
+  Verilator stops on it; the idle check judges from the window's start;
 - `flow/config.mk` is an input of every stage, so any change to it reruns
   the flow from synthesis.
 
@@ -117,9 +137,10 @@ Verilog, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the CI test command: installs what is missing and runs `make ci` |
-| `make ci` | model checks, `signoff --only lock,design,bench,mutants`, the flow through placement, the placed checks and `signoff --early` |
+| `make ci` | model checks, `signoff --only lock,design,bench,mutants,coverage`, the flow through placement, the placed checks with a bad input, and `signoff --early` |
 | `make model` | the reference model's code-set, layout, request-table, schedule and vector checks |
 | `make place`, `cts`, `grt`, `route`, `final`, `gds` | the flow in `build/flow`, each stage rerun when its inputs' content changes |
+| `make eco` | the routed ECO on the routed database (stops on DRT-1010, see above) |
 | `make check` | constraint, macro, supply, floorplan and scan checks on the placed design |
 | `make signoff` | the flow to GDS, then `signoff run` and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC in `build/handoff` |
