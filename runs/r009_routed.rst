@@ -86,10 +86,11 @@ command.
 ===============================
 
 The whole sign-off run on r009 (``signoff run -D variant=r009``) failed
-crossings and equivalence for want of configuration: no crossing was
-listed, and the scan that the flow inserts was not declared. With both
-entries written, each passed when run again alone (8 of 8 and 6 of 6
-items). The rest is listed in ``signoff/pending`` with its figures.
+crossings, equivalence and the comparison with the RTL for want of
+configuration: no crossing was listed, and the scan that the flow inserts
+was not declared. With both entries written, each passed when run again
+alone (8 of 8, 6 of 6 and 7 of 7 items). The rest is listed in
+``signoff/pending`` with its figures.
 
 Timing misses at sign-off differ from what the flow saw. The worst setup
 path (-3.36 ns, slow) runs through an a21oi_1 that drives 381 fF, two

@@ -105,5 +105,5 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - -321.4
      - -0.87 (sign-off, slow)
      - 0
-     - 0 (router); see record
+     - 1,704 (deck), 0 (router)
      - 1,108,963 (cells, 56.0%)

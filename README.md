@@ -89,10 +89,12 @@ recorded below. The die is 2,462.0 x 2,666.0 um (6,563,692 um2) and the
 core 1,741.9 x 1,939.1 um (3,377,827 um2), at 56.0% utilisation after
 routing (specification section 11.1).
 
-The whole sign-off run on r009 failed crossings, for want of `[[crossing]]`
-entries, and equivalence, for want of the `[[inserted]]` scan. With both
-written (commit 53dfaa2), each passed when run again alone on the same
-layout (8 of 8 and 6 of 6 items). `runs/signoff.csv` holds the figures of
+The whole sign-off run on r009 (verdict SIGNOFF FAIL) failed crossings,
+for want of `[[crossing]]` entries, and the comparisons with the
+synthesised netlist and the RTL, for want of the `[[inserted]]` scan. With
+both written (commit 53dfaa2), each passed when run again alone on the same
+layout (crossings 8 of 8, equiv 6 of 6, rtl 7 of 7 items, with 26 of 22,528
+compare points resting on random cycles). `runs/signoff.csv` holds the figures of
 a recording run of the quicker checks; the DRC, LVS, IR, gate-level,
 mutant and RTL figures are those of the whole run and are not in it.
 
@@ -109,7 +111,20 @@ Open:
   database, but this build's detailed router stops on its own wires at the
   macro pins (DRT-1010), so it is not part of the chain;
 - clock slew at the typical corner on 32 clock pins of the BIST collars,
-  and the port skew of the symbol clock divider in shift mode.
+  and the port skew of the symbol clock divider in shift mode;
+- DRC and LVS: one cell row (ROW_1) is left under the frame buffer u_fb0
+  when the west lane's rows are rebuilt, and its Metal1 rails touch the
+  macro's Metal1 (1,086 LVS faults, 1,658 M1.b and M1.e markers); two
+  NW.b1 markers; spacing and coverage of the own density fill in the east
+  column;
+- sign-off's routing check counts the bond pads' port pins on TopMetal2 as
+  signal routing (a fault of the check for a padded chip, listed as
+  `tool:`); `make signal-layers` stands in and finds no routed wire or via
+  above Metal5;
+- r009's last two stages (fill, final report, GDS and its seal ring and
+  fill) were run through the flow's own targets directly rather than
+  through `make`, since a script edit in between would have rerun global
+  routing; `make signoff` has not yet been run from a clean checkout.
 
 Known weaknesses found by the unit tests and reviews, not yet covered:
 
