@@ -179,7 +179,54 @@ foreach row [$block getRows] {
     incr cut_rows
 }
 
+# ----------------------------------------------------------------------------
+# rows under the macros
+# ----------------------------------------------------------------------------
+# The rows are cut here rather than left to the flow's row cutting, which
+# kept one row under the frame buffer u_fb0 (r009), whose Metal1 rails then
+# touched the macro's own Metal1 (LVS and M1.b at sign-off).
+set macro_boxes [lmap inst [dict values $macros] {$inst getBBox}]
+set split_rows 0
+foreach row [$block getRows] {
+    set box     [$row getBBox]
+    set site    [$row getSite]
+    set spacing [$row getSpacing]
+    set spans   {}
+    foreach macro $macro_boxes {
+        if {[$macro yMin] < [$box yMax] && [$macro yMax] > [$box yMin]
+            && [$macro xMin] < [$box xMax] && [$macro xMax] > [$box xMin]} {
+            lappend spans [list [$macro xMin] [$macro xMax]]
+        }
+    }
+    if {![llength $spans]} {
+        continue
+    }
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set x0     [$box xMin]
+    set x1     [$box xMax]
+    set y      [$box yMin]
+    odb::dbRow_destroy $row
+    set start $x0
+    set piece 0
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span macro_x0 macro_x1
+        set sites [expr {($macro_x0 - $start) / $spacing}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$piece $site $start $y $orient HORIZONTAL $sites $spacing
+            incr piece
+        }
+        set start [expr {max($start, $x0 + ($macro_x1 - $x0 + $spacing - 1) / $spacing * $spacing)}]
+    }
+    set sites [expr {($x1 - $start) / $spacing}]
+    if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$piece $site $start $y $orient HORIZONTAL $sites $spacing
+    }
+    incr split_rows
+}
+
 puts [format "Macros: column at x %.2f um, bands from y %.2f to %.2f um" $column_x $band_bottom $band_top]
+puts "Macros: $split_rows rows cut round the macros"
 puts "Macros: $members cells in the south band, $east_members in the east column"
 puts "Macros: $cut_rows rows cut back from the west lane"
 

@@ -112,10 +112,12 @@ Open:
   macro pins (DRT-1010), so it is not part of the chain;
 - clock slew at the typical corner on 32 clock pins of the BIST collars,
   and the port skew of the symbol clock divider in shift mode;
-- DRC and LVS: one cell row (ROW_1) is left under the frame buffer u_fb0
-  when the west lane's rows are rebuilt, and its Metal1 rails touch the
-  macro's Metal1 (1,086 LVS faults, 1,658 M1.b and M1.e markers); two
-  NW.b1 markers; spacing and coverage of the own density fill in the east
+- DRC and LVS: the flow's row cutting kept one cell row (ROW_1) under the
+  frame buffer u_fb0, and its Metal1 rails touch the macro's Metal1 (1,086
+  LVS faults, 1,658 M1.b and M1.e markers). The floorplan now cuts the rows
+  round the macros itself, which left no row under a macro on the placement
+  of run r011; that has not been routed or signed yet. Also open: two NW.b1
+  markers, and spacing and coverage of the own density fill in the east
   column;
 - sign-off's routing check counts the bond pads' port pins on TopMetal2 as
   signal routing (a fault of the check for a padded chip, listed as
