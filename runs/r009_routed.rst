@@ -97,12 +97,15 @@ path (-3.36 ns, slow) runs through an a21oi_1 that drives 381 fF, two
 thirds of it coupling, with a 4.86 ns slew; global routing had estimated
 such nets at half that. Most slew misses (751 pins at the slow corner)
 are on the working-store port block's select nets, such as a nor3_2 that
-drives 71 loads with an 8.4 ns slew already at placement. The flow never
-repairs them: under the functional constraints' case analysis the timer
-finds no path through those nets, and the resizer passes them over, while
-sign-off still judges their slew. The next step is a flow SDC that leaves
-the test inputs free, as the tree and placement repair need, and
-design-rule repair with a slew margin.
+drives 71 loads with an 8.4 ns slew already at placement. Their cone ends
+in tie cells of the output and decision units, which tie bits of the
+auxiliary ports, and synthesis that keeps the units' hierarchy does not
+carry those constants into the port block. The timer propagates them and
+finds no path through the nets, even unconstrained and with the test
+inputs' case analysis removed, so the resizer passes them over, while
+sign-off still judges their slew. The next step carries the constants
+across the hierarchy in synthesis, with design-rule repair at a slew
+margin.
 
 A routed timing session of the flow (OpenRCX extraction, one corner)
 showed hold misses on the macros' inputs (-0.88 ns slow), and the routed

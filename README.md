@@ -100,12 +100,16 @@ mutant and RTL figures are those of the whole run and are not in it.
 
 Open:
 
-- setup, hold, slew and capacitance at sign-off (`signoff/pending`). The
-  working-store port block's select nets are never repaired by the flow,
-  since under the functional constraints' case analysis the timer finds no
-  path through them, and long east-column nets carry more coupling than
-  the flow's estimates (`runs/r009_routed.rst`). The next run gives the
-  flow an SDC that leaves the test inputs free, and repairs design rules
+- setup, hold, slew and capacitance at sign-off (`signoff/pending`). Most
+  slew misses are on logic of the working-store port block whose output is
+  constant: the units that drive its auxiliary ports tie some of their bits
+  (tie cells in the output and decision units), and synthesis that keeps
+  the units' hierarchy does not carry those constants into the port block.
+  The timer propagates them and finds no path through such a net, so the
+  resizer passes it over (a nor3_2 into 71 loads, 8.4 ns slew), while
+  sign-off judges its slew. Long east-column nets also carry more coupling
+  than the flow's estimates (`runs/r009_routed.rst`). The next run carries
+  the constants across the hierarchy in synthesis and repairs design rules
   with a slew margin;
 - the routed ECO (`make eco`, `flow/eco.tcl`) repairs timing in the
   database, but this build's detailed router stops on its own wires at the
