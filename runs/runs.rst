@@ -107,3 +107,12 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - 0
      - 1,704 (deck), 0 (router)
      - 1,108,963 (cells, 56.0%)
+   * - r011
+     - 8a1fd0e
+     - GDS, sign-off of the deck, layout and timing checks
+     - -3.08 (sign-off, slow)
+     - -326.0
+     - -0.73 (sign-off, slow)
+     - 0
+     - 30 (deck), 0 (router)
+     - 1,107,724 (cells, 56.0%)

@@ -8,16 +8,20 @@ codes twice, and sends 8-bit I/Q soft symbols on a source-synchronous bus.
 The chip has 12 SRAM macros and 66 pads; the design is one flat level,
 `leola_mud`.
 
-<img src="runs/r009_route.png" width="320" alt="Routed design, run r009">
+<img src="runs/r011_route.png" width="320" alt="Routed design, run r011">
 
 **Status: not signed off.** The full design has been routed, streamed with
 its seal ring and density fill, and judged by a whole sign-off run in the
 three modes at the slow, typical and fast corners (run r009). Placement,
 antennas, the power grid, IR drop, power, crossings, equivalence, the
 gate-level and RTL comparisons and the testbench pass; setup, hold, slew,
-clock slew, DRC and LVS do not, and the misses stand in `signoff/pending`
-with their figures. DRC and LVS fail mostly on one cell row left under a
-frame buffer, whose Metal1 rails touch the macro's Metal1. Layout figures come
+clock slew and DRC do not, and the misses stand in `signoff/pending` with
+their figures. On r009, DRC and LVS failed mostly on one cell row left
+under a frame buffer, whose Metal1 rails touched the macro's Metal1. Run
+r011 (the flow of commit 8a1fd0e, built from synthesis to GDS by `make
+gds`) cuts the rows round the macros: its LVS passes and its DRC is down
+from 1,704 markers to 30, on a run of the deck, layout and timing checks
+alone. Layout figures come
 from run r009 (the flow of commit d19a296 on the RTL of commit 032dece),
 and sign-off figures from the whole run on it with the configuration of
 commit 53dfaa2, unless a row names another source.
@@ -52,6 +56,9 @@ The targets of the requirements are listed below against what was measured.
 | Clock insertion and skew, func | reported | clk 3.47 ns mean, 3.22 ns spread of all sinks at slow | `make clock-tree`, r009 |
 | Sign-off checks that pass on r009 | all | lock, design, bench, coverage, size, structure, placement, macros, grid, antenna, parasitics, corners, power, ir, sdc, constrained, exceptions, gatesim (final netlist), rtl; crossings and equiv after their configuration (see below) | whole run and `--only` reruns, r009 |
 | Sign-off checks that fail on r009 | none | slack, electrical, clocks, drc, lvs, routing (bond-pad ports, a fault of the check) | `signoff/pending` |
+| LVS | pass | pass (27 of 27 items, the pending row aside) | sign-off `lvs`, r011 |
+| DRC (kit deck with the extra rules) | no marker | 30 markers (r009: 1,704) | sign-off `drc`, r011 (open) |
+| Setup and hold, func, extracted | >= 0 | -3.08 ns setup, -0.73 ns hold slow, -0.29 ns fast | sign-off `slack`, r011 (open) |
 
 ## What is closed and what is open
 
@@ -116,13 +123,12 @@ Open:
   macro pins (DRT-1010), so it is not part of the chain;
 - clock slew at the typical corner on 32 clock pins of the BIST collars,
   and the port skew of the symbol clock divider in shift mode;
-- DRC and LVS: the flow's row cutting kept one cell row (ROW_1) under the
-  frame buffer u_fb0, and its Metal1 rails touch the macro's Metal1 (1,086
-  LVS faults, 1,658 M1.b and M1.e markers). The floorplan now cuts the rows
-  round the macros itself, which left no row under a macro on the placement
-  of run r011; that has not been routed or signed yet. Also open: two NW.b1
-  markers, and spacing and coverage of the own density fill in the east
-  column;
+- DRC: 30 markers on r011 (`runs/r011_rows.rst`): one M2.b, two NW.b1
+  (at the tap stores' top edge and beside u_fb0), and 27 from the own
+  density fill (filler spacing, and coverage under 25% in the east column's
+  800 um windows). The 1,658 M1.b and M1.e markers and the 1,086 LVS faults
+  of r009 came from a cell row that the flow's row cutting kept under
+  u_fb0; the floorplan now cuts the rows round the macros itself;
 - sign-off's routing check counts the bond pads' port pins on TopMetal2 as
   signal routing (a fault of the check for a padded chip, listed as
   `tool:`); `make signal-layers` stands in and finds no routed wire or via
