@@ -107,3 +107,8 @@ density = true
 [[goal]]
 figure = "bench_interval_cycles"
 max = 3325
+
+# die outline at RTL freeze: 2,462.0 x 2,666.0 um, core at 56%
+[[goal]]
+figure = "die_area_um2"
+max = 6563692
