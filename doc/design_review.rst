@@ -219,8 +219,8 @@ and the test or run that covers it.
        command near a decision pass, ``BIST_CTRL`` with both bits, reset
        bits set when BIST ends, BIST with ``smp_clk`` stopped.
      - low
-     - Each outcome or free order is stated (interface sections 4.2, 5.2
-       and 5.4).
+     - Each outcome or free order is stated (interface sections 4.2, 4.3,
+       5.2 and 5.4).
      - errors, taps and mbist runs
    * - DR-24
      - The SRAMs block Metal2 to Metal4 over their whole area, so the macro
@@ -243,3 +243,51 @@ and the test or run that covers it.
        lies east of it, below the east column and beside the clock pad
        (specification section 11.2).
      - global-route overflow and tree-stage timing in the run records
+   * - DR-26
+     - ``smp_reset`` asserted the reset of the sample crossing in both
+       domains between clock edges. The sequencer's launch reads the
+       interval state combinationally, so a reset close to a ``clk`` edge
+       could let one register take a launch that its neighbours missed
+       (busy set, slots not held), and sender toggles that reset before
+       their receivers could make a false event. ``core_reset`` and BIST
+       entry did the same to the sample side's write port and error
+       flags, and BIST entry to the ring side of the tap request.
+     - high
+     - Reset requests pass a two-flop synchroniser into each clock, so a
+       one-domain reset asserts just after an edge of that clock. Toggle
+       ends are reset by ``rst_n`` alone, the core crossing leaves reset
+       after the sample crossing, and the core then releases every slot
+       that the surviving job does not hold. A tap request and the core's
+       configuration survive a core reset (specification section 8.2,
+       interface section 5.3).
+     - reset_smp, reset_core and reset_all runs; directed sweep of a
+       sample reset across the launch handshake
+   * - DR-27
+     - Two errors of one kind on one channel less than about 125 ns apart
+       toggled the error flag twice before the ring's synchroniser sampled
+       it, so both were lost (chip 0 three times in three ``smp_clk``
+       cycles leaves ``ERRORS`` at 0).
+     - medium
+     - Each flag is a request toggle with an acknowledge from the ring, and
+       an error that comes before the acknowledge waits in a pending bit.
+       The worst delay to the register is 5 ``ring_clk`` cycles, or 10
+       behind an earlier error (specification section 8.3, interface
+       section 4.3).
+     - errors run; directed test of two errors at gaps from one
+       ``smp_clk`` cycle up
+   * - DR-28
+     - ``rst_n`` during a march cleared the BIST collars' enable registers
+       asynchronously, so a macro's BIST enable and memory enable fell
+       between clock edges, an access could be cut, and the port switch
+       lost the datasheet's free cycle. The functional enable registers
+       of every macro had the same asynchronous reset for the other
+       resets.
+     - medium
+     - No register at a macro pin has an asynchronous reset. Each loads its
+       idle value on the next edge of its clock, whose root gate is open in
+       reset, and a collar keeps its BIST enable one cycle after its last
+       access. The contents are undefined after a march, and ``STATUS``
+       and ``BIST_RESULT`` read 0 after the reset (specification section
+       9, interface section 5.4).
+     - mbist run; directed test of ``rst_n`` during a march followed by a
+       full march

@@ -140,6 +140,9 @@ a frame-buffer slot of that channel is free. The interval is complete at its
    * - chip 0 with no free slot
      - the interval is dropped and its chips ignored until the next chip 0;
        ``ERRORS.overflow`` of the channel is set
+   * - chip 0 after a reset, before the core has released a slot of that
+       channel (section 5.3)
+     - the interval is ignored, with no error
    * - chip 0 before the 128th chip of the previous interval
      - the partial interval is dropped and the new one starts in its slot;
        ``ERRORS.short`` is set
@@ -246,9 +249,49 @@ registers and unused addresses are ignored.
      - 11:0 failing macros: fb0, fb1, ws0 to ws7, tap0, tap1 from bit 0
 
 The active codes of a channel are ``first`` to ``last``; with ``first``
-above ``last`` no code is active. Every register resets to zero. A write of 1
-to an ``ERRORS`` bit clears it after bit 39 of the frame; an error event in
-that same ``ring_clk`` cycle sets the bit again, so no event is lost.
+above ``last`` no code is active. Every register resets to zero with
+``rst_n``. ``core_reset``, ``smp_reset`` and BIST leave ``CTRL``,
+``ERRORS``, ``CH_CFG0`` to ``CH_CFG3``, ``TAP_H0`` to ``TAP_H2`` and
+``TAP_CMD`` as they are.
+
+4.3 Error flags
+---------------
+
+Each ``ERRORS`` bit records that at least one error of its kind occurred on
+its channel since the bit was last cleared. An error is counted at the
+``smp_clk`` edge that samples the offending chip. Errors of one bit that
+follow each other closely are merged, but none is lost: the sample unit
+holds an error until the ring side has taken it, and an error that comes
+while an earlier one of the same bit is still crossing is held and sent
+after it. The timing is listed below, in ``ring_clk`` cycles of 100 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Bit set at the latest
+   * - error with no earlier error of that bit in the last 10 ``ring_clk``
+       cycles
+     - 5 ``ring_clk`` cycles after the ``smp_clk`` edge that samples the
+       chip
+   * - error while an earlier one of that bit is still crossing
+     - 10 ``ring_clk`` cycles after the ``smp_clk`` edge that samples the
+       chip
+
+The bit is set at a ``ring_clk`` edge, and a read returns it set when that
+edge comes before the edge that samples bit 7 of the read frame. With every
+synchroniser taking two edges, as in simulation, the two delays are at most
+4 and 7 ``ring_clk`` cycles.
+
+A write of 1 to an ``ERRORS`` bit clears it at the edge that samples bit 39
+of the frame, so a read frame that starts after that edge reads 0 unless a
+new error has set the bit since. An error that sets the bit at that same
+edge leaves it set. An error that is still crossing when the clear takes
+effect sets the bit again when it arrives, within the delays above. A
+write of 0 leaves a bit as it is. ``core_reset``, ``smp_reset`` and BIST
+neither set nor clear an error, and an error still crossing at such a reset
+is kept; only ``rst_n`` clears the errors, including those still crossing.
 
 5 Requests that meet
 ====================
@@ -291,28 +334,113 @@ The effect of each reset alone is listed below.
    * - Reset
      - Outcome
    * - ``rst_n``
-     - every domain and register resets; the minimum low time is 400 ns
+     - every domain and register resets, and errors still crossing are
+       dropped; the minimum low time is 400 ns
    * - ``core_reset``
      - the job in progress and every ready interval are dropped, the output
        stops with ``sym_valid`` at 0, and the frame-buffer slots of all
-       channels are released when the core leaves reset; the sample side
+       channels are released after the core leaves reset; the sample side
        drops the intervals in progress and starts again at the next chip 0
-       after release. Ring registers keep their values, and the core takes
-       the configuration again at release. A pending tap write waits
+       that finds a released slot. Ring registers keep their values, the
+       core keeps its copy of the configuration, and a pending tap write
+       waits and is made after the release
    * - ``smp_reset``
      - the sample side and its slot state are cleared, and intervals in
        progress are dropped; ready intervals that no job has taken are
        dropped, while the job in progress completes and sends its symbols.
-       Chips are ignored until the next chip 0 after release
+       Chips are ignored until the next chip 0 that finds a released slot
    * - ``ring_clk`` stopped
      - no effect on processing
 
-Both sides of each crossing are held in reset while either domain is, and
-events in flight are dropped, so no reset makes a false interval or symbol.
-A release counts from the rising edge of ``rst_n``, or from the end of the
-ring frame that clears ``core_reset`` or ``smp_reset``. A ring frame is
-accepted from the first ``ring_clk`` edge after a release, and a chip 0 from
-100 ns after it; a chip 0 inside that window may be refused or accepted.
+Both sides of each crossing stay consistent through every reset, so no reset
+makes a false interval, a false error or a symbol, and no frame-buffer slot
+is lost. The ring and the sample bus keep accepting transfers at their ports,
+but a chip is taken only while the sample side and the crossing state behind
+it are out of reset.
+
+The delays of ``core_reset`` and ``smp_reset`` are counted from the
+``ring_clk`` edge that samples bit 39 of the ``CTRL`` write that sets or
+clears the bit (edge R), and are listed below. Each upper limit allows one
+extra edge for every synchroniser on the path. The figure for simulation is
+the one reached when every synchroniser takes exactly two edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Event after edge R
+     - At the latest
+     - In simulation
+   * - core domain in reset: ``sym_valid`` is 0, no symbol is sent
+     - 3rd ``clk`` edge, 23 ns
+     - 2nd ``clk`` edge
+   * - sample domain in reset: chips are no longer taken
+     - 3rd ``smp_clk`` edge, 74 ns
+     - 2nd ``smp_clk`` edge
+   * - core domain out of reset
+     - 3rd ``clk`` edge, 23 ns
+     - 2nd ``clk`` edge
+   * - sample domain out of reset
+     - 3rd ``smp_clk`` edge, 74 ns
+     - 2nd ``smp_clk`` edge
+   * - a chip 0 of an enabled channel with a free slot is accepted
+     - 250 ns
+     - 155 ns
+   * - ``STATUS`` bit 4 or 5 follows the domain
+     - 4th ``ring_clk`` edge
+     - 2nd ``ring_clk`` edge
+
+A chip sampled at an edge before the sample domain enters reset is taken as
+usual.
+After a release, a chip 0 that comes before the core has released a slot of
+its channel is ignored without an error, and from the limit above on it is
+accepted as in section 2. A ring frame is accepted from the first
+``ring_clk`` edge after ``rst_n`` rises.
+
+A sample reset can fall in any cycle of the handshake that hands a finished
+interval to the core and later takes its slot back. The handshake has four
+steps: the ``smp_clk`` edge that samples the interval's 128th chip, the
+done event crossing into ``clk`` (two edges), the launch of a job that
+takes the interval (three ``clk`` edges after the event at the earliest),
+and the release of the slot at the end of the job, which crosses back into
+``smp_clk``. The outcome for each cycle is listed below. S is the
+``smp_clk`` edge at which the sample domain enters reset, and C is the
+second ``clk`` edge after S (the third at the latest), at which the core's
+interval state enters reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Reset falls
+     - Outcome
+   * - at or before the edge that samples the 128th chip (that edge is S
+       or later)
+     - the interval is dropped: no symbol is sent, and its slot is released
+       after the reset
+   * - after the 128th chip, with the job that takes the interval launched
+       at C or earlier
+     - the job completes and sends every symbol of the interval; its slots
+       are released at its end, or when the crossing leaves reset if the
+       end falls inside the reset
+   * - after the 128th chip, with no job launched by C
+     - the interval is dropped: no symbol is sent, and its slot is
+       released after the reset
+   * - while a job runs
+     - the job completes and sends its symbols, and its slots come back as
+       above; every other slot is released after the reset
+
+An interval is therefore either sent whole or not at all, and after the
+release every slot of every channel is free or held by the one job that
+survived. A reset of the sample domain may overlap a release of a slot that
+was already on its way, which the sample side then drops; the core releases
+that slot again when the crossing leaves reset, so no slot is lost. At most
+one job survives a sample reset, so at most one interval of each frame
+buffer that was ready at the reset is sent after it.
+
+With ``rst_n`` low at any point of the same handshake, every interval and
+job is dropped, no symbol is sent after the reset, and every register reads
+its reset value after it.
 
 5.4 Memory BIST
 ---------------
@@ -329,4 +457,17 @@ set is taken as a stop. After a stop ``bist_done`` stays 0, and
 run takes 5,157 ``clk`` cycles. Sample traffic during BIST is ignored, and
 ``smp_clk`` must run for BIST to start. If ``core_reset`` or ``smp_reset`` is
 still set when BIST ends, that domain stays in reset until the bit is
-cleared.
+cleared. The march overwrites every macro, so the taps must be written again
+after BIST.
+
+``rst_n`` asserted during a march stops it. The BIST access that the
+collars have already presented to the macros is made at the next ``clk``
+edge, no further access follows, and every macro returns to its functional
+port one ``clk`` cycle later, so no macro input changes between clock edges
+and the datasheet's free cycle around the port switch is kept. The contents
+of every macro are undefined after such a reset, as after any march. After
+the release, ``STATUS`` reads 0 (``bist_busy``, ``bist_done`` and
+``bist_fail`` at 0), ``BIST_RESULT`` reads 0, and a new start runs a complete
+march with its own result. ``clk`` must run while ``rst_n`` is low for the
+switch to complete, which the minimum low time of 400 ns (53 ``clk`` cycles)
+covers.

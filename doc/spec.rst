@@ -769,49 +769,81 @@ the 6.8 ns output delay and 3.76 ns of hold.
 8.2 Resets
 ----------
 
-``rst_n`` is asserted asynchronously and released through a synchroniser in
-each domain. The domain resets are listed below.
+``rst_n`` is asserted asynchronously and released through a reset
+synchroniser in each clock. The two ``CTRL`` bits and the BIST hold are
+reset requests. Each request passes a two-flop synchroniser into every other
+clock whose reset it drives, so a request asserts and releases a domain reset
+just after an edge of that domain's own clock, like any other register
+output. Only ``rst_n`` changes a reset between clock edges, and it resets
+every domain. The domain resets are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 16 26 58
 
    * - Reset
      - Asserted by
      - Clears
    * - core
-     - ``rst_n``, ``core_reset``, BIST entry
+     - ``rst_n``, ``core_reset``, BIST hold
      - sequencer, engine, decision, residual, output, frame-buffer read
-       side, core side of every crossing
+       side
+   * - core crossing
+     - core reset, sample crossing reset (seen in ``clk``)
+     - interval state and slot releases of the sequencer
    * - sample
-     - ``rst_n``, ``smp_reset``, BIST entry
-     - capture, frame-buffer write side, slot state, sample side of its
-       crossings
+     - ``rst_n``, ``smp_reset``, BIST hold
+     - capture and frame-buffer write side
+   * - sample crossing
+     - sample reset, ``core_reset`` and BIST hold (seen in ``smp_clk``)
+     - open intervals and slot state of the sample side
    * - ring
      - ``rst_n``
-     - ring registers and the ring side of its crossings
-   * - BIST
+     - ring registers
+   * - free
      - ``rst_n``
-     - memory BIST controller
+     - BIST controller, the ends of every toggle crossing, the error
+       flags, the core's copy of the configuration and its tap request
 
-Both halves of a crossing are held in reset whenever either domain is. At
-release the receiver loads its last-seen copy from the synchronised level,
-so a reset of one domain never makes a false event. Events in flight at a
-reset are dropped. While the sample crossing is in reset, every frame-buffer
-slot counts as held by the core on the sample side; when it leaves reset the
+The ends of every toggle crossing (the toggles, their synchronisers and the
+last-seen copies) are reset by ``rst_n`` alone. A reset of one domain
+therefore never moves a toggle, so it makes no false event on the other
+side, and it loses no error or tap request that is still crossing. What a one-domain reset clears is the
+state behind a crossing. An event that reaches a side whose state is in reset
+is dropped, and the receiver's last-seen copy follows its synchroniser
+throughout, so the crossing is in step at the release.
+
+The core crossing reset covers a reset of either domain. It is asserted by
+the core reset, or by the sample crossing reset as seen through a
+synchroniser in ``clk``. It is released only once both are released, so the
+sample side is out of reset before the core sends it any slot release. While
+the sample crossing is in reset, every frame-buffer slot counts as held by
+the core on the sample side. When the core crossing leaves reset, the
 sequencer releases every slot that the job in progress does not hold, so a
-job that survives a sample reset keeps its slots until its own release.
+job that survives a sample reset keeps its slots until its own release. A
+release that the sample side drops at a reset is sent again by this step,
+since the sequencer forgets a slot when it releases it. A chip 0 that finds
+no slot of its channel released since the sample crossing left reset is
+ignored without an overflow error.
+
+A launch reads the interval state in one ``clk`` cycle. Because the core
+crossing reset is asserted just after a ``clk`` edge, a launch is taken
+whole at that edge or not at all, and a job that was launched runs to its
+end. The interface specification lists the outcome of a sample reset in each
+cycle of the launch handshake.
 
 The BIST commands and status cross between the ring and the BIST controller
-on crossings whose halves are reset by ``rst_n`` only, so that a BIST stop
-and the BIST status pass while BIST holds the core in reset. While ``test_mode`` is 1, every domain reset and both
-ring reset bits are replaced by ``rst_n`` from the pad, after the
-synchronisers, so that shifting never clears a chain.
+on crossings reset by ``rst_n`` only, so that a BIST stop and the BIST status
+pass while BIST holds the core in reset. While ``test_mode`` is 1, every
+domain reset is replaced by ``rst_n`` from the pad, after the synchronisers,
+and the requests are masked, so that shifting never clears a chain.
 
 The minimum length of ``rst_n`` is four ``ring_clk`` cycles (400 ns), which
-also covers three cycles of every other clock and the 9-cycle core
-pipelines. ``core_reset`` and ``smp_reset`` act for as long as the bit is
-set, and must stay set for at least 400 ns.
+also covers three cycles of every other clock, the 9-cycle core pipelines and
+the two-cycle switch of the macros out of BIST. ``core_reset`` and
+``smp_reset`` act for as long as the bit is set, and must stay set for at
+least 400 ns. A ring frame lasts 4 us, so a bit that is set and cleared by
+two writes always meets this.
 
 8.3 Crossings
 -------------
@@ -838,16 +870,30 @@ crossings are listed below.
      - two-flop, static
    * - sample errors
      - smp_clk to ring_clk
-     - toggle per flag
+     - toggle with acknowledge per flag, error held until acknowledged
    * - configuration, commands
      - ring_clk to clk
      - request and acknowledge, data held
    * - status
      - clk to ring_clk
      - two-flop, static or toggle
-   * - resets
-     - pad and ring to each domain
+   * - reset requests
+     - ring and clk to each domain
+     - two-flop, then combined with the pad reset
+   * - sample crossing reset
+     - smp_clk to clk
+     - two-flop
+   * - pad reset
+     - pad to each domain
      - reset synchroniser
+
+The error crossing carries one flag per kind and channel. An error sets a
+pending bit in ``smp_clk``. When the flag's request toggle equals its
+synchronised acknowledge, the pending bit is moved into a new request
+toggle. The ring side sets the ``ERRORS`` bit and toggles its acknowledge
+when it sees the request change, and a second error that comes in the
+meantime waits in the pending bit. Only one change of a request toggle is
+therefore ever in its synchroniser, so two close errors cannot cancel.
 
 Every crossing and the asynchronous reset input has set_max_delay of at most
 7.5 ns in the SDC.
@@ -888,8 +934,22 @@ the controller changes the BIST enables only after both acknowledge through
 synchronisers, with every MEN and BIST MEN held low for two cycles of each
 clock on either side. The sample bus is ignored during BIST, and exit mirrors
 entry. The RAM wrappers assert that no access falls in the cycle before or
-after a BIST enable changes. BIST entry waits for the sample domain's
-acknowledgement, so ``smp_clk`` must run during BIST.
+after a BIST enable changes. The assertions are off while ``rst_n`` is low,
+because at power-up the registers start from unknown values. BIST entry waits for the sample domain's acknowledgement, so
+``smp_clk`` must run during BIST.
+
+No register that drives a macro pin has an asynchronous reset. Each takes its
+reset value from the logic in front of it at the next edge of its clock,
+whose root gate is open during a reset, so a reset of any kind changes a
+macro input only just after a clock edge and never cuts an access between
+edges. A BIST collar keeps its BIST enable one cycle longer than its memory
+enables when its request drops without the march's own drain. ``rst_n``
+during a march therefore ends it as follows: the access already in the
+collar is made at the next ``clk`` edge, the enables fall at that edge, and
+the BIST enable falls one edge later, so the datasheet's free cycle around
+the port switch holds. The functional enables stay low, since both domains
+are in reset. The macro contents are undefined after a march, finished or
+not, and BIST_RESULT and STATUS read 0 after ``rst_n``.
 
 10 Power and clock gating
 =========================

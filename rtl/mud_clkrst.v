@@ -46,11 +46,9 @@ module mud_clkrst (
     output wire         sym_rst_n,
     output wire         bist_rst_n,
     output wire         free_rst_n,
+    output wire         smp_free_rst_n,
     output wire         xs_core_rst_n,
     output wire         xs_smp_rst_n,
-    output wire         xr_core_rst_n,
-    output wire         xr_ring_rst_n,
-    output wire         xe_ring_rst_n,
 
     // reset state for status and BIST
     output wire         core_in_reset,
@@ -77,24 +75,7 @@ module mud_clkrst (
     );
 
     // ------------------------------------------------------------------
-    // raw domain resets
-    // ------------------------------------------------------------------
-    // Test mode masks the ring bits and the BIST hold, whose flops sit on
-    // the scan chains and would otherwise reset a domain while shifting.
-    wire core_request;
-    wire smp_request;
-    wire core_raw_n;
-    wire smp_raw_n;
-    wire both_raw_n;
-
-    assign core_request = ~test_mode & (core_reset | bist_hold);
-    assign smp_request  = ~test_mode & (smp_reset | bist_hold);
-    assign core_raw_n   = rst_pad_n & ~core_request;
-    assign smp_raw_n    = rst_pad_n & ~smp_request;
-    assign both_raw_n   = core_raw_n & smp_raw_n;
-
-    // ------------------------------------------------------------------
-    // reset synchronisers
+    // pad reset synchronisers
     // ------------------------------------------------------------------
     mud_rst_sync u_rst_free (
         .clk        (clk_pad),
@@ -104,20 +85,12 @@ module mud_clkrst (
         .rst_out_n  (free_rst_n)
     );
 
-    mud_rst_sync u_rst_core (
-        .clk        (clk_pad),
-        .rst_in_n   (core_raw_n),
-        .test_mode  (test_mode),
-        .test_rst_n (rst_pad_n),
-        .rst_out_n  (core_rst_n)
-    );
-
-    mud_rst_sync u_rst_smp (
+    mud_rst_sync u_rst_smp_free (
         .clk        (smp_clk),
-        .rst_in_n   (smp_raw_n),
+        .rst_in_n   (rst_pad_n),
         .test_mode  (test_mode),
         .test_rst_n (rst_pad_n),
-        .rst_out_n  (smp_rst_n)
+        .rst_out_n  (smp_free_rst_n)
     );
 
     mud_rst_sync u_rst_ring (
@@ -128,52 +101,91 @@ module mud_clkrst (
         .rst_out_n  (ring_rst_n)
     );
 
+    assign bist_rst_n = free_rst_n;
+
+    // ------------------------------------------------------------------
+    // reset requests
+    // ------------------------------------------------------------------
+    // Each request is synchronised into every clock whose reset it drives,
+    // so a domain reset asserts just after an edge of its own clock and the
+    // registers outside it see the change like any other register output.
+    // Test mode masks the requests, whose flops sit on the scan chains.
+    wire core_request_seen;
+    wire core_request_smp_seen;
+    wire smp_request_seen;
+    wire bist_hold_smp_seen;
+    wire core_hold;
+    wire smp_hold;
+    wire smp_cross_hold;
+
+    mud_sync u_core_request_sync (
+        .clk   (clk_pad),
+        .rst_n (free_rst_n),
+        .d     (core_reset),
+        .q     (core_request_seen)
+    );
+
+    mud_sync u_core_request_smp_sync (
+        .clk   (smp_clk),
+        .rst_n (smp_free_rst_n),
+        .d     (core_reset),
+        .q     (core_request_smp_seen)
+    );
+
+    mud_sync u_smp_request_sync (
+        .clk   (smp_clk),
+        .rst_n (smp_free_rst_n),
+        .d     (smp_reset),
+        .q     (smp_request_seen)
+    );
+
+    mud_sync u_bist_hold_smp_sync (
+        .clk   (smp_clk),
+        .rst_n (smp_free_rst_n),
+        .d     (bist_hold),
+        .q     (bist_hold_smp_seen)
+    );
+
+    assign core_hold      = ~test_mode & (core_request_seen | bist_hold);
+    assign smp_hold       = ~test_mode & (smp_request_seen | bist_hold_smp_seen);
+    assign smp_cross_hold = ~test_mode & core_request_smp_seen;
+
+    // ------------------------------------------------------------------
+    // domain resets
+    // ------------------------------------------------------------------
+    // The core crossing leaves reset only after the sample crossing has,
+    // seen through a synchroniser, so that no slot release reaches the
+    // sample side while its slot state is still held in reset.
+    reg  smp_cross_live;
+    wire smp_cross_live_seen;
+
+    assign core_rst_n   = free_rst_n & ~core_hold;
+    assign smp_rst_n    = smp_free_rst_n & ~smp_hold;
+    assign xs_smp_rst_n = smp_rst_n & ~smp_cross_hold;
+
+    always @(posedge smp_clk or negedge xs_smp_rst_n) begin
+        if (!xs_smp_rst_n)
+            smp_cross_live <= 1'b0;
+        else
+            smp_cross_live <= 1'b1;
+    end
+
+    mud_sync u_smp_cross_sync (
+        .clk   (clk_pad),
+        .rst_n (free_rst_n),
+        .d     (smp_cross_live),
+        .q     (smp_cross_live_seen)
+    );
+
+    assign xs_core_rst_n = core_rst_n & (test_mode | smp_cross_live_seen);
+
     mud_rst_sync u_rst_sym (
         .clk        (sym_clk_div),
-        .rst_in_n   (core_raw_n),
+        .rst_in_n   (core_rst_n),
         .test_mode  (test_mode),
         .test_rst_n (rst_pad_n),
         .rst_out_n  (sym_rst_n)
     );
-
-    // crossings between the core and sample domains
-    mud_rst_sync u_rst_xs_core (
-        .clk        (clk_pad),
-        .rst_in_n   (both_raw_n),
-        .test_mode  (test_mode),
-        .test_rst_n (rst_pad_n),
-        .rst_out_n  (xs_core_rst_n)
-    );
-
-    mud_rst_sync u_rst_xs_smp (
-        .clk        (smp_clk),
-        .rst_in_n   (both_raw_n),
-        .test_mode  (test_mode),
-        .test_rst_n (rst_pad_n),
-        .rst_out_n  (xs_smp_rst_n)
-    );
-
-    // crossings between the ring and the core, and the sample errors
-    mud_rst_sync u_rst_xr_ring (
-        .clk        (ring_clk),
-        .rst_in_n   (core_raw_n),
-        .test_mode  (test_mode),
-        .test_rst_n (rst_pad_n),
-        .rst_out_n  (xr_ring_rst_n)
-    );
-
-    mud_rst_sync u_rst_xe_ring (
-        .clk        (ring_clk),
-        .rst_in_n   (smp_raw_n),
-        .test_mode  (test_mode),
-        .test_rst_n (rst_pad_n),
-        .rst_out_n  (xe_ring_rst_n)
-    );
-
-    // The core side of the ring crossings has the core reset itself, since
-    // the ring domain resets only with the pad.
-    assign xr_core_rst_n = core_rst_n;
-    assign bist_rst_n    = free_rst_n;
 
     // ------------------------------------------------------------------
     // reset state in the core clock
@@ -240,9 +252,10 @@ module mud_clkrst (
     // ------------------------------------------------------------------
     // unit root gates
     // ------------------------------------------------------------------
-    // Every root gate is open while its domain is in reset, so that the
-    // asynchronous reset of gated flops is also seen by a clock edge and
-    // no gated flop leaves reset with a stale value in simulation.
+    // Every root gate is open while its domain is in reset. The macro port
+    // registers have no asynchronous reset and load their idle values on
+    // these edges, and no gated flop leaves reset with a stale value in
+    // simulation.
     wire core_resetting;
     wire bist_resetting;
     wire xs_core_resetting;

@@ -49,11 +49,9 @@ module mud_core (
     wire        sym_rst_n;
     wire        bist_rst_n;
     wire        free_rst_n;
+    wire        smp_free_rst_n;
     wire        xs_core_rst_n;
     wire        xs_smp_rst_n;
-    wire        xr_core_rst_n;
-    wire        xr_ring_rst_n;
-    wire        xe_ring_rst_n;
     wire        core_in_reset;
     wire        smp_in_reset;
     wire        core_reset;
@@ -98,11 +96,9 @@ module mud_core (
         .sym_rst_n      (sym_rst_n),
         .bist_rst_n     (bist_rst_n),
         .free_rst_n     (free_rst_n),
+        .smp_free_rst_n (smp_free_rst_n),
         .xs_core_rst_n  (xs_core_rst_n),
         .xs_smp_rst_n   (xs_smp_rst_n),
-        .xr_core_rst_n  (xr_core_rst_n),
-        .xr_ring_rst_n  (xr_ring_rst_n),
-        .xe_ring_rst_n  (xe_ring_rst_n),
         .core_in_reset  (core_in_reset),
         .smp_in_reset   (smp_in_reset)
     );
@@ -397,9 +393,8 @@ module mud_core (
     // ------------------------------------------------------------------
     // sample input
     // ------------------------------------------------------------------
-    wire [3:0]  err_short_tgl;
-    wire [3:0]  err_long_tgl;
-    wire [3:0]  err_ovf_tgl;
+    wire [11:0] err_request;
+    wire [11:0] err_ack;
     wire [1:0]  fb_bist_en;
     wire [1:0]  fb_bist_a_men;
     wire [1:0]  fb_bist_a_wen;
@@ -414,18 +409,16 @@ module mud_core (
         .clk_wr          (clk_smpwr),
         .smp_rst_n       (smp_rst_n),
         .smp_xs_rst_n    (xs_smp_rst_n),
+        .smp_free_rst_n  (smp_free_rst_n),
         .smp_data        (smp_data),
         .smp_ch          (smp_ch),
         .smp_valid       (smp_valid),
         .smp_frame       (smp_frame),
-        .err_short_tgl   (err_short_tgl),
-        .err_long_tgl    (err_long_tgl),
-        .err_ovf_tgl     (err_ovf_tgl),
+        .err_request     (err_request),
+        .err_ack         (err_ack),
         .smpwr_gate_en   (smpwr_gate_en),
         .clk             (clk),
         .clk_rd          (clk_smprd),
-        .rst_n           (core_rst_n),
-        .xs_rst_n        (xs_core_rst_n),
         .free_rst_n      (free_rst_n),
         .clk_seq         (clk_seq),
         .cfg_enable      (cfg_enable),
@@ -460,19 +453,15 @@ module mud_core (
     mud_ring u_ring (
         .ring_clk      (ring_clk),
         .ring_rst_n    (ring_rst_n),
-        .xe_rst_n      (xe_ring_rst_n),
         .ring_frame    (ring_frame),
         .ring_din      (ring_din),
         .ring_dout     (ring_dout),
         .core_reset    (core_reset),
         .smp_reset     (smp_reset),
-        .err_short_tgl (err_short_tgl),
-        .err_long_tgl  (err_long_tgl),
-        .err_ovf_tgl   (err_ovf_tgl),
+        .err_request   (err_request),
+        .err_ack       (err_ack),
         .clk           (clk),
         .rst_n         (bist_rst_n),
-        .xr_rst_n      (xr_core_rst_n),
-        .xr_ring_rst_n (xr_ring_rst_n),
         .cfg_enable    (cfg_enable),
         .cfg_mod       (cfg_mod),
         .cfg_first     (cfg_first),

@@ -86,18 +86,20 @@ module mud_dec_tap (
     assign write_hit = {write_issue & write_odd, write_issue & ~write_odd};
     assign access    = read | write_hit;
 
+    // The enables have no asynchronous reset, so a reset never changes a
+    // macro input between edges, and a tap write already at the pins is
+    // made whole. Every request is 0 in core reset.
+    always @(posedge clk) begin
+        men_q <= access;
+        wen_q <= write_hit;
+        ren_q <= read;
+    end
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            men_q     <= 2'd0;
-            wen_q     <= 2'd0;
-            ren_q     <= 2'd0;
+        if (!rst_n)
             read_done <= 2'd0;
-        end else begin
-            men_q     <= access;
-            wen_q     <= write_hit;
-            ren_q     <= read;
+        else
             read_done <= ren_q;
-        end
     end
 
     always @(posedge clk) begin

@@ -42,17 +42,15 @@ module mud_mbist_collar #(
     reg                  even;
     reg                  odd;
 
+    // No asynchronous reset here, so rst_n during a march changes no macro
+    // input between edges. The access already at the pins is made on the
+    // next edge, and the BIST enable stays one cycle longer than the last
+    // access, which keeps the datasheet's free cycle around the switch.
     (* keep *)
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            en    <= 1'b0;
-            write <= 1'b0;
-            read  <= 1'b0;
-        end else begin
-            en    <= req_en;
-            write <= req_write;
-            read  <= req_read;
-        end
+    always @(posedge clk) begin
+        en    <= req_en | (en & (write | read));
+        write <= req_write;
+        read  <= req_read;
     end
 
     (* keep *)

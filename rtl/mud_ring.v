@@ -6,23 +6,19 @@ module mud_ring (
     // ring domain
     input  wire         ring_clk,
     input  wire         ring_rst_n,
-    input  wire         xe_rst_n,
     input  wire         ring_frame,
     input  wire         ring_din,
     output wire         ring_dout,
     output wire         core_reset,
     output wire         smp_reset,
 
-    // sample errors, toggles in smp_clk
-    input  wire [3:0]   err_short_tgl,
-    input  wire [3:0]   err_long_tgl,
-    input  wire [3:0]   err_ovf_tgl,
+    // sample errors: request toggles in smp_clk, acknowledges back
+    input  wire [11:0]  err_request,
+    output wire [11:0]  err_ack,
 
     // core domain
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         xr_rst_n,
-    input  wire         xr_ring_rst_n,
     output wire [3:0]   cfg_enable,
     output wire [7:0]   cfg_mod,
     output wire [27:0]  cfg_first,
@@ -241,31 +237,31 @@ module mud_ring (
     // ------------------------------------------------------------------
     // sample errors
     // ------------------------------------------------------------------
-    wire [11:0] error_toggle;
+    // The acknowledge follows each request toggle, and the sample side
+    // sends no new toggle on a flag until it has seen the acknowledge.
     wire [11:0] error_seen;
-    reg  [11:0] error_last;
-
-    assign error_toggle = {err_ovf_tgl, err_long_tgl, err_short_tgl};
+    reg  [11:0] error_ack;
 
     generate
         for (i = 0; i < 12; i = i + 1) begin : g_error_sync
             mud_sync u_sync (
                 .clk   (ring_clk),
-                .rst_n (xe_rst_n),
-                .d     (error_toggle[i]),
+                .rst_n (ring_rst_n),
+                .d     (err_request[i]),
                 .q     (error_seen[i])
             );
         end
     endgenerate
 
-    always @(posedge ring_clk or negedge xe_rst_n) begin
-        if (!xe_rst_n)
-            error_last <= 12'd0;
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n)
+            error_ack <= 12'd0;
         else
-            error_last <= error_seen;
+            error_ack <= error_seen;
     end
 
-    assign error_event = error_seen ^ error_last;
+    assign error_event = error_seen ^ error_ack;
+    assign err_ack     = error_ack;
 
     // ------------------------------------------------------------------
     // read multiplexer
@@ -292,10 +288,9 @@ module mud_ring (
     // ------------------------------------------------------------------
     // configuration and tap requests to the core
     // ------------------------------------------------------------------
-    // Each request holds its data until the core has answered. The
-    // configuration starts dirty after every core reset, so the core
-    // takes the whole of it again at the release, and a pending tap write
-    // is sent again.
+    // Each request holds its data until the core has answered. Both ends
+    // are reset by rst_n alone, so a core reset neither moves a toggle nor
+    // loses a tap write that is still pending.
     reg  [67:0] cfg_hold;
     reg         cfg_dirty;
     reg         cfg_toggle;
@@ -312,8 +307,8 @@ module mud_ring (
     assign tap_send     = tap_busy & ~tap_wait;
     assign tap_complete = tap_wait & (tap_toggle == tap_ack_seen);
 
-    always @(posedge ring_clk or negedge xr_ring_rst_n) begin
-        if (!xr_ring_rst_n) begin
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             cfg_dirty  <= 1'b1;
             cfg_toggle <= 1'b0;
             cfg_wait   <= 1'b0;
@@ -358,36 +353,35 @@ module mud_ring (
 
     mud_sync u_cfg_req_sync (
         .clk   (clk),
-        .rst_n (xr_rst_n),
+        .rst_n (rst_n),
         .d     (cfg_toggle),
         .q     (cfg_req_seen)
     );
 
     mud_sync u_tap_req_sync (
         .clk   (clk),
-        .rst_n (xr_rst_n),
+        .rst_n (rst_n),
         .d     (tap_toggle),
         .q     (tap_req_seen)
     );
 
     mud_sync u_cfg_ack_sync (
         .clk   (ring_clk),
-        .rst_n (xr_ring_rst_n),
+        .rst_n (ring_rst_n),
         .d     (cfg_ack),
         .q     (cfg_ack_seen)
     );
 
     mud_sync u_tap_ack_sync (
         .clk   (ring_clk),
-        .rst_n (xr_ring_rst_n),
+        .rst_n (ring_rst_n),
         .d     (tap_ack),
         .q     (tap_ack_seen)
     );
 
-    // The core keeps its copy of the configuration through a core reset,
-    // so that a chip 0 soon after the release finds its channel enabled.
-    // The copy sent again at the release carries the same values, or the
-    // writes made meanwhile.
+    // The core keeps its copy of the configuration and its tap request
+    // through a core reset, so that a chip 0 soon after the release finds
+    // its channel enabled and the sequencer makes the pending tap write.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             cfg_core <= 68'd0;
@@ -395,8 +389,8 @@ module mud_ring (
             cfg_core <= cfg_hold;
     end
 
-    always @(posedge clk or negedge xr_rst_n) begin
-        if (!xr_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_ack     <= 1'b0;
             tap_taken   <= 1'b0;
             tap_pending <= 1'b0;

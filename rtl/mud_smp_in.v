@@ -8,20 +8,18 @@ module mud_smp_in (
     input  wire         clk_wr,
     input  wire         smp_rst_n,
     input  wire         smp_xs_rst_n,
+    input  wire         smp_free_rst_n,
     input  wire [15:0]  smp_data,
     input  wire [1:0]   smp_ch,
     input  wire         smp_valid,
     input  wire         smp_frame,
-    output wire [3:0]   err_short_tgl,
-    output wire [3:0]   err_long_tgl,
-    output wire [3:0]   err_ovf_tgl,
+    output wire [11:0]  err_request,
+    input  wire [11:0]  err_ack,
     output reg          smpwr_gate_en,
 
     // core domain
     input  wire         clk,
     input  wire         clk_rd,
-    input  wire         rst_n,
-    input  wire         xs_rst_n,
     input  wire         free_rst_n,
     input  wire         clk_seq,
     input  wire [3:0]   cfg_enable,
@@ -84,9 +82,9 @@ module mud_smp_in (
     // ------------------------------------------------------------------
     // channel enables and slot releases from the core
     // ------------------------------------------------------------------
-    // The crossing reset clears both ends of every toggle, so at release
-    // the last-seen copy equals the synchronised level, and a toggle sent
-    // by the side that leaves reset first is still taken.
+    // The toggle ends are reset by rst_n alone. A release that arrives
+    // while the slot state is in reset is dropped, and the core sends it
+    // again once the crossing has left reset.
     wire [3:0] chan_enabled;
     wire [7:0] free_seen;
     reg  [7:0] free_last;
@@ -108,15 +106,15 @@ module mud_smp_in (
         for (i = 0; i < 8; i = i + 1) begin : g_free_sync
             mud_sync u_sync (
                 .clk   (smp_clk),
-                .rst_n (smp_xs_rst_n),
+                .rst_n (smp_free_rst_n),
                 .d     (free_toggle[i]),
                 .q     (free_seen[i])
             );
         end
     endgenerate
 
-    always @(posedge smp_clk or negedge smp_xs_rst_n) begin
-        if (!smp_xs_rst_n)
+    always @(posedge smp_clk or negedge smp_free_rst_n) begin
+        if (!smp_free_rst_n)
             free_last <= 8'd0;
         else
             free_last <= free_seen;
@@ -134,9 +132,9 @@ module mud_smp_in (
     wire [3:0]  start_slot;
     wire [3:0]  done_toggle;
     wire [3:0]  done_slot;
-    wire [3:0]  short_toggle;
-    wire [3:0]  long_toggle;
-    wire [3:0]  ovf_toggle;
+    wire [3:0]  short_error;
+    wire [3:0]  long_error;
+    wire [3:0]  ovf_error;
     wire [3:0]  chan_write;
     wire [3:0]  chan_write_slot;
     wire [27:0] chan_write_column;
@@ -159,13 +157,11 @@ module mud_smp_in (
             reg  [6:0] column;
             reg        fill_slot;
             reg  [1:0] held;
+            reg        given;
             reg        start_event;
             reg        start_event_slot;
             reg        done_event;
             reg        done_event_slot;
-            reg        short_event;
-            reg        long_event;
-            reg        ovf_event;
 
             wire [1:0] taken;
             wire       hit;
@@ -222,9 +218,12 @@ module mud_smp_in (
                     after_last <= 1'b1;
             end
 
+            // A chip 0 that finds no slot of its channel released since the
+            // crossing reset is refused without an overflow error.
             always @(posedge smp_clk or negedge smp_xs_rst_n) begin
                 if (!smp_xs_rst_n) begin
-                    held <= 2'b11;
+                    held  <= 2'b11;
+                    given <= 1'b0;
                 end else begin
                     if (release_slot[2*i])
                         held[0] <= 1'b0;
@@ -232,12 +231,14 @@ module mud_smp_in (
                         held[1] <= 1'b0;
                     if (last_chip)
                         held[fill_slot] <= 1'b1;
+                    if (|release_slot[2*i +: 2])
+                        given <= 1'b1;
                 end
             end
 
             // interval events to the core
-            always @(posedge clk_wr or negedge smp_xs_rst_n) begin
-                if (!smp_xs_rst_n) begin
+            always @(posedge clk_wr or negedge smp_free_rst_n) begin
+                if (!smp_free_rst_n) begin
                     start_event      <= 1'b0;
                     start_event_slot <= 1'b0;
                     done_event       <= 1'b0;
@@ -254,29 +255,13 @@ module mud_smp_in (
                 end
             end
 
-            // errors to the ring
-            always @(posedge smp_clk or negedge smp_rst_n) begin
-                if (!smp_rst_n) begin
-                    short_event <= 1'b0;
-                    long_event  <= 1'b0;
-                    ovf_event   <= 1'b0;
-                end else begin
-                    if (first_chip & open)
-                        short_event <= ~short_event;
-                    if (next_chip & after_last)
-                        long_event <= ~long_event;
-                    if (first_chip & chan_enabled[i] & ~slot_found)
-                        ovf_event <= ~ovf_event;
-                end
-            end
-
             assign start_toggle[i] = start_event;
             assign start_slot[i]   = start_event_slot;
             assign done_toggle[i]  = done_event;
             assign done_slot[i]    = done_event_slot;
-            assign short_toggle[i] = short_event;
-            assign long_toggle[i]  = long_event;
-            assign ovf_toggle[i]   = ovf_event;
+            assign short_error[i]  = first_chip & open;
+            assign long_error[i]   = next_chip & after_last;
+            assign ovf_error[i]    = first_chip & chan_enabled[i] & ~slot_found & given;
             assign chan_open[i]    = open;
 
             assign chan_write[i]               = accept | (next_chip & open);
@@ -294,9 +279,48 @@ module mud_smp_in (
         end
     endgenerate
 
-    assign err_short_tgl = short_toggle;
-    assign err_long_tgl  = long_toggle;
-    assign err_ovf_tgl   = ovf_toggle;
+    // ------------------------------------------------------------------
+    // errors to the ring
+    // ------------------------------------------------------------------
+    // An error waits in its pending bit while the previous request toggle
+    // of its flag is unacknowledged, so at most one change of a toggle is
+    // ever in the synchroniser and two close errors cannot cancel.
+    wire [11:0] error_now;
+
+    assign error_now = {ovf_error, long_error, short_error};
+
+    generate
+        for (i = 0; i < 12; i = i + 1) begin : g_error
+            reg  pending;
+            reg  request;
+            wire ack_seen;
+            wire idle;
+
+            mud_sync u_ack_sync (
+                .clk   (smp_clk),
+                .rst_n (smp_free_rst_n),
+                .d     (err_ack[i]),
+                .q     (ack_seen)
+            );
+
+            assign idle = (request == ack_seen);
+
+            always @(posedge smp_clk or negedge smp_free_rst_n) begin
+                if (!smp_free_rst_n) begin
+                    pending <= 1'b0;
+                    request <= 1'b0;
+                end else if (idle) begin
+                    pending <= 1'b0;
+                    if (pending | error_now[i])
+                        request <= ~request;
+                end else if (error_now[i]) begin
+                    pending <= 1'b1;
+                end
+            end
+
+            assign err_request[i] = request;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------
     // capture root gate
@@ -323,13 +347,12 @@ module mud_smp_in (
     assign write_any    = |chan_write;
     assign write_column = chan_write_column[7*chip_chan +: 7];
 
-    always @(posedge clk_wr or negedge smp_rst_n) begin
-        if (!smp_rst_n) begin
-            wr_en <= 2'b00;
-        end else begin
-            wr_en[0] <= write_any & ~chip_chan[1];
-            wr_en[1] <= write_any & chip_chan[1];
-        end
+    // The enables have no asynchronous reset, so a reset never changes a
+    // macro input between edges. Every path into write_any is in reset
+    // with the sample crossing, so they load 0 on the next edge.
+    always @(posedge clk_wr) begin
+        wr_en[0] <= write_any & ~chip_chan[1];
+        wr_en[1] <= write_any & chip_chan[1];
     end
 
     always @(posedge clk_wr) begin
@@ -350,7 +373,8 @@ module mud_smp_in (
     // The slot of an event is read straight from the sample side. It
     // changes only after the channel's interval has ended or the channel
     // was disabled, long after the event, so it is stable whenever the
-    // core takes it.
+    // core takes it. The toggle ends are reset by rst_n alone, and an
+    // event that arrives while the interval state is in reset is dropped.
     wire [3:0] start_seen;
     wire [3:0] done_seen;
     reg  [3:0] start_last;
@@ -360,14 +384,14 @@ module mud_smp_in (
         for (i = 0; i < 4; i = i + 1) begin : g_event_sync
             mud_sync u_start_sync (
                 .clk   (clk),
-                .rst_n (xs_rst_n),
+                .rst_n (free_rst_n),
                 .d     (start_toggle[i]),
                 .q     (start_seen[i])
             );
 
             mud_sync u_done_sync (
                 .clk   (clk),
-                .rst_n (xs_rst_n),
+                .rst_n (free_rst_n),
                 .d     (done_toggle[i]),
                 .q     (done_seen[i])
             );
@@ -377,8 +401,8 @@ module mud_smp_in (
     // An event stays pending until the sequencer's gated clock runs, and
     // is taken on the edge at which the sequencer sees it, so the edge
     // detectors run on that clock.
-    always @(posedge clk_seq or negedge xs_rst_n) begin
-        if (!xs_rst_n) begin
+    always @(posedge clk_seq or negedge free_rst_n) begin
+        if (!free_rst_n) begin
             start_last <= 4'd0;
             done_last  <= 4'd0;
         end else begin
@@ -393,8 +417,8 @@ module mud_smp_in (
     assign ival_done_slot  = done_slot;
 
     // slot releases
-    always @(posedge clk or negedge xs_rst_n) begin
-        if (!xs_rst_n)
+    always @(posedge clk or negedge free_rst_n) begin
+        if (!free_rst_n)
             free_toggle <= 8'd0;
         else
             free_toggle <= free_toggle ^ slot_free;
@@ -408,11 +432,10 @@ module mud_smp_in (
     reg  [63:0] rd_capture;
     wire [63:0] fb_dout;
 
-    always @(posedge clk_rd or negedge rst_n) begin
-        if (!rst_n)
-            rd_en <= 2'b00;
-        else
-            rd_en <= fb_rd_en;
+    // No asynchronous reset at the macro pins. The read requests are 0 in
+    // core reset, and the read clock runs through it.
+    always @(posedge clk_rd) begin
+        rd_en <= fb_rd_en;
     end
 
     always @(posedge clk_rd) begin

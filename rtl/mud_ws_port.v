@@ -178,18 +178,20 @@ module mud_ws_port (
             reg [1:0]  bm_q;
             reg [63:0] capture;
 
+            // The enables have no asynchronous reset, so a reset never
+            // changes a macro input between edges. Every request is 0 in
+            // core reset, and the gated clock runs through it.
+            always @(posedge clk) begin
+                men_q <= access;
+                wen_q <= access & write;
+                ren_q <= access & ~write;
+            end
+
             always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    men_q     <= 1'b0;
-                    wen_q     <= 1'b0;
-                    ren_q     <= 1'b0;
+                if (!rst_n)
                     read_done <= 1'b0;
-                end else begin
-                    men_q     <= access;
-                    wen_q     <= access & write;
-                    ren_q     <= access & ~write;
+                else
                     read_done <= ren_q;
-                end
             end
 
             always @(posedge clk) begin

@@ -73,15 +73,16 @@ reason = "scan chains and their output muxes are added by the flow after synthes
 # synchroniser, and every status bit that the ring reads is one too.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_mbist.busy", "u_core.u_mbist.done", "u_core.u_mbist.failed", "u_core.u_mbist.u_collar_fb0.failed", "u_core.u_mbist.u_collar_fb1.failed", "u_core.u_mbist.u_collar_tap0.failed", "u_core.u_mbist.u_collar_tap1.failed", "u_core.u_mbist.u_collar_ws*.failed", "u_core.u_ring.bist_start_toggle", "u_core.u_ring.bist_stop_toggle", "u_core.u_ring.cfg_ack", "u_core.u_ring.cfg_core", "u_core.u_ring.cfg_toggle", "u_core.u_ring.tap_ack", "u_core.u_ring.tap_toggle", "u_core.u_smp_in.free_toggle", "u_core.u_smp_in.g_chan[*].done_event", "u_core.u_smp_in.g_chan[*].long_event", "u_core.u_smp_in.g_chan[*].ovf_event", "u_core.u_smp_in.g_chan[*].short_event", "u_core.u_smp_in.g_chan[*].start_event"]
-reason = "toggles, levels and status bits, each into its own two-flop synchroniser (mud_sync)"
+from   = ["u_core.u_mbist.busy", "u_core.u_mbist.done", "u_core.u_mbist.failed", "u_core.u_mbist.u_collar_fb0.failed", "u_core.u_mbist.u_collar_fb1.failed", "u_core.u_mbist.u_collar_tap0.failed", "u_core.u_mbist.u_collar_tap1.failed", "u_core.u_mbist.u_collar_ws*.failed", "u_core.u_ring.bist_start_toggle", "u_core.u_ring.bist_stop_toggle", "u_core.u_ring.cfg_ack", "u_core.u_ring.cfg_core", "u_core.u_ring.cfg_toggle", "u_core.u_ring.tap_ack", "u_core.u_ring.tap_toggle", "u_core.u_ring.ctrl", "u_core.u_ring.error_ack", "u_core.u_smp_in.free_toggle", "u_core.u_smp_in.g_chan[*].done_event", "u_core.u_smp_in.g_chan[*].start_event", "u_core.u_smp_in.g_error[*].request"]
+reason = "toggles, levels, status bits and the reset requests, each into its own two-flop synchroniser (mud_sync)"
 
-# The pad reset and the domain reset requests assert asynchronously and
-# release through a reset synchroniser in each domain.
+# The pad reset asserts asynchronously and releases through a reset
+# synchroniser in each domain. The reset state of a domain crosses as a
+# level into a synchroniser.
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "u_core.u_clkrst.smp_running", "u_core.u_clkrst.u_core_state_sync.sync_out", "u_core.u_clkrst.u_smp_state_sync.sync_out", "u_core.u_mbist.busy", "u_core.u_ring.ctrl"]
-reason = "pad reset and domain reset requests into the reset synchronisers (mud_rst_sync)"
+from   = ["rst_n", "u_core.u_clkrst.smp_cross_live", "u_core.u_clkrst.smp_running", "u_core.u_clkrst.u_core_state_sync.sync_out", "u_core.u_clkrst.u_smp_state_sync.sync_out"]
+reason = "pad reset into the reset synchronisers (mud_rst_sync), domain reset states into two-flop synchronisers (mud_sync)"
 
 # Data held stable in the sending domain while its request toggle crosses,
 # and read only on the synchronised toggle's edge.
