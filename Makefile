@@ -27,21 +27,20 @@ all: check
 # ----------------------------------------------------------------------------
 # A stage reruns when the content of its inputs or of the stage before it
 # changes, not when a file is merely touched.
-SYNTH_INPUTS     = $(VERILOG_FILES) flow/config.mk flow/synth.tcl \
+SYNTH_INPUTS     = $(VERILOG_FILES) flow/config.mk flow/synth.mk flow/synth.tcl \
                    constraints/leola_mud_func.sdc
-FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pad.tcl \
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/floorplan.tcl flow/pad.tcl \
                    flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl \
                    flow/macro_place.tcl flow/clock_place.tcl flow/pdn.tcl
-PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/region_release.tcl flow/place_repair.tcl \
-                   flow/channel_buffers.tcl \
-                   flow/detail_place.tcl
-CTS_INPUTS       = flow/config.mk flow/cts_repair.tcl flow/clock_balance.tcl flow/unchain.tcl \
+PLACE_INPUTS     = flow/place.mk flow/layer_rc.tcl flow/scan_stitch.tcl flow/region_release.tcl \
+                   flow/place_repair.tcl flow/channel_buffers.tcl flow/detail_place.tcl
+CTS_INPUTS       = flow/cts.mk flow/cts_repair.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/unchain.tcl \
                    flow/mode_repair.tcl \
                    $(wildcard constraints/*.sdc)
-ROUTE_INPUTS     = flow/config.mk flow/global_route.tcl flow/grt_layers.tcl \
+ROUTE_INPUTS     = flow/route.mk flow/global_route.tcl flow/grt_layers.tcl \
                    flow/channel_buffers.tcl
-DROUTE_INPUTS    = flow/config.mk flow/decap.tcl
-FINAL_INPUTS     = flow/config.mk
+DROUTE_INPUTS    = flow/decap.tcl
+FINAL_INPUTS     =
 
 $(STAMPS)/synth: FORCE
 	@flow/stamp.sh $@ $(SYNTH_INPUTS)
@@ -84,9 +83,10 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 
 # The flow's tree step balances the root-gate trees and repairs setup. Hold
-# is repaired in one session a mode with the fast corner alone, and setup is
-# checked again at the slow corner. The last result becomes the tree
-# stage's database.
+# is repaired in one session a mode with the fast corner alone, then setup,
+# slew and hold in func at the slow corner, and hold in the test modes at
+# the slow corner, whose macro hold times are the longest. The last result
+# becomes the tree stage's database.
 REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_repair.tcl
 
 cts: $(RESULTS)/4_cts.odb
@@ -101,7 +101,11 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 	    REPAIR_OUTPUT=$(RESULTS)/4_4_hold_mbist.odb $(REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=4_4_hold_mbist
 	REPAIR_MODE=func REPAIR_KIND=setup REPAIR_INPUT=$(RESULTS)/4_4_hold_mbist.odb \
 	    REPAIR_OUTPUT=$(RESULTS)/4_5_setup_func.odb $(REPAIR) CORNERS=slow RUN_LOG_NAME_STEM=4_5_setup_func
-	cp $(RESULTS)/4_5_setup_func.odb $(RESULTS)/4_cts.odb
+	REPAIR_MODE=shift REPAIR_KIND=hold REPAIR_INPUT=$(RESULTS)/4_5_setup_func.odb \
+	    REPAIR_OUTPUT=$(RESULTS)/4_6_hold_shift_slow.odb $(REPAIR) CORNERS=slow RUN_LOG_NAME_STEM=4_6_hold_shift_slow
+	REPAIR_MODE=mbist REPAIR_KIND=hold REPAIR_INPUT=$(RESULTS)/4_6_hold_shift_slow.odb \
+	    REPAIR_OUTPUT=$(RESULTS)/4_7_hold_mbist_slow.odb $(REPAIR) CORNERS=slow RUN_LOG_NAME_STEM=4_7_hold_mbist_slow
+	cp $(RESULTS)/4_7_hold_mbist_slow.odb $(RESULTS)/4_cts.odb
 
 grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb

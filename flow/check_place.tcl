@@ -20,7 +20,7 @@ proc fail {text} {
 # ----------------------------------------------------------------------------
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $design
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # Every warning while the SDC is read is a name that matched nothing or a
 # command that did not apply.

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_place.tcl  Unit root clock gates beside the clock entry
+# clock_place.tcl  Unit root clock gates placed for global placement
 # ============================================================================
 
 set block    [ord::get_db_block]
@@ -16,8 +16,8 @@ if {$region eq "NULL"} {
 set region_x1 [[lindex [$region getBoundaries] 0] xMax]
 
 # The unit root gates stand side by side in the band, where clk enters the
-# core above its pad, so that every unit's tree starts at one point and the
-# enables from the sequencer's registers in the band settle ahead of them.
+# core above its pad, while the sinks are placed. Once they are, the gates
+# move to the centre of their sinks (region_release.tcl).
 set clock_pad [$block findInst u_pad_clk]
 if {$clock_pad eq "NULL"} {
     utl::error FLW 932 "no clock pad u_pad_clk"

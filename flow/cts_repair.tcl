@@ -5,6 +5,13 @@
 # The flow's own repair after the tree is skipped. Here the root-gate trees
 # are balanced, and setup and hold are repaired on propagated clocks with
 # both corners loaded, so that hold buffers go where setup allows them.
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_split.tcl]
+foreach round {1 2} {
+    if {[catch {split_clock_buffers 8 150} message]} {
+        puts $::errorInfo
+        error $message
+    }
+}
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_balance.tcl]
 source [file join [file dirname $::env(POST_CTS_TCL)] unchain.tcl]
 source [file join [file dirname $::env(POST_CTS_TCL)] channel_buffers.tcl]

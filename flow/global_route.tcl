@@ -10,7 +10,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 read_sdc $::env(RESULTS_DIR)/4_cts.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
@@ -23,8 +23,7 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
 # ----------------------------------------------------------------------------
 # The step runs with the slow corner alone. Long nets in the east column
 # read about 1.8 ns slower here than on placement parasitics (r009), mostly
-# single gates left driving several hundred microns. Hold was repaired mode
-# by mode at the tree stage and is not touched.
+# single gates left driving several hundred microns.
 source [file join [file dirname [info script]] channel_buffers.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -45,6 +44,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+
+# Hold at the slow corner, where the macros' hold times are longest, on the
+# routed estimates. The fast corner and the test modes were repaired at the
+# tree stage and are finished on the routed database.
+estimate_parasitics -global_routing
+repair_timing_helper -hold -skip_buffer_removal
+keep_buffers_in_channels
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_hold.rpt
 
 # ----------------------------------------------------------------------------
 # antennas

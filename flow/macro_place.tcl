@@ -185,17 +185,31 @@ foreach row [$block getRows] {
 # The rows are cut here rather than left to the flow's row cutting, which
 # kept one row under the frame buffer u_fb0 (r009), whose Metal1 rails then
 # touched the macro's own Metal1 (LVS and M1.b at sign-off).
+# A cell's n-well lies in the half of its row next to VDD, the upper half
+# in R0 rows and the lower in MX rows, and the macros' wells reach close to
+# their outlines. The kit's NW.b1 asks for 1.8 um of p-well between wells on
+# different nets, so a row segment keeps that much from a macro's side, and
+# a row whose well half faces a macro's top or bottom edge within it is cut
+# there too (r011 had NW.b1 markers at the tap stores' top edge and beside
+# u_fb0). A row whose p-well half faces the macro leaves 1.89 um.
+set well_clearance [expr {round(1.8 * $dbu)}]
 set macro_boxes [lmap inst [dict values $macros] {$inst getBBox}]
 set split_rows 0
 foreach row [$block getRows] {
     set box     [$row getBBox]
     set site    [$row getSite]
     set spacing [$row getSpacing]
+    set well_up [expr {[$row getOrient] eq "R0"}]
     set spans   {}
     foreach macro $macro_boxes {
-        if {[$macro yMin] < [$box yMax] && [$macro yMax] > [$box yMin]
-            && [$macro xMin] < [$box xMax] && [$macro xMax] > [$box xMin]} {
-            lappend spans [list [$macro xMin] [$macro xMax]]
+        if {[$macro xMin] >= [$box xMax] + $well_clearance || [$macro xMax] + $well_clearance <= [$box xMin]} {
+            continue
+        }
+        set overlaps [expr {[$macro yMin] < [$box yMax] && [$macro yMax] > [$box yMin]}]
+        set above    [expr {[$box yMin] >= [$macro yMax] && [$box yMin] - [$macro yMax] < $well_clearance && !$well_up}]
+        set below    [expr {[$box yMax] <= [$macro yMin] && [$macro yMin] - [$box yMax] < $well_clearance && $well_up}]
+        if {$overlaps || $above || $below} {
+            lappend spans [list [expr {[$macro xMin] - $well_clearance}] [expr {[$macro xMax] + $well_clearance}]]
         }
     }
     if {![llength $spans]} {

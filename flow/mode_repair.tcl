@@ -20,7 +20,7 @@ set output $::env(REPAIR_OUTPUT)
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $input
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 read_sdc [file join [file dirname $::env(SDC_FILE)] leola_mud_$mode.sdc]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -35,6 +35,7 @@ report_worst_slack -max
 if {$kind eq "hold"} {
     repair_timing_helper -hold
 } else {
+    repair_design_helper
     remove_rebuffer_chains
     repair_timing_helper -skip_buffer_removal
     remove_rebuffer_chains

@@ -8,7 +8,7 @@
 # Long nets are buffered first, since weak gates left on them gave slews
 # of 2 ns and more into the port registers.
 estimate_parasitics -placement
-repair_design -max_wire_length 400
+repair_design -max_wire_length 400 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 estimate_parasitics -placement
 repair_timing_helper -setup
 

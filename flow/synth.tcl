@@ -17,16 +17,20 @@ delete t:\$print
 # ----------------------------------------------------------------------------
 # coarse, keeping every module
 # ----------------------------------------------------------------------------
-synth -run :fine
+# Constants cross module ports before mapping, since the output and
+# decision units tie bits of the auxiliary ports that the port block
+# decodes. Kept apart, those bits left constant logic with high fanout that
+# no timing path passes through.
+synth -run :fine -hieropt
 keep_hierarchy
-synth -flatten -run coarse:fine \
+synth -flatten -hieropt -run coarse:fine \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
     --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
-synth -top $::env(DESIGN_NAME) -run fine: \
+synth -top $::env(DESIGN_NAME) -hieropt -run fine: \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # Registers keep their RTL names, which the equivalence proofs match on.

@@ -1,0 +1,102 @@
+# ============================================================================
+# clock_split.tcl  Clock buffers cloned to meet fanout and span
+# ============================================================================
+
+# The tree builder leaves some buffers with 16 loads, against the kit's
+# fanout limit of 8, and some leaf nets spread over several hundred microns,
+# whose slew then passes 150 ps. Such a buffer is cloned, each copy driven
+# from the same net and placed at the centre of its share of the loads, so
+# that the loads keep the latency of their tree level. Span counts on leaf
+# nets alone, since the upper levels of the tree span the die by design.
+proc split_loads {loads parts} {
+    if {$parts <= 1 || [llength $loads] <= 1} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set first_parts [expr {$parts / 2}]
+    set cut [expr {[llength $sorted] * $first_parts / $parts}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+                   [split_loads [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+}
+
+set ::clock_split_count 0
+
+proc split_clock_buffers {max_fanout max_span_um} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set split 0
+    set clones 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match sg13g2_buf_* [$master getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        set input  [$inst findITerm A]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set net [$output getNet]
+        set loads {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "A"} {
+                set leaf 0
+            }
+            set box [[$iterm getInst] getBBox]
+            lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        if {[llength $loads] < 2} {
+            continue
+        }
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                               [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        set parts [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+        if {$leaf && $span > $max_span_um} {
+            set parts [expr {max($parts, min([llength $loads], int(ceil($span / $max_span_um))))}]
+        }
+        if {$parts < 2} {
+            continue
+        }
+        set groups [split_loads $loads $parts]
+        set index 0
+        foreach group $groups {
+            set x [expr {round([tcl::mathfunc::double [expr [join [lmap load $group {lindex $load 1}] +]]] / [llength $group])}]
+            set y [expr {round([tcl::mathfunc::double [expr [join [lmap load $group {lindex $load 2}] +]]] / [llength $group])}]
+            if {$index == 0} {
+                $inst setLocation $x $y
+            } else {
+                while {[$block findInst clock_split_$::clock_split_count] ne "NULL"
+                       || [$block findNet clock_split_net_$::clock_split_count] ne "NULL"} {
+                    incr ::clock_split_count
+                }
+                set clone [odb::dbInst_create $block $master clock_split_$::clock_split_count]
+                set clone_net [odb::dbNet_create $block clock_split_net_$::clock_split_count]
+                $clone_net setSigType CLOCK
+                [$clone findITerm A] connect [$input getNet]
+                [$clone findITerm X] connect $clone_net
+                foreach load $group {
+                    set iterm [lindex $load 0]
+                    $iterm disconnect
+                    $iterm connect $clone_net
+                }
+                $clone setLocation $x $y
+                $clone setPlacementStatus PLACED
+                incr clones
+            }
+            incr index
+        }
+        incr split
+    }
+    puts "Clock: $split buffers split into $clones more copies (fanout $max_fanout, span $max_span_um um)"
+    return $clones
+}

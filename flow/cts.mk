@@ -1,0 +1,24 @@
+# ============================================================================
+# cts.mk  Clock tree and repair margins
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8
+# sinks at most, and the trunks from the root gates to their units are
+# buffered every 150 um. The hook balances the root-gate trees against the
+# free registers and repairs setup.
+# The tree's nets keep the default rule: with double spacing the router
+# took the rule off one group of clock nets after another round the macro
+# column, each after thirty iterations (r004).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                  -distance_between_buffers 150
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+
+# A hold margin of 0.1 ns covers the step from placement parasitics to
+# extracted ones.
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.05
