@@ -109,6 +109,17 @@ proc pin_latencies {pin} {
     return $latencies
 }
 
+# The largest late slew of either edge, at the corner's nominal delays.
+proc pin_slew {pin} {
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set slew [expr {max($slew, [$vertex slew $edge max])}]
+        }
+    }
+    return $slew
+}
+
 sta::find_timing_cmd 1
 set registers [dict create]
 set macros    [dict create]
@@ -124,8 +135,9 @@ foreach pin [all_registers -clock_pins] {
         lappend unclocked [get_full_name $pin]
         continue
     }
+    set slew [pin_slew $pin]
     dict for {clock latency} $latencies {
-        set entry [list [get_full_name $pin] $latency $iterm]
+        set entry [list [get_full_name $pin] $latency $iterm $slew]
         if {[[[$iterm getInst] getMaster] isBlock]} {
             dict lappend macros $clock $entry
         } else {
@@ -191,6 +203,62 @@ proc buffers_above {net} {
 }
 
 # ----------------------------------------------------------------------------
+# unit root gate above each register
+# ----------------------------------------------------------------------------
+# A clock pin belongs to the root gate that it reaches through buffers,
+# inverters and second-level gates. One that meets a mux, a divider or the
+# clock's port first is free.
+set root_gates [lsort [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match u_core/u_clkrst/u_gate_*/u_gate [$inst getName]]} continue
+    $inst getName
+}]]
+
+proc root_gate {net} {
+    global root_of_net
+    set key [$net getName]
+    if {[info exists root_of_net($key)]} {
+        return $root_of_net($key)
+    }
+    set root_of_net($key) ""
+    set root ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst  [$iterm getInst]
+        set input ""
+        switch -glob [[$inst getMaster] getName] {
+            sg13g2_buf* - sg13g2_clkbuf* - sg13g2_inv* - sg13g2_clkinv* - sg13g2_dlygate* {
+                set input A
+            }
+            sg13g2_slgcp* - sg13g2_lgcp* {
+                if {[lsearch -exact $::root_gates [$inst getName]] >= 0} {
+                    set root [$inst getName]
+                } else {
+                    set input CLK
+                }
+            }
+        }
+        if {$input ne "" && [[$inst findITerm $input] getNet] ne "NULL"} {
+            set root [root_gate [[$inst findITerm $input] getNet]]
+        }
+    }
+    set root_of_net($key) $root
+    return $root
+}
+
+set groups [dict create]
+foreach {kind table} [list registers $registers macros $macros] {
+    dict for {clock entries} $table {
+        foreach entry $entries {
+            set root [root_gate [[lindex $entry 2] getNet]]
+            set group [expr {$root eq "" ? "free" : [lindex [split $root /] 2]}]
+            dict lappend groups [list $clock $group] [list $kind {*}$entry]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # report
 # ----------------------------------------------------------------------------
 proc summary {entries} {
@@ -241,7 +309,38 @@ foreach text $untreed {
     fail $text
 }
 
-# Each pin's figure goes to the report file, for a look at the tree.
+# A free group holds the registers of its clock under no root gate.
+puts ""
+puts "corner $corner, clock groups under the unit root gates, insertion delay and clock-pin slew in ns"
+puts [format "%-14s %-14s %9s %6s %8s %8s %8s %8s %8s" clock group registers macros min max mean skew slew]
+set keys [lsort -index 1 [lsearch -all -inline -not -index 1 [dict keys $groups] free]]
+lappend keys {*}[lsearch -all -inline -index 1 [dict keys $groups] free]
+foreach key [lsort -index 0 $keys] {
+    lassign $key clock group
+    set members [dict get $groups $key]
+    set counts [dict create registers 0 macros 0]
+    set slew 0.0
+    foreach member $members {
+        dict incr counts [lindex $member 0]
+        set slew [expr {max($slew, [lindex $member 4])}]
+    }
+    lassign [summary [lmap member $members { lrange $member 1 end }]] count low high mean skew
+    puts [format "%-14s %-14s %9d %6d %8.3f %8.3f %8.3f %8.3f %8.3f" $clock $group \
+        [dict get $counts registers] [dict get $counts macros] $low $high $mean $skew [expr {$slew * 1e9}]]
+}
+set empty [lmap root $root_gates {
+    set group [lindex [split $root /] 2]
+    if {[llength [lsearch -all -index 1 [dict keys $groups] $group]]} continue
+    set group
+}]
+if {[llength $empty]} {
+    puts "root gates without registers: [join $empty {, }]"
+}
+if {[llength $root_gates] == 0} {
+    fail "no unit root gate u_core/u_clkrst/u_gate_*/u_gate in the design"
+}
+
+# Each pin's figures go to the report files, for a look at the tree.
 if {[info exists ::env(CHECK_OUT)]} {
     file mkdir $::env(CHECK_OUT)
     set listing [open $::env(CHECK_OUT)/latency_$corner.txt w]
@@ -254,6 +353,15 @@ if {[info exists ::env(CHECK_OUT)]} {
     }
     foreach name $unclocked {
         puts $listing "unclocked - $name -"
+    }
+    close $listing
+
+    set listing [open $::env(CHECK_OUT)/groups_$corner.txt w]
+    dict for {key members} $groups {
+        foreach member $members {
+            puts $listing [format "%s %s %s %.4f %.4f" {*}$key [lindex $member 1] \
+                [expr {[lindex $member 2] * 1e9}] [expr {[lindex $member 4] * 1e9}]]
+        }
     }
     close $listing
 }
