@@ -161,3 +161,64 @@ signal-layers-bad:
 	$(call layout_bad,signal_layers,$(LAYOUT_BAD)/signal_layers.log, \
 	    $(PYTHON_EXE) checks/signal_layers.py tests/cases/layout/net_on_topmetal.def, \
 	    net_high on TopMetal1)
+
+# ----------------------------------------------------------------------------
+# routed timing against sign-off
+# ----------------------------------------------------------------------------
+# The flow times the routed layout as sign-off does, in one session a mode
+# and corner, and its worst endpoints must lie within 0.1 ns of sign-off's
+# run on the same layout. The functional sessions extract each corner, and
+# the test modes read their SPEF.
+SIGNOFF_RUN  ?= leola_mud
+TIMING_OUT   ?= $(CURDIR)/build/checks/timing/$(or $(FLOW_VARIANT),base)
+TIMING_RUN    = $(OPENROAD_EXE) -no_init -exit -threads 4
+
+.PHONY: timing-compare timing-compare-bad
+
+timing-compare:
+	@mkdir -p $(TIMING_OUT)
+	@rm -f $(TIMING_OUT)/*.spef $(TIMING_OUT)/*_*.txt
+	@status=0; \
+	for mode in func shift mbist; do \
+	    $(LAYOUT_MAKE) -j2 timing-session-$$mode-slow timing-session-$$mode-fast || status=1; \
+	done; \
+	$(PYTHON_EXE) flow/timing_compare.py --flow $(TIMING_OUT) \
+	    --signoff $(CURDIR)/build/signoff/$(SIGNOFF_RUN) > $(TIMING_OUT)/compare.log 2>&1 || status=1; \
+	cat $(TIMING_OUT)/compare.log; \
+	exit $$status
+
+# A session that cannot run leaves no report, so the comparison fails.
+timing-session-%:
+	ROUTED_ODB=$(LAYOUT_ODB) TIMING_MODE=$(word 1,$(subst -, ,$*)) \
+	    TIMING_CORNER=$(word 2,$(subst -, ,$*)) TIMING_OUT=$(TIMING_OUT) \
+	    $(if $(filter func-%,$*),,TIMING_SPEF=$(TIMING_OUT)/$(word 2,$(subst -, ,$*)).spef) \
+	    $(TIMING_RUN) flow/routed_timing.tcl > $(TIMING_OUT)/$*.log 2>&1
+
+# One setup slack of the functional slow session, moved by 0.25 ns, must fail.
+timing-compare-bad:
+	@tests/cases/timing_compare/moved_slack.sh $(TIMING_OUT)/func_slow.txt $(TIMING_OUT)/bad/func_slow.txt
+	$(call layout_bad,timing_compare,$(TIMING_OUT)/bad/compare.log, \
+	    $(PYTHON_EXE) flow/timing_compare.py --flow $(TIMING_OUT)/bad \
+	    --signoff $(CURDIR)/build/signoff/$(SIGNOFF_RUN) --modes func --corners slow, \
+	    setup: .* sign-off .*$(comma) +0.2[0-9]* ns)
+
+# ----------------------------------------------------------------------------
+# static IR drop
+# ----------------------------------------------------------------------------
+# The drop is solved from each instance's full-load power, which the power
+# check writes, so ir-drop runs after power on the same database.
+IR_INSTANCES ?= $(LAYOUT_CHECK_OUT)/power/workload_instances.tsv
+
+.PHONY: ir-drop ir-drop-bad
+
+ir-drop:
+	$(call layout_check,ir_drop,$(LAYOUT_CHECK_OUT)/ir_drop.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) IR_INSTANCES=$(IR_INSTANCES) \
+	    CHECK_OUT=$(LAYOUT_CHECK_OUT)/ir_drop $(OPENROAD_RUN) checks/ir_drop.tcl)
+
+# Forty times the full-load power must break the limit on both rails.
+ir-drop-bad:
+	$(call layout_bad,ir_drop,$(LAYOUT_BAD)/ir_drop.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) IR_INSTANCES=$(IR_INSTANCES) IR_FACTOR=40 \
+	    CHECK_OUT=$(LAYOUT_BAD)/ir_drop $(OPENROAD_RUN) checks/ir_drop.tcl, \
+	    VSS drops .* above 2.0%)

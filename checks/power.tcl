@@ -6,6 +6,7 @@ set design       $::env(LAYOUT_ODB)
 set out_dir      $::env(CHECK_OUT)
 set activity_dir $::env(ACTIVITY_DIR)
 set runs         {workload idle partial}
+set units        {u_smp_in u_xform u_dec u_resid u_out u_seq u_ring u_mbist u_clkrst}
 
 # ----------------------------------------------------------------------------
 # one run
@@ -26,49 +27,47 @@ if {[info exists ::env(POWER_RUN)]} {
     }
     source [file join [file dirname [info script]] kit_liberty.tcl]
     read_db $design
-    read_kit_liberty $corner
+    set libraries [read_kit_liberty $corner]
     read_sdc $sdc
     set_propagated_clock [all_clocks]
+    puts "corner      $corner"
+    puts "database    $design"
+    puts "liberty     [join [lmap file $libraries {file tail $file}] {, }]"
 
-    if {$spef ne ""} {
-        if {![file exists $spef]} {
-            puts "POWER $run FAIL no parasitics $spef"
-            exit 1
-        }
-        read_spef $spef
-        puts "parasitics  $spef"
+    # The figures rest on extracted wires, so a run without them fails.
+    if {$spef eq "" || ![file exists $spef]} {
+        puts "POWER $run FAIL no parasitics '$spef'"
+        exit 1
+    }
+    read_spef $spef
+    puts "parasitics  $spef"
 
-        # Every driver must find its net in the SPEF, or the file is not this
-        # design's. The nets between a port and its pad lie inside the pad cell,
-        # and nets without loads carry no wire, so neither needs any.
-        sta::redirect_string_begin
-        report_parasitic_annotation -report_unannotated
-        set annotation [sta::redirect_string_end]
-        if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} \
-                $annotation -> count listing partial]} {
-            puts $annotation
-            puts "POWER $run FAIL parasitic annotation report not understood"
-            exit 1
+    # Every driver must find its net in the SPEF, or the file is not this
+    # design's. The nets between a port and its pad lie inside the pad cell,
+    # and nets without loads carry no wire, so neither needs any.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} \
+            $annotation -> count listing partial]} {
+        puts $annotation
+        puts "POWER $run FAIL parasitic annotation report not understood"
+        exit 1
+    }
+    set missing {}
+    foreach name [split [string trim $listing] \n] {
+        set name [string trim $name]
+        if {$name eq "" || [string first / $name] < 0 || [string match */pad $name]} {
+            continue
         }
-        set missing {}
-        foreach name [split [string trim $listing] \n] {
-            set name [string trim $name]
-            if {$name eq "" || [string first / $name] < 0 || [string match */pad $name]} {
-                continue
-            }
-            set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
-                lappend missing $name
-            }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
+            lappend missing $name
         }
-        if {[llength $missing] + $partial > 0} {
-            puts "POWER $run FAIL [llength $missing] drivers without parasitics, $partial partly without, first [lindex $missing 0]"
-            exit 1
-        }
-    } else {
-        source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-        estimate_parasitics -placement
-        puts "note: parasitics estimated from placement, no SPEF given"
+    }
+    if {[llength $missing] + $partial > 0} {
+        puts "POWER $run FAIL [llength $missing] drivers without parasitics, $partial partly without, first [lindex $missing 0]"
+        exit 1
     }
 
     # activity of the run's window
@@ -104,7 +103,9 @@ if {[info exists ::env(POWER_RUN)]} {
     set annotated_pct [expr {100.0 * $annotated / ($annotated + $unannotated)}]
 
     # The groups are total, sequential, combinational, clock, macro and pad,
-    # each as internal, switching, leakage and total power in watts.
+    # each as internal, switching, leakage and total power in watts. The
+    # clock group holds the cells whose outputs are all on the clock
+    # network: tree buffers, clock gates and the test clock muxes.
     report_power -digits 4
     set groups [sta::design_power [sta::cmd_scene]]
     if {[llength $groups] != 24} {
@@ -119,8 +120,59 @@ if {[info exists ::env(POWER_RUN)]} {
         puts "POWER $run FAIL groups do not add up to the total"
         exit 1
     }
-    set line [format "POWER %s cells_mw=%.4f macro_mw=%.4f pad_mw=%.4f total_mw=%.4f annotated=%.1f%% window_ns=%s-%s" \
-        $run $cells $power(macro) $power(pad) $power(total) $annotated_pct $start $end]
+
+    # ------------------------------------------------------------------------
+    # standard cells by unit
+    # ------------------------------------------------------------------------
+    # A cell belongs to the unit named second in its path (u_core/u_dec/...).
+    # The clock tree's buffers are named at the top by the tree tools
+    # (clkbuf, clkload, delaybuf, root_drive). The rest are the flow's repair
+    # and hold buffers named at the top, the glue and tie cells of mud_core,
+    # and the leakage of fill, decap and antenna cells. Macros and pads are
+    # left out of the split, and pads out of the instance file.
+    set groups_by_unit [concat $units clock_tree rest]
+    foreach unit $groups_by_unit {
+        set unit_power($unit) 0.0
+    }
+    set instances [open $out_dir/${run}_instances.tsv w]
+    puts $instances "# instance power (W) of run $run, corner $corner"
+    puts $instances "# database $design"
+    puts $instances "# parasitics $spef"
+    puts $instances "# window_ns $start-$end"
+    regexp {_(\d+)p(\d+)V_} [dict get $kit_corners $corner stdcell] -> volts_whole volts_fraction
+    puts $instances "# volts $volts_whole.$volts_fraction"
+    foreach cell [get_cells *] {
+        set inst   [sta::sta_to_db_inst $cell]
+        set master [$inst getMaster]
+        set name   [$inst getName]
+        set watts  [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]
+        if {[$master isPad]} {
+            continue
+        }
+        if {$watts > 0.0} {
+            puts $instances "$name\t$watts"
+        }
+        if {[$master isBlock]} {
+            continue
+        }
+        if {![regexp {^u_core/(u_\w+)/} $name -> unit] || $unit ni $units} {
+            set unit [expr {[regexp {^(clkbuf|clkload|delaybuf|root_drive)_} $name] ? "clock_tree" : "rest"}]
+        }
+        set unit_power($unit) [expr {$unit_power($unit) + 1000.0 * $watts}]
+    }
+    close $instances
+    set unit_sum 0.0
+    foreach unit $groups_by_unit {
+        set unit_sum [expr {$unit_sum + $unit_power($unit)}]
+        puts [format "UNIT %s %s %.4f" $run $unit $unit_power($unit)]
+    }
+    if {abs($unit_sum - $cells) > 1e-3 * $cells} {
+        puts [format "POWER %s FAIL units add up to %.4f mW, not the %.4f mW of the cells" $run $unit_sum $cells]
+        exit 1
+    }
+
+    set line [format "POWER %s cells_mw=%.4f clock_mw=%.4f macro_mw=%.4f pad_mw=%.4f total_mw=%.4f annotated=%.1f%% window_ns=%s-%s" \
+        $run $cells $power(clock) $power(macro) $power(pad) $power(total) $annotated_pct $start $end]
     if {$annotated_pct < $min_annotated} {
         puts "$line"
         puts "POWER $run FAIL [format %.1f $annotated_pct]% of pins annotated, below $min_annotated%"
@@ -141,15 +193,19 @@ set failures    {}
 
 foreach run $runs {
     set ::env(POWER_RUN) $run
-    set status [catch {exec $openroad -no_init -exit [info script] >& $out_dir/power_$run.log} message]
+    set status [catch {exec $openroad -no_init -exit -threads [ord::thread_count] [info script] \
+        >& $out_dir/power_$run.log} message]
     unset ::env(POWER_RUN)
     set log [read [set handle [open $out_dir/power_$run.log]]]
     close $handle
-    set found [regexp -line {^POWER (\S+) cells_mw=(\S+) macro_mw=(\S+) pad_mw=(\S+) total_mw=(\S+) annotated=(\S+) window_ns=(\S+)$} \
-        $log -> name cells($run) macro($run) pad($run) total($run) annotated($run) window($run)]
+    set found [regexp -line {^POWER (\S+) cells_mw=(\S+) clock_mw=(\S+) macro_mw=(\S+) pad_mw=(\S+) total_mw=(\S+) annotated=(\S+) window_ns=(\S+)$} \
+        $log -> name cells($run) clock($run) macro($run) pad($run) total($run) annotated($run) window($run)]
     foreach line [split $log \n] {
-        if {[string match "POWER *" $line] || [string match "note:*" $line] || [string match "activity *" $line]} {
+        if {[regexp {^(POWER|corner|database|liberty|parasitics|activity|UNIT) } $line]} {
             puts $line
+        }
+        if {[regexp {^UNIT \S+ (\S+) (\S+)$} $line -> unit figure]} {
+            set unit_power($run,$unit) $figure
         }
     }
     if {$status || !$found} {
@@ -158,15 +214,34 @@ foreach run $runs {
 }
 
 # ----------------------------------------------------------------------------
-# ratios
+# figures and ratios
 # ----------------------------------------------------------------------------
 if {[llength $failures] == 0} {
     puts ""
-    puts [format "%-10s %12s %12s %12s %12s %10s" run "cells (mW)" "macros (mW)" "pads (mW)" "of full load" annotated]
+    puts "Standard-cell power of each run, with the clock network's share and the"
+    puts "macros and pads beside it:"
+    puts [format "%-10s %11s %11s %11s %11s %12s %10s" run "cells (mW)" "clock" "macros (mW)" "pads (mW)" "of full load" annotated]
     foreach run $runs {
         set share($run) [expr {$cells(workload) > 0.0 ? 100.0 * $cells($run) / $cells(workload) : 0.0}]
-        puts [format "%-10s %12.3f %12.3f %12.3f %11.1f%% %10s" $run $cells($run) $macro($run) $pad($run) $share($run) $annotated($run)]
+        set clock_share [expr {$cells($run) > 0.0 ? 100.0 * $clock($run) / $cells($run) : 0.0}]
+        puts [format "%-10s %11.3f %10.1f%% %11.3f %11.3f %11.1f%% %10s" \
+            $run $cells($run) $clock_share $macro($run) $pad($run) $share($run) $annotated($run)]
     }
+
+    puts ""
+    puts "Standard-cell power by unit (mW):"
+    puts [format "%-10s %11s %11s %11s" unit {*}$runs]
+    foreach unit [concat $units clock_tree rest] {
+        set row [format "%-10s" $unit]
+        foreach run $runs {
+            append row [format " %11.3f" [expr {[info exists unit_power($run,$unit)] ? $unit_power($run,$unit) : 0.0}]]
+        }
+        puts $row
+    }
+
+    puts ""
+    puts [format "idle against full load:    %5.1f%% (limit %.1f%%)" $share(idle) $idle_max]
+    puts [format "partial against full load: %5.1f%% (limit %.1f%%)" $share(partial) $partial_max]
     if {$cells(workload) <= 0.0} {
         lappend failures "full-load standard-cell power is zero"
     }
@@ -181,7 +256,7 @@ if {[llength $failures] == 0} {
 # ----------------------------------------------------------------------------
 # verdict
 # ----------------------------------------------------------------------------
-if {[llength $failures] == 0 || [info exists share(partial)]} {
+if {[info exists share(partial)]} {
     set figures [format "workload_mw=%.3f idle_mw=%.3f partial_mw=%.3f idle=%.1f%% partial=%.1f%%" \
         $cells(workload) $cells(idle) $cells(partial) $share(idle) $share(partial)]
 } else {

@@ -1133,51 +1133,71 @@ gates, OCV and uncertainty, must be within 5% of the period before routing.
 =======
 
 The plan was 32,000 cells. The first synthesis of the full design (run r001)
-gave 53,555 cells, buffers aside, and the planned size is corrected to that
+gave 53,555 cells, buffers aside, and the planned size was corrected to that
 figure. The decision unit is the main difference: its two code lanes carry
 four 10 x 16 derotation products, the main-tap power and the regeneration
-products each, with a tap delay line through the nine-cycle pipeline. The
-counts by unit are listed below.
+products each, with a tap delay line through the nine-cycle pipeline. Since
+run r013 synthesis carries constants across module ports, which removed
+about 3,000 cells of constant logic from the working-store port block. The
+counts by unit are listed below, each with the unit's wrappers and
+second-level clock gates and without the macros and pads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20
+   :widths: 30 20 20 20
 
    * - Unit
      - Planned
      - Synthesised (r001)
+     - Synthesised (r013)
    * - ``mud_dec``
      - 5,000
      - 24,268
+     - 27,797
    * - ``mud_xform``
      - 11,000
      - 17,834
+     - 17,163
    * - ``mud_resid``
      - 2,000
      - 3,489
+     - 4,161
    * - ``mud_out``
      - 4,500
      - 2,751
+     - 3,065
    * - ``mud_mbist``
      - 2,500
      - 2,019
+     - 3,565
    * - ``mud_seq``
      - 2,500
      - 1,349
+     - 1,427
    * - ``mud_ring``
      - 2,000
      - 1,082
+     - 1,281
    * - ``mud_smp_in``
      - 2,000
      - 659
+     - 851
    * - ``mud_clkrst``
      - 500
      - 96
+     - 92
    * - total
      - 32,000
      - 53,555
+     - 59,412
+
+The r013 counts include the tie cells and the buffers that synthesis keeps
+(r001's leave buffers aside), and 6,432 flops. With the 12 macros and 66 pads
+the netlist holds 59,490 cells against the locked ceiling of 64,000.
 
 With 741,538 um2 of cells (883,083 um2 with every flop at the scan flop's
-area) and 782,807 um2 of macros at 56%, the core is 1,681 x 1,939 um and the
-die 2,401 x 2,666 um. The die height exceeds the 2,640 um of section 11.1 by
-the 1 um I/O fillers between the east pads. The die is fixed at RTL freeze.
+area) and 782,807 um2 of macros at 56%, the core was derived at 1,681 x
+1,939 um. It was widened to 1,741.9 x 1,939.1 um when the repair allowance
+was raised to 25% (section 11.1), and the die is 2,462.0 x 2,666.0 um, fixed
+at RTL freeze. The die height exceeds the 2,640 um of section 11.1 by the
+1 um I/O fillers between the east pads.

@@ -49,3 +49,7 @@ read_spef $folder/${design}_$corner.spef
 # ----------------------------------------------------------------------------
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
+
+puts "handoff: corner $corner, Liberty [join [lmap lib $::env($libraries) {file tail $lib}] {, }]"
+puts "handoff: mode [file tail $::env(HANDOFF_SDC)], database $::env(RESULTS_DIR)/6_final.odb"
+puts "handoff: wrote ${design}_$corner.spef and ${design}_$corner.lib in $folder"

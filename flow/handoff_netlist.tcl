@@ -36,3 +36,7 @@ if {[llength $unmodelled] > 0} {
 write_verilog -remove_cells $physical $folder/$design.v
 write_verilog -include_pwr_gnd -remove_cells $physical $folder/${design}_pg.v
 write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+
+puts "handoff: database $::env(RESULTS_DIR)/6_final.odb"
+puts "handoff: left out of the netlists: [join $physical {, }]"
+puts "handoff: wrote $design.v, ${design}_pg.v and $design.lef in $folder"
