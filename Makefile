@@ -188,7 +188,7 @@ early: $(RESULTS)/3_place.odb
 # Every stage is rebuilt from the committed files when its inputs changed,
 # then the sign-off command judges the layout and the project's own checks
 # measure what it does not. Both run in full before the target fails.
-OWN_CHECKS = scan-shift reset-x idle-macros power ir-drop gate-coverage utilisation \
+OWN_CHECKS = scan-shift reset-x idle-macros bist-fault power ir-drop gate-coverage utilisation \
              clock-tree pad-sides tm2-spacing signal-layers
 
 signoff: gds

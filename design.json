@@ -87,6 +87,7 @@
       "+test=reset_core",
       "+test=reset_smp",
       "+test=reset_all",
+      "+test=reset_launch",
       "+test=mbist",
       "+test=errors"
     ],

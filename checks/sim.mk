@@ -74,3 +74,17 @@ idle-macros-bad:
 activity-bad:
 	$(call sim_expect_fail,activity,checks/activity.sh $(SIM_NETLIST) $(SIM_ODB) $(SIM_BENCH) \
 	    $(SIM_BAD)/activity tests/cases/activity/runs_no_window.txt)
+
+# ----------------------------------------------------------------------------
+# memory BIST with stuck macro bits
+# ----------------------------------------------------------------------------
+# A clean march, then one stuck output bit on fb0, ws5 and tap1 in turn,
+# each of which BIST_RESULT must name alone. The bad input sticks a bit of
+# ws3 and expects ws2.
+.PHONY: bist-fault bist-fault-bad
+
+bist-fault:
+	checks/bist_fault.sh $(SIM_NETLIST) $(SIM_OUT)/bist_fault
+
+bist-fault-bad:
+	$(call sim_expect_fail,bist_fault,checks/bist_fault.sh $(SIM_NETLIST) $(SIM_BAD)/bist_fault ws3:ws2)

@@ -342,6 +342,7 @@ module leola_mud_tb;
   end
 
   `include "mud_tb_runs.svh"
+  `include "mud_tb_cross.svh"
 
   // ==========================================================================
   // Run selection
@@ -355,18 +356,19 @@ module leola_mud_tb;
     $display("run %s, clk period %0.3f ns", test_name, clk_period_ns);
 
     case (test_name)
-      "workload"   : run_workload();
-      "idle"       : run_idle();
-      "partial"    : run_partial();
-      "slicer"     : run_slicer();
-      "mods"       : run_mods();
-      "config"     : run_config();
-      "reset_core" : run_reset_core();
-      "reset_smp"  : run_reset_smp();
-      "reset_all"  : run_reset_all();
-      "mbist"      : run_mbist();
-      "errors"     : run_errors();
-      default      : fail({"unknown run ", test_name});
+      "workload"     : run_workload();
+      "idle"         : run_idle();
+      "partial"      : run_partial();
+      "slicer"       : run_slicer();
+      "mods"         : run_mods();
+      "config"       : run_config();
+      "reset_core"   : run_reset_core();
+      "reset_smp"    : run_reset_smp();
+      "reset_all"    : run_reset_all();
+      "mbist"        : run_mbist();
+      "errors"       : run_errors();
+      "reset_launch" : run_reset_launch();
+      default        : fail({"unknown run ", test_name});
     endcase
     finish_run();
   end

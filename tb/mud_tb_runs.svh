@@ -781,6 +781,7 @@
   task automatic run_mbist();
     longint      base;
     logic [31:0] status;
+    int          first_rec [0:3];
 
     power_up(1000.0);
     load_case("partial");
@@ -838,6 +839,21 @@
       if (active(c) && after < 4)
         fail($sformatf("channel %0d delivers only %0d checked intervals", c, after));
     end
+
+    // rst_n during a march, then a whole march, taps and traffic again
+    bist_pad_resets();
+    configure(0);
+    for (int c = 0; c < 4; c++)
+      first_rec[c] = ivals[c].size();
+    base = u_smp.cycle + 16;
+    stream(base, aligned, 0, 2, 4'hF);
+    drain();
+    u_ring.expect_reg(ERRORS, 32'h0, 32'h00000FFF, "ERRORS after the marches that follow rst_n");
+    u_ring.expect_reg(STATUS, BIST_DONE, 32'h0000003F, "STATUS at the end of the traffic after rst_n");
+    for (int c = 0; c < 4; c++)
+      if (active(c) && matched_count(c, first_rec[c]) != 2)
+        fail($sformatf("channel %0d delivers %0d of 2 intervals after rst_n during BIST", c,
+                       matched_count(c, first_rec[c])));
   endtask
 
   // ==========================================================================
@@ -934,6 +950,10 @@
     u_ring.write(ERRORS, ALL);
 
     drain();
+
+    // close errors, clears while an error crosses, and resets
+    error_pairs(b);
+    errors_over_resets(b);
     u_smp.idle_noise = 1'b0;
     final_registers(32'h0);
     if (matched_count(a) != 7)
