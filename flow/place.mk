@@ -12,7 +12,6 @@
 export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PLACE_DENSITY                 = 0.68
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/region_release.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/detail_place.tcl

@@ -228,3 +228,11 @@ foreach inst [$block getInsts] {
 dict for {key count} $moved {
     puts "Channel $key: $count cells moved into it"
 }
+
+# ----------------------------------------------------------------------------
+# scan chains
+# ----------------------------------------------------------------------------
+# The chains are stitched here, once the flops have their places, since the
+# hook before global placement saw every cell unplaced when the pads had
+# placed the pins.
+source [file join [file dirname $::env(POST_GLOBAL_PLACE_TCL)] scan_stitch.tcl]
