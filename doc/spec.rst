@@ -898,6 +898,87 @@ therefore ever in its synchroniser, so two close errors cannot cancel.
 Every crossing and the asynchronous reset input has set_max_delay of at most
 7.5 ns in the SDC.
 
+8.4 Clock tree
+--------------
+
+The ``clk`` pad sits in the middle of the south edge, while most of the
+core clock's 5,800 sinks lie in the east column and the working-store
+channels, 1 to 1.9 mm away. The unit root gates therefore stand at the
+centre of those sinks, found after global placement (run r013: 1,485 x
+1,323 um), and not beside the pad. One trunk carries ``clk`` from the pad to
+that point, and each unit's tree starts there, so the path from the pad to
+the root gates is common to every pair of units and on-chip variation on it
+cancels. With the gates beside the pad, each unit had a trunk of its own up
+to 1.7 mm long, and paths between units saw up to 3.2 ns of spread at the
+slow corner (run r009). The enable cone of each root gate, with the
+sequencer registers that feed only it, stands beside the gate, so the
+enables settle well ahead of the clock edge at the gate.
+
+The tree is built by the flow's tree builder under each gate, with the
+rules below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Rule
+   * - leaf clusters
+     - 8 sinks at most within 60 um, the kit's fanout limit of 8
+   * - buffers
+     - every 150 um on trunks; a buffer left with more than 8 loads, or a
+       leaf net whose sinks spread over more than 150 um, is cloned so that
+       each copy drives a share of the loads from its centre
+   * - root gates
+     - each drives its tree through a ``sg13g2_buf_16`` beside it
+   * - balance
+     - each group's mean insertion is raised to the largest group mean of
+       its clock by delay cells and buffers at the group's root, so that
+       paths between groups see the skew of their leaves alone
+   * - clock-pin slew
+     - at most 150 ps at the typical corner, also measured at the slow one
+       (``make clock-tree``)
+
+The groups and their targets are listed below. The targets are for
+insertion from the pad at the slow corner with extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Group
+     - Target
+   * - unit trees under the eight ``clk`` root gates
+     - group means within 0.3 ns of each other, skew within a group
+       0.5 ns at most
+   * - free ``clk`` registers (crossing receivers, ring core side,
+       sequencer state)
+     - balanced to the root-gate groups' mean
+   * - macro clock pins
+     - sinks of their unit's tree (working store under the port block's
+       gate, frame-buffer read ports under the sample read gate, taps under
+       the decision gate), balanced with the registers at their pins
+   * - BIST collars
+     - under the BIST gate, beside their macros; in ``mbist`` mode the
+       macros' BIST clock pins are sinks of the same tree
+   * - divider and ``sym_clk_div``
+     - the divider is a free ``clk`` sink; the 22 sym bus registers form a
+       group of their own below the divider's clock mux, and the forwarded
+       clock's register and its output are timed against them at the pin
+       (section 12)
+   * - ``smp_clk`` and ``ring_clk``
+     - trees of their own from their pads, the sample write gate beside
+       the sample clock's entry; in ``shift`` mode ``clk`` reaches them
+       through the test clock muxes
+   * - scan chains
+     - stitched after global placement; each chain visits the clock-gate
+       groups nearest first and takes a short path through each group, so
+       that a shift step seldom crosses between the trees of two gates
+       (run record "Scan chains ordered by placement and clock-gate group")
+
+``make clock-tree`` reports insertion, skew and clock-pin slew for each
+group at the slow and fast corners.
+
 9 Modes and test
 ================
 
@@ -1075,11 +1156,12 @@ The SRAMs block every vertical routing layer, so the lane carries the
 sample bus and the control nets between the channels that cannot cross the
 column. The lane has no rows.
 
-The sequencer, ring, BIST controller, clocks and resets and the unit root
-gates sit in a south band, 200 um high, east of the macro column and below
-the east column, with the root gates above the clock pad. Their nets reach
-every unit, and the east column gives them vertical routes that the macro
-column does not.
+The sequencer, ring, BIST controller, clocks and resets sit in a south
+band, 200 um high, east of the macro column and below the east column.
+Their nets reach every unit, and the east column gives them vertical routes
+that the macro column does not. The unit root gates start in the band
+above the clock pad and move to the centre of their sinks once those are
+placed (section 8.4).
 
 The east column of about 860 um holds both crossbars, the butterfly, the
 decision, residual and output units and the sym bus registers. It also
