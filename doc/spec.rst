@@ -974,7 +974,7 @@ insertion from the pad at the slow corner with extracted wires.
      - stitched after global placement; each chain visits the clock-gate
        groups nearest first and takes a short path through each group, so
        that a shift step seldom crosses between the trees of two gates
-       (run record "Scan chains ordered by placement and clock-gate group")
+       (run record "Scan order by placement and clock group")
 
 ``make clock-tree`` reports insertion, skew and clock-pin slew for each
 group at the slow and fast corners.
