@@ -30,6 +30,7 @@ proc split_clock_buffers {max_fanout max_span_um} {
     set dbu   [$block getDbUnitsPerMicron]
     set split 0
     set clones 0
+    set moved 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![string match sg13g2_buf_* [$master getName]]} {
@@ -41,10 +42,16 @@ proc split_clock_buffers {max_fanout max_span_um} {
             continue
         }
         set net [$output getNet]
+        # The tree builder's dummy loads, buffers with no output net, stay
+        # on the first copy and count for neither span nor level.
         set loads {}
         set leaf 1
         foreach iterm [$net getITerms] {
             if {$iterm eq $output} {
+                continue
+            }
+            set load_output [[$iterm getInst] findITerm X]
+            if {[[$iterm getMTerm] getName] eq "A" && $load_output ne "NULL" && [$load_output getNet] eq "NULL"} {
                 continue
             }
             if {[[$iterm getMTerm] getName] eq "A"} {
@@ -53,7 +60,7 @@ proc split_clock_buffers {max_fanout max_span_um} {
             set box [[$iterm getInst] getBBox]
             lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
-        if {[llength $loads] < 2} {
+        if {[llength $loads] < 1} {
             continue
         }
         set xs [lmap load $loads {lindex $load 1}]
@@ -64,7 +71,17 @@ proc split_clock_buffers {max_fanout max_span_um} {
         if {$leaf && $span > $max_span_um} {
             set parts [expr {max($parts, min([llength $loads], int(ceil($span / $max_span_um))))}]
         }
+        # A leaf buffer that the builder left far from its sinks moves to
+        # their centre, so that its strong output drives the longer wire.
         if {$parts < 2} {
+            set x [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}]
+            set y [expr {round([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys])}]
+            set box [$inst getBBox]
+            set distance [expr {double(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / $dbu}]
+            if {$leaf && $distance > $max_span_um / 2} {
+                $inst setLocation $x $y
+                incr moved
+            }
             continue
         }
         set groups [split_loads $loads $parts]
@@ -97,6 +114,6 @@ proc split_clock_buffers {max_fanout max_span_um} {
         }
         incr split
     }
-    puts "Clock: $split buffers split into $clones more copies (fanout $max_fanout, span $max_span_um um)"
+    puts "Clock: $split buffers split into $clones more copies (fanout $max_fanout, span $max_span_um um), $moved leaf buffers moved to their sinks"
     return $clones
 }

@@ -6,7 +6,7 @@
 # are balanced, and setup and hold are repaired on propagated clocks with
 # both corners loaded, so that hold buffers go where setup allows them.
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_split.tcl]
-foreach round {1 2} {
+foreach round {1 2 3} {
     if {[catch {split_clock_buffers 8 150} message]} {
         puts $::errorInfo
         error $message

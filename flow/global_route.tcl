@@ -28,7 +28,9 @@ source [file join [file dirname [info script]] channel_buffers.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 keep_buffers_in_channels
 global_route -start_incremental
 detailed_placement

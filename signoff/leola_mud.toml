@@ -88,7 +88,7 @@ reason = "pad reset into the reset synchronisers (mud_rst_sync), domain reset st
 # and read only on the synchronised toggle's edge.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core.u_smp_in.g_chan[*].done_event_slot", "u_core.u_smp_in.g_chan[*].fill_slot", "u_core.u_smp_in.g_chan[*].start_event_slot"]
+from   = ["u_core.u_smp_in.g_chan[*].done_event_slot", "u_core.u_smp_in.g_chan[*].start_event_slot"]
 reason = "frame-buffer slot held with each interval event toggle; the sequencer takes it on the synchronised toggle"
 
 [[crossing]]
