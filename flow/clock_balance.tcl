@@ -379,6 +379,31 @@ dict for {root values} $groups {
 }
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# divider
+# ----------------------------------------------------------------------------
+# In shift mode the divider's register is on a port path, and sign-off holds
+# every port register within 1.2 ns of their mean arrival. At the tree's
+# first free branch it came 1.74 ns early (r013), so it is delayed to 1 ns
+# short of the core clock's target. The symbol registers below it follow,
+# which their 1.2 ns of output setup margin at the slow corner allows.
+set divider [lindex [lmap inst [$block getInsts] {
+    expr {[string match u_core/u_clkrst/divider* [$inst getName]] ? $inst : [continue]}
+}] 0]
+if {$divider ne "" && [dict exists $targets u_pad_clk]} {
+    set pin [get_pins "[$divider getName]/CLK"]
+    set arrival [get_property $pin arrival_max_rise]
+    set deficit [expr {[dict get $targets u_pad_clk] - 1.0 - $arrival}]
+    set cells 0
+    if {$fine_step ne "" && $deficit > $fine_step / 2} {
+        set cells [expr {int(round($deficit / $fine_step))}]
+        add_delay [list "[$divider getName]/CLK"] $cells $fine_cell
+        estimate_parasitics -placement
+    }
+    puts [format "Clock: divider from %.3f ns toward %.3f ns, %d buffers" \
+        $arrival [expr {[dict get $targets u_pad_clk] - 1.0}] $cells]
+}
+
 dict for {root values} [group_latencies $block] {
     puts [format "Clock: %-36s balanced mean latency %.3f ns" $root [mean $values]]
 }
