@@ -34,17 +34,20 @@ NO_METAL     = 160
 PR_BOUNDARY  = (189, 4)
 FRONT_END    = (1, 5, 6, 7, 14, 26, 28, 31, 32, 44, 46)
 
-# name, layer, long side, fill rules, global density limits
+# name, layer, fill rules, global density limits
 METALS = [
-    ("Metal1",    8,   "x", "MFil",   "M1_j",  "M1_k"),
-    ("Metal2",    10,  "y", "MFil",   "Mn_j",  "Mn_k"),
-    ("Metal3",    30,  "x", "MFil",   "Mn_j",  "Mn_k"),
-    ("Metal4",    50,  "y", "MFil",   "Mn_j",  "Mn_k"),
-    ("Metal5",    67,  "x", "MFil",   "Mn_j",  "Mn_k"),
-    ("TopMetal1", 126, "y", "TM1Fil", "TM1_c", "TM1_d"),
-    ("TopMetal2", 134, "x", "TM2Fil", "TM2_c", "TM2_d"),
+    ("Metal1",    8,   "MFil",   "M1_j",  "M1_k"),
+    ("Metal2",    10,  "MFil",   "Mn_j",  "Mn_k"),
+    ("Metal3",    30,  "MFil",   "Mn_j",  "Mn_k"),
+    ("Metal4",    50,  "MFil",   "Mn_j",  "Mn_k"),
+    ("Metal5",    67,  "MFil",   "Mn_j",  "Mn_k"),
+    ("TopMetal1", 126, "TM1Fil", "TM1_c", "TM1_d"),
+    ("TopMetal2", 134, "TM2Fil", "TM2_c", "TM2_d"),
 ]
-DENSITY_MARGIN = 0.05
+
+# Fill is measured as the kit's density deck measures it, drawn shapes and
+# fill merged in the deck's own windows, so a small margin is enough.
+DENSITY_MARGIN = 0.02
 
 # Activ fill reaches past the GatPoly fill across it by this much on both
 # sides, as in the kit's Magic fill patterns. GFil.j, the GatPoly fill's end
@@ -53,10 +56,22 @@ DENSITY_MARGIN = 0.05
 ACTIV_BEYOND_POLY = 0.5
 POLY_END_CAP      = 0.18
 
+# MFil.a1 and MFil.b, the least width of Metal1 to Metal5 fill and the
+# least space between fill shapes, also stand in the extra rules alone, at
+# 1.0 and 0.42 um. The rule table holds 2.0 and 0.6 um under these names.
+# The kit's own metal fill uses 1 um squares.
+METAL_FILL_WIDTH = 1.0
+METAL_FILL_SPACE = 0.42
+
+# Metal fill squares start at the least space apart. The space grows in
+# these steps while a layer comes within the margin of an upper limit.
+SPACE_STEPS = (1, 2, 3, 5)
+
 # Metal2 to Metal5 carry the signal routes, so fill keeps 1 um from them,
 # more than MFil.c asks, to keep the coupling that extraction does not see
-# small. Metal1 holds only cell wiring and rails, and its fill has to fit
-# between the rails.
+# small. In a density window that falls short at that clearance, and on a
+# layer that falls short as a whole, fill goes down to MFil.c. Metal1 holds
+# only cell wiring and rails, and its fill has to fit between the rails.
 SIGNAL_CLEARANCE = 1.0
 
 
@@ -83,6 +98,12 @@ def flat(layout, top, numbers, skipped=()):
     if skipped:
         shapes.unselect_cells(list(skipped))
     return shapes
+
+
+def drawn(layout, top, number):
+    """Drawing shapes (datatype 0) of one layer below top, which the density deck counts with the fill."""
+    index = layout.find_layer(number, 0)
+    return db.RecursiveShapeIterator(layout, top, index) if index is not None else db.Region()
 
 
 # ----------------------------------------------------------------------------
@@ -124,9 +145,8 @@ class Total(db.TileOutputReceiver):
         self.value += value
 
 
-def fill_area(layout, base, shapes, blocks, clearance, threads, measured=None):
-    """The part of base that keeps the clearance to the shapes and lies outside the blocks, found in tiles,
-    and the merged area in um2 of each of the measured layers."""
+def free_area(layout, base, shapes, blocks, clearance, threads):
+    """The part of base that keeps the clearance to the shapes and lies outside the blocks, found in tiles."""
     tiles = db.TilingProcessor()
     tiles.dbu = layout.dbu
     tiles.threads = threads
@@ -140,15 +160,71 @@ def fill_area(layout, base, shapes, blocks, clearance, threads, measured=None):
     area = db.Region()
     tiles.output("area", area)
     tiles.queue("_output(area, base - shapes.sized(clearance) - blocks)")
-    totals = {}
-    for number, (name, layer) in enumerate((measured or {}).items()):
-        totals[name] = Total()
-        tiles.input(f"layer{number}", layer)
-        tiles.output(f"total{number}", totals[name])
-        tiles.queue(f"_output(total{number}, (layer{number} & _tile).area, false)")
-    tiles.execute("fill area")
+    tiles.execute("free area")
     area.merge()
-    return area, {name: total.value * layout.dbu ** 2 for name, total in totals.items()}
+    return area
+
+
+def merged_areas(layout, shapes, frames, threads):
+    """The merged area in um2 of the shapes inside each of the frames, found in tiles."""
+    tiles = db.TilingProcessor()
+    tiles.dbu = layout.dbu
+    tiles.threads = threads
+    outline = db.DBox()
+    for frame in frames:
+        outline += frame
+    tiles.frame = outline
+    tiles.tile_size(TILE, TILE)
+    tiles.input("shapes", shapes)
+    totals = [Total() for frame in frames]
+    script = ["var clipped = shapes & _tile"]
+    for number, (frame, total) in enumerate(zip(frames, totals)):
+        tiles.var(f"frame{number}", frame.to_itype(layout.dbu))
+        tiles.output(f"total{number}", total)
+        script.append(f"_output(total{number}, clipped.area(frame{number}), false)")
+    tiles.queue("; ".join(script))
+    tiles.execute("merged area")
+    return [total.value * layout.dbu ** 2 for total in totals]
+
+
+def density_windows(die, size):
+    """The kit's density windows: a grid at half their size from the die's corner, and a last row and column that
+    end on its far edges."""
+    step = size / 2
+    starts = []
+    for low, length in ((die.left, die.width()), (die.bottom, die.height())):
+        count = max(1 + math.floor((length - size) / step), 1)
+        edges = [low + index * step for index in range(count)]
+        if length > size + (count - 1) * step:
+            edges.append(low + length - size)
+        starts.append(edges)
+    return [db.DBox(left, bottom, left + size, bottom + size) & die for left in starts[0] for bottom in starts[1]]
+
+
+def squares(layout, die, frame, size, space):
+    """Squares of the given size and space, laid from the die's corner over the frame."""
+    pitch, side = dbu(layout, size + space), dbu(layout, size)
+    origin = die.to_itype(layout.dbu).p1
+    first_x = origin.x + (frame.left - origin.x) // pitch * pitch
+    first_y = origin.y + (frame.bottom - origin.y) // pitch * pitch
+    grid = db.Region()
+    for left in range(first_x, frame.right, pitch):
+        for bottom in range(first_y, frame.top, pitch):
+            grid.insert(db.Box(left, bottom, left + side, bottom + side))
+    return grid
+
+
+def fill_pieces(layout, area, grid, width, space):
+    """The area cut by the squares, with every part narrower than the width taken off."""
+    half = dbu(layout, width / 2)
+    pieces = (area & grid).sized(-half).sized(half)
+
+    # Taking off parts with a square can leave two parts that meet only
+    # across a corner, narrower than the width there, or two parts closer
+    # than the fill space where a neck between them went. Such pieces are
+    # dropped too.
+    faults = pieces.width_check(dbu(layout, width)).edges() + pieces.space_check(dbu(layout, space)).edges()
+    return pieces.not_interacting(faults)
 
 
 def place_fill(layout, top, name, shapes, area, step_x, step_y, space_x, space_y):
@@ -156,18 +232,31 @@ def place_fill(layout, top, name, shapes, area, step_x, step_y, space_x, space_y
     cell = layout.create_cell(name)
     for layer, shape in shapes:
         cell.shapes(layout.layer(layer, FILLER)).insert(shape)
-    top.fill_region_multi(area, cell.cell_index(), cell.bbox(),
-                          db.Vector(dbu(layout, step_x), 0), db.Vector(0, dbu(layout, step_y)),
-                          db.Vector(dbu(layout, space_x), dbu(layout, space_y)))
-    count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+    outline = cell.bbox()
+
+    # Each pass keeps one pattern origin for the whole area and fills only
+    # what the earlier passes left at their space. KLayout's iterated fill,
+    # with an origin of its own for each part, left fill of different passes
+    # closer than that space (M2Fil.b and M4Fil.b in run r011).
+    placed = db.Region()
+    count = 0
+    for shift_x, shift_y in ((0, 0), (0.5, 0.5), (0.5, 0), (0, 0.5)):
+        remaining = area - placed.sized(dbu(layout, space_x), dbu(layout, space_y))
+        holder = layout.create_cell(f"{name}_pass")
+        origin = db.Point(dbu(layout, snap(shift_x * step_x)), dbu(layout, snap(shift_y * step_y)))
+        holder.fill_region(remaining, cell.cell_index(), outline, db.Vector(dbu(layout, step_x), 0),
+                           db.Vector(0, dbu(layout, step_y)), origin, None, db.Vector(), None, db.Box())
+        for instance in holder.each_inst():
+            for transformation in instance.cell_inst.each_trans():
+                placed.insert(outline.transformed(transformation))
+                count += 1
+            top.insert(instance.cell_inst)
+        layout.delete_cell(holder.cell_index())
     return cell, count
 
 
-def widened_space(width, height, space, kept):
-    """The space between fill boxes that keeps the given fraction of the pattern's density."""
-    pitch_area = (width + space) * (height + space) / kept
-    wider = (-(width + height) + math.sqrt((width - height) ** 2 + 4 * pitch_area)) / 2
-    return math.ceil(round(wider / GRID, 6)) * GRID
+def snap(microns):
+    return round(microns / GRID) * GRID
 
 
 def box(layout, left, bottom, width, height):
@@ -251,73 +340,92 @@ def main():
     front_blocks = (cells.sized(dbu(layout, margin)) + blocks.sized(dbu(layout, max(margin, rules["AFil_i"])))
                     + trans.sized(dbu(layout, margin)))
     front_shapes = flat(layout, top, set(FRONT_END), standard | blocked_cells)
-    measured = {"Activ": flat(layout, top, {ACTIV}), "GatPoly": flat(layout, top, {GATPOLY})}
-    area, existing = fill_area(layout, inside, front_shapes, front_blocks, margin, arguments.threads, measured)
+    area = free_area(layout, inside, front_shapes, front_blocks, margin, arguments.threads)
     shapes = [(ACTIV, box(layout, (poly_width - activ) / 2, 0, activ, activ)),
               (GATPOLY, box(layout, 0, ACTIV_BEYOND_POLY, poly_width, poly_height))]
     cell, count = place_fill(layout, top, f"{arguments.top}_fill_front", shapes, area, step, step,
                              step - poly_width, step - activ)
-    densities = {}
-    for name, size, low, high in (("Activ", activ * activ, "AFil_g", "AFil_g1"),
-                                  ("GatPoly", poly_width * poly_height, "GFil_g", None)):
-        densities[name] = (existing[name] / die_area, count * size / die_area, rules[low], rules.get(high, 1.0))
+    front = []
+    for name, number, size, low, high in (("Activ", ACTIV, activ * activ, "AFil_g", "AFil_g1"),
+                                          ("GatPoly", GATPOLY, poly_width * poly_height, "GFil_g", None)):
+        existing = merged_areas(layout, drawn(layout, top, number), [die], arguments.threads)[0] / die_area
+        front.append((name, existing, count * size / die_area, rules[low], rules.get(high, 1.0)))
 
     # metals
-    # Fill first keeps its wide clearance at the kit's size and space. Where
-    # that leaves a layer within the margin of its upper limit, the fill is
-    # spread out to twice the margin below it. Where it leaves one within the
-    # margin of its lower limit, a second pass goes down to the kit's
-    # clearance.
-    for name, number, long_side, prefix, low, high in METALS:
-        fill_x, fill_y = rules[f"{prefix}_size_x"], rules[f"{prefix}_size_y"]
-        if (long_side == "x") != (fill_x >= fill_y):
-            fill_x, fill_y = fill_y, fill_x
-        space = rules[f"{prefix}_space"]
+    # Fill is the free area cut into squares of the kit's largest fill size,
+    # less every part narrower than its least fill width. It keeps the wide
+    # clearance from wires first, and goes down to the narrow one in the
+    # density windows that fall short of the lower limit.
+    windows = density_windows(die, rules["MFil_h_w"])
+    metals = []
+    for name, number, prefix, low, high in METALS:
         if prefix == "MFil":
+            size, width, space = rules["MFil_a2"], METAL_FILL_WIDTH, METAL_FILL_SPACE
             narrow, to_trans = rules["MFil_c"], rules["MFil_d"]
             wide = narrow if name == "Metal1" else max(narrow, SIGNAL_CLEARANCE)
+            frames = [die] + windows
+            lows = [rules[low]] + [rules["MFil_h"]] * len(windows)
+            highs = [rules[high]] + [rules["MFil_k"]] * len(windows)
         else:
+            size, width, space = rules[f"{prefix}_a1"], rules[f"{prefix}_a"], rules[f"{prefix}_b"]
             narrow = wide = rules[f"{prefix}_c"]
             to_trans = rules[f"{prefix}_d"]
-        limits = (rules[low], rules[high])
-        cell_name = f"{arguments.top}_fill_{name.lower()}"
-        shapes = [(number, box(layout, 0, 0, fill_x, fill_y))]
+            frames, lows, highs = [die], [rules[low]], [rules[high]]
+        boxes = [frame.to_itype(layout.dbu) for frame in frames]
+        existing = merged_areas(layout, drawn(layout, top, number), frames, arguments.threads)
+        wires = flat(layout, top, {number}, blocked_cells)
+        keep_out = trans.sized(dbu(layout, to_trans)) + no_metal
+        free = {}
+        for clearance in (wide, narrow):
+            if clearance not in free:
+                free[clearance] = free_area(layout, inside, wires, blocks.sized(dbu(layout, clearance)) + keep_out,
+                                            clearance, arguments.threads)
 
-        keep_out = blocks.sized(dbu(layout, wide)) + trans.sized(dbu(layout, to_trans)) + no_metal
-        area, existing = fill_area(layout, inside, flat(layout, top, {number}, blocked_cells), keep_out, wide,
-                                   arguments.threads, {name: flat(layout, top, {number})})
-        existing = existing[name] / die_area
-        cell, count = place_fill(layout, top, cell_name, shapes, area, fill_x + space, fill_y + space, space, space)
-        added = count * fill_x * fill_y / die_area
+        for factor in SPACE_STEPS:
+            gap = snap(space * factor)
+            grid = squares(layout, die, inside.bbox(), size, gap)
+            fill = fill_pieces(layout, free[wide], grid, width, space)
+            densities = [(area + fill.area(frame) * layout.dbu ** 2) / frame.area() / layout.dbu ** 2
+                         for area, frame in zip(existing, boxes)]
+            short = [frame for frame, density, limit in zip(boxes, densities, lows) if density < limit + DENSITY_MARGIN]
+            closer = ""
+            if short and narrow < wide:
+                if densities[0] < lows[0] + DENSITY_MARGIN:
+                    chosen, closer = grid, "the whole die"
+                else:
+                    chosen, closer = grid.interacting(db.Region(short)), f"{len(short)} windows"
+                fill = fill.not_interacting(chosen) + fill_pieces(layout, free[narrow], chosen, width, space)
+                densities = [(area + fill.area(frame) * layout.dbu ** 2) / frame.area() / layout.dbu ** 2
+                             for area, frame in zip(existing, boxes)]
+            if all(density <= limit - DENSITY_MARGIN for density, limit in zip(densities, highs)):
+                break
 
-        if existing + added > limits[1] - DENSITY_MARGIN:
-            kept = (limits[1] - 2 * DENSITY_MARGIN - existing) / added
-            layout.delete_cell(cell.cell_index())
-            added = 0.0
-            if kept > 0:
-                wider = widened_space(fill_x, fill_y, space, kept)
-                cell, count = place_fill(layout, top, cell_name, shapes, area,
-                                         fill_x + wider, fill_y + wider, wider, wider)
-                added = count * fill_x * fill_y / die_area
-            log(f"{name} fill spread to {kept:.2f} of its density")
-
-        elif existing + added < limits[0] + DENSITY_MARGIN and narrow < wide:
-            keep_out = blocks.sized(dbu(layout, narrow)) + trans.sized(dbu(layout, to_trans)) + no_metal
-            area, _ = fill_area(layout, inside, flat(layout, top, {number}, blocked_cells), keep_out, narrow,
-                                arguments.threads)
-            cell, count = place_fill(layout, top, f"{cell_name}_narrow", shapes, area,
-                                     fill_x + space, fill_y + space, space, space)
-            added += count * fill_x * fill_y / die_area
-            log(f"{name} filled again at {narrow} um clearance")
-        densities[name] = (existing, added, *limits)
+        cell = layout.create_cell(f"{arguments.top}_fill_{name.lower()}")
+        cell.shapes(layout.layer(number, FILLER)).insert(fill)
+        top.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+        if closer:
+            log(f"{name} fill at {narrow} um clearance in {closer}, at {wide} um elsewhere")
+        for frame, density, limit, upper in zip(boxes, densities, lows, highs):
+            if not limit <= density <= upper:
+                open_area = free[narrow].area(frame) / frame.area()
+                log(f"{name} reaches {100 * density:.2f}% against {100 * limit:.0f} to {100 * upper:.0f}% in "
+                    f"{frame.to_dtype(layout.dbu)}, with {100 * open_area:.2f}% of it free at {narrow} um clearance")
+        window_range = ""
+        if len(densities) > 1:
+            window_range = f"{100 * min(densities[1:]):5.2f} to {100 * max(densities[1:]):5.2f}%"
+        metals.append((name, existing[0] / die_area, fill.area() * layout.dbu ** 2 / die_area, window_range,
+                       lows[0], highs[0], gap))
 
     # summary
-    # These figures are the fill's own count, for the log. The kit's density
-    # deck is the check.
-    log(f"{'layer':<10} {'drawn':>7} {'fill':>7} {'total':>7}  limits")
-    for name, (existing, added, low, high) in densities.items():
+    # Drawn and fill areas are merged as the kit's density deck merges them,
+    # but the deck stays the check.
+    log(f"{'layer':<10} {'drawn':>7} {'fill':>7} {'total':>7}  {'windows':>15}  {'limits':>10}  space")
+    for name, existing, added, low, high in front:
         log(f"{name:<10} {100 * existing:6.2f}% {100 * added:6.2f}% {100 * (existing + added):6.2f}%  "
-            f"{100 * low:.0f} to {100 * high:.0f}%")
+            f"{'':>15}  {100 * low:3.0f} to {100 * high:3.0f}%")
+    for name, existing, added, window_range, low, high, gap in metals:
+        log(f"{name:<10} {100 * existing:6.2f}% {100 * added:6.2f}% {100 * (existing + added):6.2f}%  "
+            f"{window_range:>15}  {100 * low:3.0f} to {100 * high:3.0f}%  {gap:.2f} um")
 
     # output
     temporary = arguments.output.with_suffix(".partial.gds")
