@@ -116,3 +116,21 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - 0
      - 30 (deck), 0 (router)
      - 1,107,724 (cells, 56.0%)
+   * - r012
+     - see record
+     - global route (trial)
+     - -0.37 (global route)
+     - -9.14
+     - -0.69 (global route, slow)
+     - 0
+     - not run
+     - not recorded
+   * - r013
+     - 8bebe56
+     - GDS, whole sign-off run (stopped in the deck checks)
+     - -0.74 (sign-off, slow)
+     - -1.06
+     - -0.20 (sign-off, fast)
+     - 0
+     - see record, 0 (router)
+     - 1,102,691 (cells, 56.3%)
