@@ -121,17 +121,37 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/droute $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The routed ECO repairs setup and hold at the slow corner and then hold at
-# the fast one, on extracted wires, and reroutes only the nets that it
-# touched. It is not part of the chain: this build's detailed router stops
-# on the routed database's own wires at the macro pins (DRT-1010, r009).
-ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl NUM_CORES=$(ROUTE_CORES)
+# The routed ECO times the routed design with sign-off's parasitics and
+# repairs it one mode and corner a session: electrical limits, setup and
+# hold at the slow corner, hold at the fast one. A session leaves the nets
+# that it changed without wires, and one detailed route then lays them all
+# while every other wire stays. The router of this build misreads wires
+# that the extraction has rewritten (DRT-1010), so the extraction runs in a
+# session of its own that writes no database. Sign-off's parasitics leave
+# no step to cover, so hold gets half the margin of the tree stage.
+ECO_CORES = 4
+ECO       = $(ORFS) NUM_CORES=$(ECO_CORES) HOLD_SLACK_MARGIN=0.05 run
+ECO_SPEF  = $(RESULTS)/5_4_eco
+ECO_FILES = flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl
 
-eco: $(RESULTS)/5_route.odb
-	ECO_MODE=func ECO_KIND=slow ECO_INPUT=$(RESULTS)/5_route.odb \
-	    ECO_OUTPUT=$(RESULTS)/5_4_eco_slow.odb $(ECO) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_slow
-	ECO_MODE=func ECO_KIND=hold ECO_INPUT=$(RESULTS)/5_4_eco_slow.odb \
-	    ECO_OUTPUT=$(RESULTS)/5_5_eco_hold.odb $(ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_5_eco_hold
+# mode, kind, corner, input and output of one repair session
+define eco_repair
+	ECO_MODE=$(1) ECO_KIND=$(2) ECO_INPUT=$(4) ECO_OUTPUT=$(5) ECO_SPEF=$(ECO_SPEF) \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS=$(3) RUN_LOG_NAME_STEM=$(basename $(notdir $(5)))
+endef
+
+eco: $(RESULTS)/5_5_eco.odb
+$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_route.odb $(ECO_FILES)
+	ECO_INPUT=$(RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF) \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(call eco_repair,func,slow,slow,$(RESULTS)/5_route.odb,$(RESULTS)/5_4_eco_func_slow.odb)
+	$(call eco_repair,func,hold,fast,$(RESULTS)/5_4_eco_func_slow.odb,$(RESULTS)/5_4_eco_func_hold.odb)
+	$(call eco_repair,shift,slow,slow,$(RESULTS)/5_4_eco_func_hold.odb,$(RESULTS)/5_4_eco_shift_slow.odb)
+	$(call eco_repair,shift,hold,fast,$(RESULTS)/5_4_eco_shift_slow.odb,$(RESULTS)/5_4_eco_shift_hold.odb)
+	$(call eco_repair,mbist,slow,slow,$(RESULTS)/5_4_eco_shift_hold.odb,$(RESULTS)/5_4_eco_mbist_slow.odb)
+	$(call eco_repair,mbist,hold,fast,$(RESULTS)/5_4_eco_mbist_slow.odb,$(RESULTS)/5_4_eco_mbist_hold.odb)
+	ECO_INPUT=$(RESULTS)/5_4_eco_mbist_hold.odb ECO_OUTPUT=$@ \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco
 
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/final $(RESULTS)/5_route.odb
@@ -187,8 +207,10 @@ early: $(RESULTS)/3_place.odb
 # ----------------------------------------------------------------------------
 # Every stage is rebuilt from the committed files when its inputs changed,
 # then the sign-off command judges the layout and the project's own checks
-# measure what it does not. Both run in full before the target fails.
-OWN_CHECKS = scan-shift reset-x idle-macros bist-fault power ir-drop gate-coverage utilisation \
+# measure what it does not. Both run in full before the target fails. The
+# activity runs come before power, which reads them, and power before the
+# IR drop, which reads its per-instance power.
+OWN_CHECKS = scan-shift reset-x idle-macros bist-fault activity power ir-drop gate-coverage utilisation \
              clock-tree pad-sides tm2-spacing signal-layers
 
 signoff: gds
