@@ -10,7 +10,7 @@ Leola-MUD integration notes
 ========
 
 Leola-MUD is a four-channel DOCSIS upstream S-CDMA multi-user detector in
-IHP SG13G2, a full chip of 2,462.0 x 2,666.0 um with 66 pads (specification
+IHP SG13G2, a full chip of 2,447.0 x 2,666.0 um with 66 pads (specification
 section 11.1). It takes matched-filtered chips for four channels on the
 sample bus, cancels the interference between codes twice, and sends soft
 symbols on a source-synchronous bus with a forwarded clock. The line-card

@@ -1105,9 +1105,12 @@ and the bond-pad and seal-ring offset of 140 um on each side give 2,640 um.
 The core uses the height that the ring leaves, about 1,920 um. Its width
 follows from the cell area at 56% utilisation, macros included, with every
 flop counted at the scan flop's area (63.5 um2 against 49.0) and the clock
-tree and repair allowance added, 25% of the cell area. The die is fixed at
-RTL freeze, with the outline below (run r009, utilisation 56.0% after
-routing).
+tree and repair allowance added, 25% of the cell area. The die was fixed at
+RTL freeze with the outline of run r009 (utilisation 56.0% after routing),
+which the limits hold as an upper bound. Synthesis that carries constants
+across module ports made the netlist about 2,500 cells smaller, and the
+core derived from it is 15.4 um narrower since run r014 (utilisation 56.3%
+after routing). Both outlines are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1116,12 +1119,18 @@ routing).
    * - Outline
      - Size (um)
      - Area (um2)
-   * - die
+   * - die at freeze (r009), the limit
      - 2,462.0 x 2,666.0
      - 6,563,692
-   * - core
+   * - core at freeze (r009)
      - 1,741.9 x 1,939.1
      - 3,377,827
+   * - die since r014
+     - 2,447.0 x 2,666.0
+     - 6,523,702
+   * - core since r014
+     - 1,726.6 x 1,939.1
+     - 3,348,042
 
 11.2 Macro placement
 --------------------
@@ -1280,6 +1289,6 @@ the netlist holds 59,490 cells against the locked ceiling of 64,000.
 With 741,538 um2 of cells (883,083 um2 with every flop at the scan flop's
 area) and 782,807 um2 of macros at 56%, the core was derived at 1,681 x
 1,939 um. It was widened to 1,741.9 x 1,939.1 um when the repair allowance
-was raised to 25% (section 11.1), and the die is 2,462.0 x 2,666.0 um, fixed
-at RTL freeze. The die height exceeds the 2,640 um of section 11.1 by the
+was raised to 25% (section 11.1), and the die was 2,462.0 x 2,666.0 um at
+RTL freeze and is 2,447.0 x 2,666.0 um since run r014. The die height exceeds the 2,640 um of section 11.1 by the
 1 um I/O fillers between the east pads.

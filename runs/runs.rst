@@ -134,3 +134,12 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - 0
      - see record, 0 (router)
      - 1,102,691 (cells, 56.3%)
+   * - r014
+     - efd7dda, GDS at dc37570
+     - GDS, make signoff from a clean checkout
+     - -0.74 (sign-off, slow)
+     - -14.1
+     - -0.56 (sign-off, fast)
+     - 0
+     - 1 (deck), 0 (router)
+     - 1,116,159 (cells, 56.7%)
