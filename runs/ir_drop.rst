@@ -179,3 +179,15 @@ Commands:
        ACTIVITY_DIR=build/h_handoff/checks/activity LAYOUT_CHECK_OUT=build/h_handoff/checks/layout
    make ir-drop FLOW_VARIANT=r011 LAYOUT_CHECK_OUT=build/h_handoff/checks/layout
    make ir-drop-bad FLOW_VARIANT=r011 LAYOUT_CHECK_OUT=build/h_handoff/checks/layout
+
+Run r014
+========
+
+``make ir-drop`` on the database of run r014, from the per-instance power of
+its full-load run (read although the power check failed its annotation
+floor), gives VDD 5.80 mV (0.48%) and VSS 3.68 mV (0.31%) at full load, and
+7.25 mV (0.60%) and 4.60 mV (0.38%) at 1.25 times it, against the limit of
+2%. The worst layer is Metal1 on both rails.
+
+.. image:: r014_ir_drop.png
+   :width: 480

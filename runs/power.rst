@@ -213,3 +213,42 @@ Commands:
    make activity FLOW_VARIANT=r011 SIM_OUT=build/h_handoff/checks
    make power FLOW_VARIANT=r011 SIGNOFF_OUT=build/signoff/r011 \
        ACTIVITY_DIR=build/h_handoff/checks/activity LAYOUT_CHECK_OUT=build/h_handoff/checks/layout
+
+Run r014
+========
+
+``make activity`` and ``make power`` were run again on the database of run
+r014 (``make signoff`` from a clean checkout), at the typical corner with
+sign-off's typical SPEF of that run. The check fails: 94.7% of the pins
+carry simulated activity, against its floor of 95%, so it gives no figure
+as its result. The figures it printed are listed below and are not judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 18 24
+
+   * - Run
+     - Cells (mW)
+     - Clock network (mW)
+     - Macros (mW)
+     - Against full load
+   * - workload
+     - 34.674
+     - 12.801
+     - 10.321
+     - 100%
+   * - idle
+     - 3.860
+     - 3.034
+     - 0.001
+     - 11.1%
+   * - partial
+     - 11.066
+     - 5.967
+     - 0.531
+     - 31.9%
+
+The activity dump leaves out 24,369 pins, 11,583 of them on the clock
+network, which the cloned clock buffers of r014 enlarged. By unit at full
+load, the engine takes 10.04 mW, the decision unit 6.38 mW and the clock
+tree's top-level buffers 10.10 mW.

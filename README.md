@@ -37,9 +37,9 @@ The targets of the requirements are listed below against what was measured.
 | Slew, capacitance, fanout | Liberty and kit limits | 1 slew, 3 capacitance, 1 fanout pin over at slow | sign-off `electrical`, r014 (open) |
 | Clock-pin slew at typical | 150 ps | 387.0 ps, 9 pins over | sign-off `clocks`, r014 (open) |
 | Port registers' clock skew | 1.2 ns in shift | 1.41 ns (the divider register) | sign-off `clocks`, r014 (open) |
-| Static IR drop | 2% a rail at 1.25 x full load | IRDROP | `make ir-drop`, r014 |
-| Idle power against full load (standard cells) | at most 15% | IDLE | `make power`, r014 |
-| One channel, 32 codes, against full load | at most 35% | PARTIAL | `make power`, r014 |
+| Static IR drop | 2% a rail at 1.25 x full load | VDD 7.25 mV (0.60%), VSS 4.60 mV (0.38%) | `make ir-drop`, r014 |
+| Idle power against full load (standard cells) | at most 15% | 11.1% (3.86 of 34.67 mW); the check fails, 94.7% of pins annotated against its 95% floor | `make power`, r014 (open) |
+| One channel, 32 codes, against full load | at most 35% | 31.9% (11.07 mW), same annotation miss | `make power`, r014 (open) |
 | Macro enables on idle cycles | none | none in the idle window | `make idle-macros`, r014 |
 | Core utilisation | 56% | 56.7% after routing | `make utilisation`, r014 |
 | Flops behind clock gates, two levels | 90%, a root gate per unit | 95.2%, 88.0% behind a root gate | `make gate-coverage`, r014 |
@@ -113,6 +113,10 @@ Open (each in `signoff/pending` with its figure):
   corner (697 endpoints); the tree stage repairs them on placement
   estimates, and they reopen on the routed wires;
 - typical-corner hold, which the flow does not repair (448 endpoints);
+- the own power check: the ratios are within their limits (idle 11.1%,
+  partial 31.9%), but only 94.7% of the pins carry simulated activity,
+  against the check's floor of 95%, since 11,583 pins of the larger clock
+  tree are left out of the activity dump;
 - clock-pin slew at typical on BIST collar clock pins (387 ps), the
   divider's port skew in shift mode (1.41 ns against 1.2), and one clock
   buffer with 9 loads;
