@@ -112,7 +112,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    if {[$box xMin] < $lane_x1 && [$box yMin] >= $lane_y0 && [$box yMin] < $lane_y1} {
+    if {[$box xMin] < $lane_x1 && [$box yMin] >= $lane_y0 && [$box yMax] <= $lane_y1} {
         fail "cell [$inst getName] lies in the west lane"
         break
     }
@@ -120,7 +120,8 @@ foreach inst [$block getInsts] {
 
 # The sequencer, ring, BIST controller and clock unit stay in the south band,
 # below the frame buffers, except the symbol clock divider and its mux and
-# reset synchroniser, which sit by the output unit, and the BIST collars.
+# reset synchroniser, which sit by the output unit, the BIST collars, and
+# the root gates with their enable cones.
 # The decision, residual, output and engine units stay east of the macro
 # column, except the port and capture registers, their clock gates and the
 # tap ports. Regions steer global placement and are then released, so the
@@ -133,6 +134,45 @@ foreach inst [$block getInsts] {
         set column_right [expr {max($column_right, [[$inst getBBox] xMax])}]
     }
 }
+# The unit root gates and their enable cones stand at the centre of the
+# clock's sinks (specification section 8.4), found as region_release.tcl
+# finds them: back from each gate's enable pin through nets of few loads.
+set root_cluster [dict create]
+foreach inst [$block getInsts] {
+    if {![string match u_core/u_clkrst/u_gate_*/u_gate [$inst getName]]} {
+        continue
+    }
+    dict set root_cluster [$inst getName] 1
+    set front [list [[$inst findITerm GATE] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+        set next_front {}
+        foreach net $front {
+            if {$net eq "NULL" || [llength [$net getITerms]] > 4} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set cell [$iterm getInst]
+                if {[dict exists $root_cluster [$cell getName]]} {
+                    continue
+                }
+                dict set root_cluster [$cell getName] 1
+                if {[$cell findITerm Q] ne "NULL"} {
+                    continue
+                }
+                foreach input [$cell getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next_front [$input getNet]
+                    }
+                }
+            }
+        }
+        set front $next_front
+    }
+}
+
 set band_top   [expr {[$core yMin] + round(200.0 * $dbu)}]
 set band_slack [expr {round(2 * 3.78 * $dbu)}]
 set east_slack [expr {round(20.0 * $dbu)}]
@@ -148,7 +188,8 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set box  [$inst getBBox]
     if {[regexp {^u_core/(u_seq|u_ring|u_clkrst|u_mbist)/} $name]
-        && ![regexp {^u_core/(u_mbist/u_collar_|u_clkrst/(divider|u_sym_clk_mux/|u_rst_sym/))} $name]} {
+        && ![regexp {^u_core/(u_mbist/u_collar_|u_clkrst/(divider|u_sym_clk_mux/|u_rst_sym/))} $name]
+        && ![dict exists $root_cluster $name]} {
         incr control_total
         if {[$box yMax] > $band_top + $band_slack || [$box xMin] < $column_right - $east_slack} {
             incr control_out
