@@ -28,6 +28,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # net's old pins (STA-1651).
 estimate_parasitics -placement
 read_spef $::env(ECO_SPEF)_$::env(CORNERS).spef
+
+# The repair plans buffers on Steiner trees, since the global routes that
+# the router rebuilds from the first route's guides miss pins of some nets
+# (RSZ-0074).
 est::set_parasitics_src placement
 set block [ord::get_db_block]
 set estimated 0
@@ -38,6 +42,8 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO: $kind in $mode mode at corner $::env(CORNERS), $estimated unrouted nets estimated"
+
+# timing before the repair, or alone
 report_worst_slack -min
 report_worst_slack -max
 report_tns

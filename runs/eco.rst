@@ -1,0 +1,207 @@
+.. ==========================================================================
+.. eco.rst  Routed ECO on r011: the DRT-1010 stop and its fix
+.. ==========================================================================
+
+==========================================
+Routed ECO on r011
+==========================================
+
+1 Result
+========
+
+The routed ECO (``make eco``) now runs to the end on the routed database
+of r011. It times the design with sign-off's parasitics, repairs it in six
+sessions (three modes, each at the slow and the fast corner), and lays the
+changed nets in one detailed route while every other wire stays. The
+route ended with no violation and no antenna violation. Hold is met in
+every mode at all three corners, setup at the slow corner improved from
+-3.08 to -2.35 ns, and the setup miss of shift mode fell from -0.55 to
+-0.08 ns. The run took 44 minutes at four threads, of which 37 are the
+detailed router's. The database was taken through the flow's final steps
+and GDS, and sign-off's slack, electrical, routing and antenna checks were
+run on it.
+
+2 The detailed router's stop
+=============================
+
+The ECO of r009 stopped in its first detailed route:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(528.96, 635.88)
+   end=(531.36, 642.73), layer Metal2 on net net1006
+
+The same ECO on r011 stopped in the same way, at the macros' pin edges
+(y = 642.73, 846.72, 1122.66 um and so on) and at the pads. No such
+wire is in the database. Every segment of the first route's wires, of the
+wires after the repair and of the wires after the incremental global route
+is orthogonal. The first route writes each segment as its own path. The
+extraction (``extract_parasitics``) that the ECO ran before its repair
+rewrites each net's wire as one ordered tree of long paths, and in such a
+path a turn can be followed by a point with a wire extension, which is how
+the router's pin access reaches an off-grid macro or pad pin. This is net
+``net8997`` after the extraction:
+
+.. code-block:: text
+
+   PATH Metal1 (1023360 1146180) ... TVIA (975360 1123080) (975440 1123080)
+        (975440 1122660 0)e ITERM
+
+The router's reader of existing wires looks for a turn only at a plain
+point, so it joins the segment before the turn and the extended segment
+after it into one diagonal, here from (975.36, 1123.08) to (975.44,
+1122.66). Reading every wire of the extracted database in the reader's way
+gives 2,907 diagonal segments on 2,225 nets, and none when the extended
+point is taken as a turn. The incremental global router plays no part,
+and the off-grid pins matter only because their access ends in an
+extended point.
+
+The extraction now runs in a session of its own (``flow/eco_extract.tcl``),
+which writes the parasitics to files and no database. The repair sessions
+read those files and never extract. No DRT-1010 was reported in the three
+ECO routes since.
+
+3 How the ECO runs
+==================
+
+The extraction uses the kit's OpenRCX rules with sign-off's cut
+resistances, and scales capacitance by 1.12 at the slow corner and 0.88 at
+the fast one, as sign-off does. The net totals of its files equal those of
+sign-off's files for r011 to within 1e-5. Each repair session loads one
+mode and one corner. Nets that an earlier session changed have no wires
+until the ECO route and are timed on Steiner trees. A session repairs
+slew, capacitance, setup and hold at the slow corner, or hold alone at the
+fast one, with a hold margin of 0.05 ns. It legalises only the new and
+resized cells, and takes away their nets' wires and those of any cell that
+had to move. The global router routes these nets. The last step is one
+detailed route, with antenna repair.
+
+The cells and nets that each session changed are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - Session
+     - Cells
+     - Decaps taken
+     - Nets rerouted
+   * - func, slow
+     - 393 buffers, 212 resized, 108 pin swaps
+     - 223
+     - 1,560
+   * - func, fast
+     - 81 hold buffers
+     - 37
+     - 160
+   * - shift, slow
+     - 5 buffers, 5 resized
+     - 9
+     - 23
+   * - shift, fast
+     - none
+     - 0
+     - 0
+   * - mbist, slow
+     - 43 buffers, 56 resized, 59 pin swaps
+     - 32
+     - 329
+   * - mbist, fast
+     - none
+     - 0
+     - 0
+
+The detailed route met 11,823 violations after its first pass and none
+after its seventh. It then found 20 nets over the antenna rule, placed 45
+diodes, and routed again to none.
+
+4 Faults met on the way
+=======================
+
+The repair first planned its buffers on the global routes that the router
+rebuilds from the first route's guides, and stopped on nets whose routes
+miss a pin:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_core/u_dec/u_lane_odd/u_sum_i/_825_/Y' and net
+   'u_core/u_dec/u_lane_odd/u_sum_i/_400_' at grid (1393200, 2077200):
+   found route to 1 pins, expected 2
+
+It now plans on Steiner trees. With every unchanged cell locked, eight
+new and resized cells found no site (DPL-0036), and with the cells within
+20 um of a change free to move, 4,684 nets went back to the router. The
+legaliser now keeps legal cells in place and, where that fails, may also
+move the cells within 10 um of a changed one.
+
+The first complete run made setup worse (-5.61 ns). Two hold buffers
+inserted between an ``a22oi_1`` and an ``a21oi_1`` of the output unit had
+been legalised 72 um away, since the decaps fill every gap beyond its
+first eight sites, and the global router, with the flow's capacity
+adjustments, sent their nets of 70 um round a detour of 1,200 um. New and
+resized cells now take the decaps beside them in their row (301 in all),
+and the ECO's global route keeps the whole capacity of each layer. The
+incremental global route also reran its overflow loop fifty times over the
+changed nets (18 minutes), and it now stops after five passes (33 s in
+the slow session).
+
+5 Figures
+=========
+
+Sign-off's figures for r011 and for the ECO's final database, from
+``signoff run -D variant=h_eco --only slack,electrical,routing,antenna``,
+are compared below. The ECO's own timing before its repair equalled
+sign-off's to the shown digits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - r011
+     - after the ECO
+   * - setup WNS, func and mbist, slow
+     - -3.084 ns, 421 endpoints
+     - -2.353 ns, 315 endpoints
+   * - setup TNS, func, slow
+     - -326 ns
+     - -172 ns
+   * - output setup, shift, slow (``sym_clk``)
+     - -0.554 ns
+     - -0.078 ns
+   * - hold WNS, slow / typical / fast
+     - -0.729 / -0.323 / -0.290 ns
+     - +0.049 / +0.100 / +0.035 ns
+   * - removal, shift, slow
+     - -0.499 ns, 11 endpoints
+     - met
+   * - slew, capacitance, fanout pins over, slow
+     - 789, 82, 9
+     - 736, 27, 9
+   * - router violations, opens, shorts
+     - 0, 0, 0
+     - 0, 0, 0
+   * - antenna violations
+     - 0
+     - 0
+
+6 Open and not checked
+======================
+
+Setup at the slow corner is still missed by 2.35 ns, on the port block's
+capture registers into the transform's registers. Its worst net is the
+``nor2_1`` (``u_core/u_xform/_3895_``) that still drives 394 fF over
+sign-off's 300 fF, which repair in this ECO does not reach. The repair's
+Steiner estimates read the changed nets lighter than their routes
+(-2.03 ns estimated after the slow session, -2.35 ns extracted), so a
+second round would find more to repair. Of the 736 slew misses, 707 are on
+the port block's constant nets, which the timer does not reach (r009),
+and the nine fanout misses are clock buffers, which the ECO leaves alone. The ECO does not aim at the typical corner, which met
+hold all the same. The run took 44 minutes, not the 30 aimed at: each
+detailed route reads the whole die again (pin access 4 minutes, first
+pass 7) however few nets changed.
+
+Only the checks named above ran on the ECO's database. DRC, LVS, clocks,
+equivalence and the gate-level simulations were not run on it. Its
+decaps are 301 fewer than r011's, and the IR drop was not checked again.

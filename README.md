@@ -123,9 +123,11 @@ Open (each in `signoff/pending` with its figure):
 - the routed ECO (`make eco`): the cause of DRT-1010 is found (the
   extraction rewrites each net's wire, and the router misreads it), and the
   ECO script times with sign-off's parasitics from a session of its own.
-  A whole `make eco` on r011's database repaired hold in every mode
-  (+0.01 ns at worst) but left setup at -7.06 ns, from -3.08 ns, so it is
-  not yet in the chain that `make signoff` runs;
+  A whole `make eco` on r011's database (`runs/eco.rst`) met hold at every
+  corner (+0.049, +0.100 and +0.035 ns at slow, typical and fast) with 0
+  router and antenna violations, and moved setup from -3.08 to -2.35 ns;
+  it was not run on r013 or r014 and is not yet in the chain that `make
+  signoff` runs;
 - sign-off's routing check counts the bond pads' port pins on TopMetal2 as
   signal routing (a fault of the check for a padded chip, listed as
   `tool:`); `make signal-layers` stands in.
