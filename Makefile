@@ -60,8 +60,11 @@ $(STAMPS)/route: $(STAMPS)/cts FORCE
 $(STAMPS)/droute: $(STAMPS)/route FORCE
 	@flow/stamp.sh $@ $(STAMPS)/route $(DROUTE_INPUTS)
 
-$(STAMPS)/final: $(STAMPS)/droute FORCE
-	@flow/stamp.sh $@ $(STAMPS)/droute $(FINAL_INPUTS)
+$(STAMPS)/eco: $(STAMPS)/droute FORCE
+	@flow/stamp.sh $@ $(STAMPS)/droute $(ECO_FILES)
+
+$(STAMPS)/final: $(STAMPS)/eco FORCE
+	@flow/stamp.sh $@ $(STAMPS)/eco $(FINAL_INPUTS)
 
 # ----------------------------------------------------------------------------
 # stages
@@ -141,7 +144,7 @@ define eco_repair
 endef
 
 eco: $(RESULTS)/5_5_eco.odb
-$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_route.odb $(ECO_FILES)
+$(RESULTS)/5_5_eco.odb: $(STAMPS)/eco $(RESULTS)/5_route.odb
 	ECO_INPUT=$(RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF) \
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(call eco_repair,func,slow,slow,$(RESULTS)/5_route.odb,$(RESULTS)/5_4_eco_func_slow.odb)
@@ -153,9 +156,13 @@ $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_route.odb $(ECO_FILES)
 	ECO_INPUT=$(RESULTS)/5_4_eco_mbist_hold.odb ECO_OUTPUT=$@ \
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco
 
+# The final stage starts from the ECO's database. The density fill is the
+# GDS step's (flow/gds_finish.py), so the flow's fill step has nothing to
+# add and the ECO's database takes its place.
 final: $(RESULTS)/6_final.odb
-$(RESULTS)/6_final.odb: $(STAMPS)/final $(RESULTS)/5_route.odb
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(RESULTS)/6_final.odb: $(STAMPS)/final $(RESULTS)/5_5_eco.odb
+	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # The flow's merged GDS gets the kit's seal ring and the density fill.
 gds: $(RESULTS)/6_final.gds

@@ -124,6 +124,12 @@ power-bad:
 	    ACTIVITY_DIR=$(LAYOUT_BAD)/activity CHECK_OUT=$(LAYOUT_BAD)/power \
 	    $(OPENROAD_RUN) checks/power.tcl, \
 	    idle is 100.0% of full load)
+	@$(PYTHON_EXE) tests/cases/layout/thin_idle.py $(ACTIVITY_DIR) $(LAYOUT_BAD)/activity_thin
+	$(call layout_bad,power,$(LAYOUT_BAD)/power_thin.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(SPEF_TYP) POWER_SDC=$(FUNC_SDC) \
+	    ACTIVITY_DIR=$(LAYOUT_BAD)/activity_thin CHECK_OUT=$(LAYOUT_BAD)/power_thin \
+	    $(OPENROAD_RUN) checks/power.tcl, \
+	    POWER idle FAIL .* of pins annotated)
 
 gate-coverage-bad:
 	$(call layout_bad,gate_coverage,$(LAYOUT_BAD)/gate_coverage.log, \

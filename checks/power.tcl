@@ -89,18 +89,59 @@ if {[info exists ::env(POWER_RUN)]} {
         read_saif -scope $scope $file
     }
 
-    # Few annotated pins would leave the figure to default activities.
+    # Few annotated pins would leave the figure to default activities. The
+    # clock network is left out of the dump by design (netlist_prep.py), and
+    # the timer gives its pins the activity of their clocks through the
+    # clock gates, so they take no default and count on neither side. So do
+    # the pins of antenna diodes and bond pads, which have no power of their
+    # own. Every other pin without activity counts against the floor.
     set min_annotated [expr {[info exists ::env(POWER_MIN_ANNOTATED_PCT)] ? $::env(POWER_MIN_ANNOTATED_PCT) : 95.0}]
     sta::redirect_string_begin
-    report_activity_annotation
+    report_activity_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
     if {![regexp {(?m)^\s*(vcd|saif)\s+(\d+)\s*$} $annotation -> source annotated]
-        || ![regexp {(?m)^\s*unannotated\s+(\d+)\s*$} $annotation -> unannotated]} {
+        || ![regexp {(?m)^\s*unannotated\s+(\d+)\s*$} $annotation -> unannotated]
+        || ![regexp {(?s)Unannotated pins:\s*\n(.*)$} $annotation -> listing]} {
         puts $annotation
         puts "POWER $run FAIL activity annotation report not understood"
         exit 1
     }
-    set annotated_pct [expr {100.0 * $annotated / ($annotated + $unannotated)}]
+    set clock_pins 0
+    set passive_pins 0
+    set missing_pins {}
+    foreach name [split [string trim $listing] \n] {
+        set name [string trim $name]
+        if {$name eq ""} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set port [get_ports -quiet $name]
+            if {$port eq ""} {
+                puts "POWER $run FAIL unannotated pin '$name' not found"
+                exit 1
+            }
+            lappend missing_pins $name
+            continue
+        }
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[get_property $pin clocks] ne ""} {
+            incr clock_pins
+        } elseif {[string match sg13g2_antenna* $master] || [string match bondpad_* $master]} {
+            incr passive_pins
+        } else {
+            lappend missing_pins $name
+        }
+    }
+    if {$clock_pins + $passive_pins + [llength $missing_pins] != $unannotated} {
+        puts "POWER $run FAIL [expr {$clock_pins + $passive_pins + [llength $missing_pins]}] unannotated pins listed, $unannotated counted"
+        exit 1
+    }
+    set counted [expr {$annotated + [llength $missing_pins]}]
+    set annotated_pct [expr {$counted > 0 ? 100.0 * $annotated / $counted : 0.0}]
+    puts "annotation  $annotated pins from the dump, [llength $missing_pins] without activity\
+          (first: [lrange $missing_pins 0 4]); $clock_pins clock-network pins take their clocks'\
+          activity, $passive_pins diode and bond-pad pins have no power"
 
     # The groups are total, sequential, combinational, clock, macro and pad,
     # each as internal, switching, leakage and total power in watts. The

@@ -384,24 +384,36 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # In shift mode the divider's register is on a port path, and sign-off holds
 # every port register within 1.2 ns of their mean arrival. At the tree's
-# first free branch it came 1.74 ns early (r013), so it is delayed to 1 ns
-# short of the core clock's target. The symbol registers below it follow,
-# which their 1.2 ns of output setup margin at the slow corner allows.
+# first free branch it came 1.74 ns early (r013). Delayed by a step measured
+# on a root gate, it took 2 buffers for 0.45 ns and gained 0.02 (r014: 1.41
+# ns early once routed), since a buffer before one flop adds far less than
+# one before a gate's tree. It is now delayed cell by cell, each measured
+# where it stands, to 0.8 ns short of the core clock's target, which leaves
+# 0.4 ns of the limit to the step from estimates to extraction. The symbol
+# registers below it follow, which their output setup margin at the slow
+# corner allows (r014: 2.2 ns).
 set divider [lindex [lmap inst [$block getInsts] {
     expr {[string match u_core/u_clkrst/divider* [$inst getName]] ? $inst : [continue]}
 }] 0]
 if {$divider ne "" && [dict exists $targets u_pad_clk]} {
-    set pin [get_pins "[$divider getName]/CLK"]
-    set arrival [get_property $pin arrival_max_rise]
-    set deficit [expr {[dict get $targets u_pad_clk] - 1.0 - $arrival}]
+    set pin_name "[$divider getName]/CLK"
+    set target [expr {[dict get $targets u_pad_clk] - 0.8}]
+    set start  [get_property [get_pins $pin_name] arrival_max_rise]
+    set arrival $start
     set cells 0
-    if {$fine_step ne "" && $deficit > $fine_step / 2} {
-        set cells [expr {int(round($deficit / $fine_step))}]
-        add_delay [list "[$divider getName]/CLK"] $cells $fine_cell
+    while {$cells < 12 && $target - $arrival > 0.05} {
+        add_delay [list $pin_name] 1 [expr {$target - $arrival > 0.5 ? $coarse_cell : $fine_cell}]
         estimate_parasitics -placement
+        incr cells
+        set last $arrival
+        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        if {$arrival <= $last} {
+            puts "Clock: divider arrival did not move with a delay cell"
+            break
+        }
     }
-    puts [format "Clock: divider from %.3f ns toward %.3f ns, %d buffers" \
-        $arrival [expr {[dict get $targets u_pad_clk] - 1.0}] $cells]
+    puts [format "Clock: divider from %.3f ns to %.3f ns toward %.3f ns, %d cells" \
+        $start $arrival $target $cells]
 }
 
 dict for {root values} [group_latencies $block] {

@@ -25,13 +25,27 @@ proc split_loads {loads parts} {
 
 set ::clock_split_count 0
 
+# A dummy load has no output pin on a net.
+proc is_dummy_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc split_clock_buffers {max_fanout max_span_um} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set split 0
     set clones 0
     set moved 0
+    set gone [dict create]
     foreach inst [$block getInsts] {
+        if {[dict exists $gone $inst]} {
+            continue
+        }
         set master [$inst getMaster]
         if {![string match sg13g2_buf_* [$master getName]]} {
             continue
@@ -42,16 +56,21 @@ proc split_clock_buffers {max_fanout max_span_um} {
             continue
         }
         set net [$output getNet]
-        # The tree builder's dummy loads, buffers with no output net, stay
-        # on the first copy and count for neither span nor level.
+        # The tree builder's dummy loads, buffers and inverters whose output
+        # drives no net, stay on the first copy and count for neither span
+        # nor level, though they count for fanout as sign-off counts them.
+        # Taken for tree buffers, the inverters once marked leaf nets as
+        # upper levels, which then kept their span (r014: 387 ps of clock
+        # slew on BIST collar registers 460 um from their leaf buffer).
         set loads {}
+        set dummies {}
         set leaf 1
         foreach iterm [$net getITerms] {
             if {$iterm eq $output} {
                 continue
             }
-            set load_output [[$iterm getInst] findITerm X]
-            if {[[$iterm getMTerm] getName] eq "A" && $load_output ne "NULL" && [$load_output getNet] eq "NULL"} {
+            if {[[$iterm getMTerm] getName] eq "A" && [is_dummy_load [$iterm getInst]]} {
+                lappend dummies [$iterm getInst]
                 continue
             }
             if {[[$iterm getMTerm] getName] eq "A"} {
@@ -67,7 +86,7 @@ proc split_clock_buffers {max_fanout max_span_um} {
         set ys [lmap load $loads {lindex $load 2}]
         set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
                                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-        set parts [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+        set parts [expr {([llength $loads] + [llength $dummies] + $max_fanout - 1) / $max_fanout}]
         if {$leaf && $span > $max_span_um} {
             set parts [expr {max($parts, min([llength $loads], int(ceil($span / $max_span_um))))}]
         }
@@ -91,6 +110,12 @@ proc split_clock_buffers {max_fanout max_span_um} {
             set y [expr {round([tcl::mathfunc::double [expr [join [lmap load $group {lindex $load 2}] +]]] / [llength $group])}]
             if {$index == 0} {
                 $inst setLocation $x $y
+                # Dummy loads beyond the fanout limit of the first copy go.
+                set excess [expr {[llength $group] + [llength $dummies] - $max_fanout}]
+                foreach dummy [lrange $dummies 0 [expr {$excess - 1}]] {
+                    dict set gone $dummy 1
+                    odb::dbInst_destroy $dummy
+                }
             } else {
                 while {[$block findInst clock_split_$::clock_split_count] ne "NULL"
                        || [$block findNet clock_split_net_$::clock_split_count] ne "NULL"} {

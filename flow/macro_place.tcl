@@ -191,8 +191,12 @@ foreach row [$block getRows] {
 # different nets, so a row segment keeps that much from a macro's side, and
 # a row whose well half faces a macro's top or bottom edge within it is cut
 # there too (r011 had NW.b1 markers at the tap stores' top edge and beside
-# u_fb0). A row whose p-well half faces the macro leaves 1.89 um.
+# u_fb0). A row whose p-well half faces the macro keeps its cells' n-well
+# 1.565 um from the row's edge, and the tap stores' wells reach their top
+# edge (r014: one NW.b1 marker there with the row flush on the macro), so
+# such a row keeps a gap of 0.24 um from the macro's edge or is cut there.
 set well_clearance [expr {round(1.8 * $dbu)}]
+set pwell_clearance [expr {round(0.24 * $dbu)}]
 set macro_boxes [lmap inst [dict values $macros] {$inst getBBox}]
 set split_rows 0
 foreach row [$block getRows] {
@@ -206,8 +210,10 @@ foreach row [$block getRows] {
             continue
         }
         set overlaps [expr {[$macro yMin] < [$box yMax] && [$macro yMax] > [$box yMin]}]
-        set above    [expr {[$box yMin] >= [$macro yMax] && [$box yMin] - [$macro yMax] < $well_clearance && !$well_up}]
-        set below    [expr {[$box yMax] <= [$macro yMin] && [$macro yMin] - [$box yMax] < $well_clearance && $well_up}]
+        set gap_above [expr {[$box yMin] - [$macro yMax]}]
+        set gap_below [expr {[$macro yMin] - [$box yMax]}]
+        set above    [expr {$gap_above >= 0 && $gap_above < ($well_up ? $pwell_clearance : $well_clearance)}]
+        set below    [expr {$gap_below >= 0 && $gap_below < ($well_up ? $well_clearance : $pwell_clearance)}]
         if {$overlaps || $above || $below} {
             lappend spans [list [expr {[$macro xMin] - $well_clearance}] [expr {[$macro xMax] + $well_clearance}]]
         }
