@@ -125,8 +125,10 @@ $(RESULTS)/5_route.odb: $(STAMPS)/droute $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The routed ECO times the routed design with sign-off's parasitics and
-# repairs it one mode and corner a session: electrical limits, setup and
-# hold at the slow corner, hold at the fast one. A session leaves the nets
+# repairs it one mode a session: electrical limits, setup and hold at the
+# slow corner, then hold at the fast and slow corners together, so that hold
+# buffers keep the slow corner's setup slack, and last the hold that is left
+# at the fast corner alone. A session leaves the nets
 # that it changed without wires, and one detailed route then lays them all
 # while every other wire stays. The router of this build misreads wires
 # that the extraction has rewritten (DRT-1010), so the extraction runs in a
@@ -140,7 +142,7 @@ ECO_FILES = flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl
 # mode, kind, corner, input and output of one repair session
 define eco_repair
 	ECO_MODE=$(1) ECO_KIND=$(2) ECO_INPUT=$(4) ECO_OUTPUT=$(5) ECO_SPEF=$(ECO_SPEF) \
-	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS=$(3) RUN_LOG_NAME_STEM=$(basename $(notdir $(5)))
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS="$(3)" RUN_LOG_NAME_STEM=$(basename $(notdir $(5)))
 endef
 
 eco: $(RESULTS)/5_5_eco.odb
@@ -148,12 +150,15 @@ $(RESULTS)/5_5_eco.odb: $(STAMPS)/eco $(RESULTS)/5_route.odb
 	ECO_INPUT=$(RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF) \
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(call eco_repair,func,slow,slow,$(RESULTS)/5_route.odb,$(RESULTS)/5_4_eco_func_slow.odb)
-	$(call eco_repair,func,hold,fast,$(RESULTS)/5_4_eco_func_slow.odb,$(RESULTS)/5_4_eco_func_hold.odb)
-	$(call eco_repair,shift,slow,slow,$(RESULTS)/5_4_eco_func_hold.odb,$(RESULTS)/5_4_eco_shift_slow.odb)
-	$(call eco_repair,shift,hold,fast,$(RESULTS)/5_4_eco_shift_slow.odb,$(RESULTS)/5_4_eco_shift_hold.odb)
-	$(call eco_repair,mbist,slow,slow,$(RESULTS)/5_4_eco_shift_hold.odb,$(RESULTS)/5_4_eco_mbist_slow.odb)
-	$(call eco_repair,mbist,hold,fast,$(RESULTS)/5_4_eco_mbist_slow.odb,$(RESULTS)/5_4_eco_mbist_hold.odb)
-	ECO_INPUT=$(RESULTS)/5_4_eco_mbist_hold.odb ECO_OUTPUT=$@ \
+	$(call eco_repair,func,hold,slow fast,$(RESULTS)/5_4_eco_func_slow.odb,$(RESULTS)/5_4_eco_func_hold.odb)
+	$(call eco_repair,func,hold,fast,$(RESULTS)/5_4_eco_func_hold.odb,$(RESULTS)/5_4_eco_func_fast.odb)
+	$(call eco_repair,shift,slow,slow,$(RESULTS)/5_4_eco_func_fast.odb,$(RESULTS)/5_4_eco_shift_slow.odb)
+	$(call eco_repair,shift,hold,slow fast,$(RESULTS)/5_4_eco_shift_slow.odb,$(RESULTS)/5_4_eco_shift_hold.odb)
+	$(call eco_repair,shift,hold,fast,$(RESULTS)/5_4_eco_shift_hold.odb,$(RESULTS)/5_4_eco_shift_fast.odb)
+	$(call eco_repair,mbist,slow,slow,$(RESULTS)/5_4_eco_shift_fast.odb,$(RESULTS)/5_4_eco_mbist_slow.odb)
+	$(call eco_repair,mbist,hold,slow fast,$(RESULTS)/5_4_eco_mbist_slow.odb,$(RESULTS)/5_4_eco_mbist_hold.odb)
+	$(call eco_repair,mbist,hold,fast,$(RESULTS)/5_4_eco_mbist_hold.odb,$(RESULTS)/5_4_eco_mbist_fast.odb)
+	ECO_INPUT=$(RESULTS)/5_4_eco_mbist_fast.odb ECO_OUTPUT=$@ \
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco
 
 # The final stage starts from the ECO's database. The density fill is the

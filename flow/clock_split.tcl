@@ -73,7 +73,10 @@ proc split_clock_buffers {max_fanout max_span_um} {
                 lappend dummies [$iterm getInst]
                 continue
             }
-            if {[[$iterm getMTerm] getName] eq "A"} {
+            # A tree buffer below makes this net an upper level; a clock
+            # inverter or gate below is a sink of the leaf like a register
+            # (r015: the symbol clock's inverter kept a 900 um leaf whole).
+            if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
                 set leaf 0
             }
             set box [[$iterm getInst] getBBox]

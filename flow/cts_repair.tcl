@@ -6,10 +6,16 @@
 # are balanced, and setup and hold are repaired on propagated clocks with
 # both corners loaded, so that hold buffers go where setup allows them.
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_split.tcl]
-foreach round {1 2 3} {
-    if {[catch {split_clock_buffers 8 150} message]} {
+# A copy adds a load to the buffer above it, which a round may already have
+# passed (r015: one buffer left with 9 loads after three rounds), so rounds
+# go on until one makes no copy.
+for {set round 1} {$round <= 10} {incr round} {
+    if {[catch {split_clock_buffers 8 150} clones]} {
         puts $::errorInfo
-        error $message
+        error $clones
+    }
+    if {$clones == 0} {
+        break
     }
 }
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_balance.tcl]

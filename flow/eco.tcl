@@ -5,7 +5,11 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] channel_buffers.tcl]
 
-# Each session loads one corner and one mode, as at the tree stage. Routed
+# Each session loads one mode. A setup session loads the slow corner; a
+# hold session loads the fast and the slow corner, so that its buffers
+# keep the setup slack at the slow corner (r014: hold sessions with the
+# fast corner alone took func setup from +0.05 to -1.26 ns, estimated, and
+# the next setup session strung 25 unit buffers on one path). Routed
 # nets are timed with sign-off's parasitics, extracted from the routed
 # design once for all sessions (eco_extract.tcl). The nets that an earlier
 # session changed have no wires until the ECO route, and they are timed on
@@ -17,7 +21,28 @@ set output $::env(ECO_OUTPUT)
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $input
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Nets without wires are estimated with the flow's wire RC, fitted to
+# sign-off's extraction (layer_rc.tcl). At the slow corner their resistance
+# and capacitance are raised by 30% more, since the placement estimate
+# misses the detours that the ECO route takes: on r014 the ECO's repairs
+# with 20% slew and capacitance margins still came out over sign-off's
+# limits by up to 30% once routed (311.6 fF against 300). Hold, at the fast
+# corner, keeps the plain estimate, which reads the new nets short.
+source $::env(LAYER_PARASITICS_FILE)
+if {"slow" in $::env(CORNERS)} {
+    set detour 1.3
+    set target [list -corner slow]
+    dict for {layer values} $layer_rc_fit {
+        lassign $values resistance capacitance
+        set_layer_rc -layer $layer -resistance [expr {$resistance * $detour}] \
+            -capacitance [expr {$capacitance * [dict get $corner_scale slow] * $detour}] {*}$target
+    }
+    lassign $wire_rc_fit resistance capacitance
+    foreach net_kind {-signal -clock} {
+        set_wire_rc $net_kind -resistance [expr {$resistance * $detour}] \
+            -capacitance [expr {$capacitance * [dict get $corner_scale slow] * $detour}] {*}$target
+    }
+}
 read_sdc [file join [file dirname $::env(SDC_FILE)] leola_mud_$mode.sdc]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -27,7 +52,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # a net without wires gets its estimate back. The reader warns of such a
 # net's old pins (STA-1651).
 estimate_parasitics -placement
-read_spef $::env(ECO_SPEF)_$::env(CORNERS).spef
+if {[llength $::env(CORNERS)] == 1} {
+    read_spef $::env(ECO_SPEF)_$::env(CORNERS).spef
+} else {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
+    }
+}
 
 # The repair plans buffers on Steiner trees, since the global routes that
 # the router rebuilds from the first route's guides miss pins of some nets
@@ -41,7 +72,20 @@ foreach net [$block getNets] {
         incr estimated
     }
 }
-puts "ECO: $kind in $mode mode at corner $::env(CORNERS), $estimated unrouted nets estimated"
+puts "ECO: $kind in $mode mode at corners $::env(CORNERS), $estimated unrouted nets estimated"
+
+# With both corners loaded, a divided clock takes the slow latency up to
+# its divider at the fast corner too (r015: hold -2.5 ns and setup -4.3 ns
+# on the symbol registers that neither corner alone shows). The paths into
+# and out of the divided clocks are left to the session with the fast
+# corner alone that follows. This holds in the flow only.
+if {$kind eq "hold" && [llength $::env(CORNERS)] > 1} {
+    set divided_clocks [get_clocks -quiet {sym_clk_div sym_clk}]
+    if {[llength $divided_clocks]} {
+        set_false_path -to   $divided_clocks
+        set_false_path -from $divided_clocks
+    }
+}
 
 # timing before the repair, or alone
 report_worst_slack -min
@@ -97,12 +141,20 @@ global_route -start_incremental
 
 # The slow session repairs the electrical limits, setup and the hold that the
 # slow corner sees, since the macros' hold times are longest there (up to
-# 1.05 ns). The fast session repairs hold alone.
+# 1.05 ns). The hold session repairs hold at both corners, within the setup
+# slack of the slow one, and a last session with the fast corner alone the
+# hold that is left, the divided clocks' paths among it.
 if {$kind eq "hold"} {
     repair_timing_helper -hold
 } else {
     repair_design_helper
-    repair_timing_helper -skip_buffer_removal
+    # The resizer's rebuffering strung unit buffers in series on paths that
+    # it then failed to close (r014: 25 on one path, 3 ns of delay after the
+    # ECO route; r015: 68 such buffers in the first session). Removing them
+    # inside the incremental global route stops it (GRT-0703), so the ECO's
+    # setup repair sizes, swaps pins and clones gates, and leaves buffering
+    # to the electrical repair before it.
+    repair_timing_helper -skip_buffer_removal -skip_buffering
 }
 keep_buffers_in_channels
 
