@@ -134,7 +134,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/droute $(RESULTS)/5_1_grt.odb
 # that the extraction has rewritten (DRT-1010), so the extraction runs in a
 # session of its own that writes no database. Sign-off's parasitics leave
 # no step to cover, so hold gets half the margin of the tree stage.
-ECO_CORES = 4
+ECO_CORES = 8
 ECO       = $(ORFS) NUM_CORES=$(ECO_CORES) HOLD_SLACK_MARGIN=0.05 run
 ECO_SPEF  = $(RESULTS)/5_4_eco
 ECO_FILES = flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl

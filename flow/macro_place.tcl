@@ -186,17 +186,18 @@ foreach row [$block getRows] {
 # kept one row under the frame buffer u_fb0 (r009), whose Metal1 rails then
 # touched the macro's own Metal1 (LVS and M1.b at sign-off).
 # A cell's n-well lies in the half of its row next to VDD, the upper half
-# in R0 rows and the lower in MX rows, and the macros' wells reach close to
-# their outlines. The kit's NW.b1 asks for 1.8 um of p-well between wells on
-# different nets, so a row segment keeps that much from a macro's side, and
-# a row whose well half faces a macro's top or bottom edge within it is cut
-# there too (r011 had NW.b1 markers at the tap stores' top edge and beside
-# u_fb0). A row whose p-well half faces the macro keeps its cells' n-well
-# 1.565 um from the row's edge, and the tap stores' wells reach their top
-# edge (r014: one NW.b1 marker there with the row flush on the macro), so
-# such a row keeps a gap of 0.24 um from the macro's edge or is cut there.
-set well_clearance [expr {round(1.8 * $dbu)}]
-set pwell_clearance [expr {round(0.24 * $dbu)}]
+# in R0 rows and the lower in MX rows. The kit's NW.b1 asks for 1.8 um of
+# p-well between wells on different nets. In the GDS of r015 a flip-flop's
+# n-well reaches 0.39 um past its row's edge on the VDD side and stops
+# 1.35 um short of the other edge, and the tap stores' own n-well (their
+# fill cells along the top edge) reaches 0.225 um past their outline. A row
+# whose n-well half faces a macro therefore keeps 2.45 um from its edge,
+# one whose p-well half faces it 0.7 um, and a row segment keeps 1.8 um
+# from a macro's side; closer rows are cut there. (r014 and r015 had one
+# NW.b1 marker above u_tap0, where an MX row stood 2.18 um above it.)
+set well_clearance  [expr {round(1.8 * $dbu)}]
+set nwell_face      [expr {round(2.45 * $dbu)}]
+set pwell_clearance [expr {round(0.7 * $dbu)}]
 set macro_boxes [lmap inst [dict values $macros] {$inst getBBox}]
 set split_rows 0
 foreach row [$block getRows] {
@@ -212,8 +213,8 @@ foreach row [$block getRows] {
         set overlaps [expr {[$macro yMin] < [$box yMax] && [$macro yMax] > [$box yMin]}]
         set gap_above [expr {[$box yMin] - [$macro yMax]}]
         set gap_below [expr {[$macro yMin] - [$box yMax]}]
-        set above    [expr {$gap_above >= 0 && $gap_above < ($well_up ? $pwell_clearance : $well_clearance)}]
-        set below    [expr {$gap_below >= 0 && $gap_below < ($well_up ? $well_clearance : $pwell_clearance)}]
+        set above    [expr {$gap_above >= 0 && $gap_above < ($well_up ? $pwell_clearance : $nwell_face)}]
+        set below    [expr {$gap_below >= 0 && $gap_below < ($well_up ? $nwell_face : $pwell_clearance)}]
         if {$overlaps || $above || $below} {
             lappend spans [list [expr {[$macro xMin] - $well_clearance}] [expr {[$macro xMax] + $well_clearance}]]
         }

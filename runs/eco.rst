@@ -205,3 +205,72 @@ pass 7) however few nets changed.
 Only the checks named above ran on the ECO's database. DRC, LVS, clocks,
 equivalence and the gate-level simulations were not run on it. Its
 decaps are 301 fewer than r011's, and the IR drop was not checked again.
+
+7 The ECO in the chain: trials on r014 and r015
+================================================
+
+``make signoff`` runs the ECO between the detailed route and the final
+stage since commit 8b6ecb6. Three trials of the ECO on routed databases
+decided its present form (commit 995bd60). Each ran ``make eco`` on a copy
+of a clean run's routed database in a flow variant of its own, then the
+final stage, and sign-off's slack, electrical and clock checks (``signoff
+run -D variant=... --only slack,clocks,electrical``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 27 20 20 20
+
+   * - Trial
+     - ECO form
+     - Setup, slow (worst, endpoints)
+     - Hold, worst of three corners
+     - Electrical at slow
+   * - E1 on r014
+     - commit 8b6ecb6: hold sessions at the fast corner alone
+     - -1.163 ns, 66 (r014 before: -0.737, 61)
+     - +0.037 ns (before: -0.560)
+     - 4 slew, 2 capacitance, 1 fanout
+   * - E2 on r015
+     - hold sessions at the slow and fast corners, setup repair without
+       rebuffering, platform wire RC for unrouted nets
+     - -0.693 ns, 10; recovery -0.095 ns, 16
+     - +0.051 ns
+     - 1 capacitance (615.6 fF against 600), 1 fanout
+   * - E3 on r015
+     - as E2, with the fitted wire RC and a 30% detour allowance at the
+       slow corner for unrouted nets
+     - +0.004 ns, none
+     - +0.049 ns
+     - 1 capacitance (302.3 fF against 300), 1 fanout
+
+What each trial showed:
+
+- E1: the hold sessions with the fast corner alone inserted hold buffers
+  without seeing setup at the slow corner. After them the next setup
+  session read func setup at -1.26 ns (estimated) where the first session
+  had left +0.05 ns, and the resizer's rebuffering strung 25 unit buffers
+  in series on one path (``rebuffer18839`` to ``rebuffer18863``, about 3 ns
+  once routed). Hold was met at every corner, setup got worse. The same
+  ECO in the chain of r015 left setup at -0.719 ns (8 endpoints) and reset
+  recovery at -0.358 ns (48), with a fast-corner hold buffer
+  (``hold17931``, 0.77 ns) at the head of the worst path.
+- Removing the rebuffer chains inside the incremental global route stops
+  it (``GRT-0703``, 68 chained buffers in the first session on r015), so
+  the setup repair now runs with ``-skip_buffering``; slew and capacitance
+  buffering stay with ``repair_design`` before it.
+- E2 and E3: with both corners in a hold session, the divided clocks take the
+  slow latency up to the divider at the fast corner too, and the session
+  read hold -2.5 ns and setup -4.3 ns on the symbol registers, which
+  neither corner alone shows. In the chain (commit 995bd60, not yet in
+  these trials) those paths are false in the two-corner session and left
+  to a last session of each mode with the fast corner alone.
+- E3 against E2: the only difference is the wire RC of the nets without
+  wires. The placement estimate reads the rerouted nets short; with the
+  30% allowance at the slow corner, setup went from -0.693 to +0.004 ns and
+  recovery from -0.095 ns to met.
+
+The fanout miss and the clock-pin slew miss that E2 and E3 keep (one
+buffer with 9 loads, 239.5 ps on ``u_seq/seq_gate_en``) belong to r015's
+clock tree, which the ECO does not touch; commit 995bd60 fixes both in the
+tree step. DRC, LVS and the own checks were not run on the trials'
+databases.
