@@ -63,8 +63,11 @@ $(STAMPS)/droute: $(STAMPS)/route FORCE
 $(STAMPS)/eco: $(STAMPS)/droute FORCE
 	@flow/stamp.sh $@ $(STAMPS)/droute $(ECO_FILES)
 
-$(STAMPS)/final: $(STAMPS)/eco FORCE
-	@flow/stamp.sh $@ $(STAMPS)/eco $(FINAL_INPUTS)
+$(STAMPS)/eco2: $(STAMPS)/eco FORCE
+	@flow/stamp.sh $@ $(STAMPS)/eco $(ECO2_FILES)
+
+$(STAMPS)/final: $(STAMPS)/eco2 FORCE
+	@flow/stamp.sh $@ $(STAMPS)/eco2 $(FINAL_INPUTS)
 
 # ----------------------------------------------------------------------------
 # stages
@@ -128,45 +131,58 @@ $(RESULTS)/5_route.odb: $(STAMPS)/droute $(RESULTS)/5_1_grt.odb
 # repairs it one mode a session: electrical limits, setup and hold at the
 # slow corner, then hold at the fast and slow corners together, so that hold
 # buffers keep the slow corner's setup slack, and last the hold that is left
-# at the fast corner alone. A session leaves the nets
-# that it changed without wires, and one detailed route then lays them all
-# while every other wire stays. The router of this build misreads wires
-# that the extraction has rewritten (DRT-1010), so the extraction runs in a
-# session of its own that writes no database. Sign-off's parasitics leave
-# no step to cover, so hold gets half the margin of the tree stage.
+# at the fast corner alone. A session leaves the nets that it changed
+# without wires, and one detailed route then lays them all while every
+# other wire stays. The router of this build misreads wires that the
+# extraction has rewritten (DRT-1010), so the extraction runs in a session
+# of its own that writes no database. Sign-off's parasitics leave no step
+# to cover, so hold gets half the margin of the tree stage.
+# A second round repeats the ECO on the first one's database, extracted
+# again: rerouted nets can come out far longer than their estimate (r016:
+# a net of 88 fF rerouted at 370 fF round the macro column).
 ECO_CORES = 8
 ECO       = $(ORFS) NUM_CORES=$(ECO_CORES) HOLD_SLACK_MARGIN=0.05 run
-ECO_SPEF  = $(RESULTS)/5_4_eco
 ECO_FILES = flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl
+ECO2_FILES = flow/eco_unfill.tcl
 
-# mode, kind, corner, input and output of one repair session
+# mode, kind, corners, input, output and parasitics stem of one session
 define eco_repair
-	ECO_MODE=$(1) ECO_KIND=$(2) ECO_INPUT=$(4) ECO_OUTPUT=$(5) ECO_SPEF=$(ECO_SPEF) \
+	ECO_MODE=$(1) ECO_KIND=$(2) ECO_INPUT=$(4) ECO_OUTPUT=$(5) ECO_SPEF=$(6) \
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS="$(3)" RUN_LOG_NAME_STEM=$(basename $(notdir $(5)))
 endef
 
-eco: $(RESULTS)/5_5_eco.odb
+# input database, stem of the round's files and output database of a round
+define eco_round
+	ECO_INPUT=$(1) ECO_SPEF=$(RESULTS)/$(2) \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract
+	$(call eco_repair,func,slow,slow,$(1),$(RESULTS)/$(2)_func_slow.odb,$(RESULTS)/$(2))
+	$(call eco_repair,func,hold,slow fast,$(RESULTS)/$(2)_func_slow.odb,$(RESULTS)/$(2)_func_hold.odb,$(RESULTS)/$(2))
+	$(call eco_repair,func,hold,fast,$(RESULTS)/$(2)_func_hold.odb,$(RESULTS)/$(2)_func_fast.odb,$(RESULTS)/$(2))
+	$(call eco_repair,shift,slow,slow,$(RESULTS)/$(2)_func_fast.odb,$(RESULTS)/$(2)_shift_slow.odb,$(RESULTS)/$(2))
+	$(call eco_repair,shift,hold,slow fast,$(RESULTS)/$(2)_shift_slow.odb,$(RESULTS)/$(2)_shift_hold.odb,$(RESULTS)/$(2))
+	$(call eco_repair,shift,hold,fast,$(RESULTS)/$(2)_shift_hold.odb,$(RESULTS)/$(2)_shift_fast.odb,$(RESULTS)/$(2))
+	$(call eco_repair,mbist,slow,slow,$(RESULTS)/$(2)_shift_fast.odb,$(RESULTS)/$(2)_mbist_slow.odb,$(RESULTS)/$(2))
+	$(call eco_repair,mbist,hold,slow fast,$(RESULTS)/$(2)_mbist_slow.odb,$(RESULTS)/$(2)_mbist_hold.odb,$(RESULTS)/$(2))
+	$(call eco_repair,mbist,hold,fast,$(RESULTS)/$(2)_mbist_hold.odb,$(RESULTS)/$(2)_mbist_fast.odb,$(RESULTS)/$(2))
+	ECO_INPUT=$(RESULTS)/$(2)_mbist_fast.odb ECO_OUTPUT=$(3) \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(basename $(notdir $(3)))
+endef
+
+eco: $(RESULTS)/5_7_eco2.odb
 $(RESULTS)/5_5_eco.odb: $(STAMPS)/eco $(RESULTS)/5_route.odb
-	ECO_INPUT=$(RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF) \
-	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(call eco_repair,func,slow,slow,$(RESULTS)/5_route.odb,$(RESULTS)/5_4_eco_func_slow.odb)
-	$(call eco_repair,func,hold,slow fast,$(RESULTS)/5_4_eco_func_slow.odb,$(RESULTS)/5_4_eco_func_hold.odb)
-	$(call eco_repair,func,hold,fast,$(RESULTS)/5_4_eco_func_hold.odb,$(RESULTS)/5_4_eco_func_fast.odb)
-	$(call eco_repair,shift,slow,slow,$(RESULTS)/5_4_eco_func_fast.odb,$(RESULTS)/5_4_eco_shift_slow.odb)
-	$(call eco_repair,shift,hold,slow fast,$(RESULTS)/5_4_eco_shift_slow.odb,$(RESULTS)/5_4_eco_shift_hold.odb)
-	$(call eco_repair,shift,hold,fast,$(RESULTS)/5_4_eco_shift_hold.odb,$(RESULTS)/5_4_eco_shift_fast.odb)
-	$(call eco_repair,mbist,slow,slow,$(RESULTS)/5_4_eco_shift_fast.odb,$(RESULTS)/5_4_eco_mbist_slow.odb)
-	$(call eco_repair,mbist,hold,slow fast,$(RESULTS)/5_4_eco_mbist_slow.odb,$(RESULTS)/5_4_eco_mbist_hold.odb)
-	$(call eco_repair,mbist,hold,fast,$(RESULTS)/5_4_eco_mbist_hold.odb,$(RESULTS)/5_4_eco_mbist_fast.odb)
-	ECO_INPUT=$(RESULTS)/5_4_eco_mbist_fast.odb ECO_OUTPUT=$@ \
-	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(call eco_round,$(RESULTS)/5_route.odb,5_4_eco,$@)
+
+$(RESULTS)/5_7_eco2.odb: $(STAMPS)/eco2 $(RESULTS)/5_5_eco.odb
+	ECO_INPUT=$(RESULTS)/5_5_eco.odb ECO_OUTPUT=$(RESULTS)/5_6_eco2_unfilled.odb \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_unfill.tcl RUN_LOG_NAME_STEM=5_6_eco2_unfill
+	$(call eco_round,$(RESULTS)/5_6_eco2_unfilled.odb,5_6_eco2,$@)
 
 # The final stage starts from the ECO's database. The density fill is the
 # GDS step's (flow/gds_finish.py), so the flow's fill step has nothing to
 # add and the ECO's database takes its place.
 final: $(RESULTS)/6_final.odb
-$(RESULTS)/6_final.odb: $(STAMPS)/final $(RESULTS)/5_5_eco.odb
-	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/6_1_fill.odb
+$(RESULTS)/6_final.odb: $(STAMPS)/final $(RESULTS)/5_7_eco2.odb
+	cp $(RESULTS)/5_7_eco2.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # The flow's merged GDS gets the kit's seal ring and the density fill.
