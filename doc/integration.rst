@@ -177,7 +177,7 @@ specification, section 5.4).
 Every flop is on one of four scan chains, inserted by the flow with the
 kit's scan flops (specification, section 9). Chain n enters at
 ``smp_data[n]`` and leaves at ``sym_data[n]`` while ``test_mode`` is 1. The
-chains of the final netlist of run r011 are listed below, as traced by
+chains of the final netlist of run r017 are listed below, as traced by
 ``make scan-shift``, which shifts patterns through every chain in a netlist
 simulation.
 
@@ -193,23 +193,23 @@ simulation.
    * - 0
      - ``smp_data[0]``
      - ``sym_data[0]``
-     - 1,598
-     - 1,598
+     - 1,608
+     - 1,607, since one flop takes the falling edge
    * - 1
      - ``smp_data[1]``
      - ``sym_data[1]``
-     - 1,599
-     - 1,599
+     - 1,608
+     - 1,608
    * - 2
      - ``smp_data[2]``
      - ``sym_data[2]``
-     - 1,599
-     - 1,598, since one flop takes the falling edge
+     - 1,608
+     - 1,608
    * - 3
      - ``smp_data[3]``
      - ``sym_data[3]``
-     - 1,599
-     - 1,599
+     - 1,608
+     - 1,608
 
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at 25 MHz or
 below, which drives every domain through the test clock muxes. ``rst_n``

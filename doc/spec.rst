@@ -928,7 +928,10 @@ rules below.
    * - buffers
      - every 150 um on trunks; a buffer left with more than 8 loads, or a
        leaf net whose sinks spread over more than 150 um, is cloned so that
-       each copy drives a share of the loads from its centre
+       each copy drives a share of the loads from its centre, in rounds
+       until a round makes no copy; the tree builder's dummy loads count
+       for fanout and not for span, and only a buffer below a net makes it
+       an upper level (a clock inverter or gate is a sink of its leaf)
    * - root gates
      - each drives its tree through a ``sg13g2_buf_16`` beside it
    * - balance
@@ -962,10 +965,12 @@ insertion from the pad at the slow corner with extracted wires.
      - under the BIST gate, beside their macros; in ``mbist`` mode the
        macros' BIST clock pins are sinks of the same tree
    * - divider and ``sym_clk_div``
-     - the divider is a free ``clk`` sink; the 22 sym bus registers form a
-       group of their own below the divider's clock mux, and the forwarded
-       clock's register and its output are timed against them at the pin
-       (section 12)
+     - the divider is a free ``clk`` sink, delayed cell by cell to 0.8 ns
+       short of the core clock's target, since in ``shift`` mode it is a
+       port register that sign-off holds within 1.2 ns of the other port
+       registers; the 22 sym bus registers form a group of their own below
+       the divider's clock mux, and the forwarded clock's register and its
+       output are timed against them at the pin (section 12)
    * - ``smp_clk`` and ``ring_clk``
      - trees of their own from their pads, the sample write gate beside
        the sample clock's entry; in ``shift`` mode ``clk`` reaches them
@@ -978,6 +983,19 @@ insertion from the pad at the slow corner with extracted wires.
 
 ``make clock-tree`` reports insertion, skew and clock-pin slew for each
 group at the slow and fast corners.
+
+As built in run r017 (slow corner, sign-off's extraction), the core clock's
+registers arrive at 3.27 ns on average, the group means lie between 2.92
+and 3.59 ns, and the skew inside a group between 0.32 ns (sequencer) and
+1.29 ns (port block); the free registers spread over 1.44 ns. The targets
+above (means within 0.3 ns, skew within 0.5 ns) are therefore not met in
+six of the nine ``clk`` groups. No clock pin is over 150 ps at the typical
+corner (worst 136 ps) and no clock buffer drives more than 8 loads. The
+divided clock's 22 registers arrive between 5.08 and 5.97 ns, and the two
+on the tree builder's own branch (``sym_valid_q``, ``sym_first_q``) come
+0.65 ns before the other twenty, against sign-off's port-skew limit of
+0.5 ns for that clock (listed as open). Setup and hold are met with this
+tree in every mode at every corner after the routed ECO.
 
 9 Modes and test
 ================

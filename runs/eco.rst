@@ -274,3 +274,69 @@ buffer with 9 loads, 239.5 ps on ``u_seq/seq_gate_en``) belong to r015's
 clock tree, which the ECO does not touch; commit 995bd60 fixes both in the
 tree step. DRC, LVS and the own checks were not run on the trials'
 databases.
+
+8 The second round: trial on r016
+=================================
+
+On r016 the ECO of commit 995bd60 left setup at -1.299 ns (26 endpoints)
+and 16 slew and 3 capacitance pins over: nets that the ECO rerouted came
+out far longer than their estimate (``runs/r016_clean_eco.rst``). A second
+round of the same sessions on the first round's database, extracted again,
+judges those nets by their real wires. Its first try stopped in
+``repair_design`` with ``EST-0104`` (inconsistent parasitics state): the
+ECO route places fillers and joins them to the supplies, and the session
+takes them away after it has read the parasitics. Five variants of the
+first session on the same database located it: clearing the routing
+guides, setting the parasitics source again, and dropping the estimates of
+unrouted nets each still stopped, while taking the fillers away before the
+parasitics are read passed. The second round now starts from a copy
+without fillers (``flow/eco_unfill.tcl``).
+
+The trial ran ``make final`` on a copy of r016's first-round database
+(the second round and the final stage), then sign-off's slack, electrical
+and clock checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item (sign-off)
+     - r016, one round
+     - r016, two rounds
+   * - setup WNS, func and mbist, slow
+     - -1.299 ns, 26 endpoints
+     - -0.064 ns, 3 endpoints
+   * - hold WNS, worst of three corners
+     - met
+     - +0.035 ns
+   * - slew, capacitance, fanout pins over
+     - 16, 3, 0
+     - 0, 0, 0
+   * - clock items
+     - all pass
+     - all pass
+
+The second round's first session read setup at -1.30 ns, as sign-off did,
+and left +0.13 ns (estimated) after rerouting 44 nets. The three endpoints
+left are the transform's ``x[32]`` and its neighbours, fed from
+``g_port[6].capture[17]``, whose output still runs 330 um to a repair
+buffer (0.84 ns for the net and the buffer). DRC, LVS and the own checks
+were not run on this database; the run of the chain with both rounds is
+r017.
+
+9 A third round: trial on r017
+==============================
+
+r017 ran the chain with both rounds (``runs/r017_clean_signoff.rst``):
+setup and hold met everywhere, and two pins about 0.5% over their limits at
+the slow corner (``fanout12876/A`` at 2.518 ns against 2.507,
+``g_port[1].capture[43]/Q`` at 301.4 fF against 300). A third round of the
+same sessions on a copy of r017's second-round database (a Makefile target
+outside the repository) rerouted 16 nets and left both pins as they were:
+its electrical repair reported 2 slew and 11 capacitance violations and
+inserted and resized nothing, since it plans buffers on Steiner estimates,
+which read these routed nets under their limits. Sign-off's slack,
+electrical and clock checks on the result: setup +0.071 ns, hold
++0.031 ns, the same two electrical pins and the same ``sym_clk_div`` port
+skew (0.648 ns). A third round is therefore not in the chain; sizing up the
+drivers of the pins that sign-off reports is the step still to write.

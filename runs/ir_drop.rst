@@ -191,3 +191,39 @@ floor), gives VDD 5.80 mV (0.48%) and VSS 3.68 mV (0.31%) at full load, and
 
 .. image:: r014_ir_drop.png
    :width: 480
+
+Run r017
+========
+
+``make ir-drop`` in the chain of run r017 (``make signoff`` from a clean
+checkout), from the per-instance power of its full-load run, with the five
+VDD pads (``u_pad_east_vdd0``, ``u_pad_north_vdd0``, ``u_pad_north_vdd1``,
+``u_pad_south_vdd0``, ``u_pad_west_vdd0``) and the five VSS pads
+(``u_pad_east_vss0``, ``u_pad_north_vss0``, ``u_pad_north_vss1``,
+``u_pad_south_vss0``, ``u_pad_west_vss0``) as sources:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Rail
+     - Full load (mV)
+     - % of VDD
+     - 1.25 x full load (mV)
+     - % of VDD
+   * - VDD
+     - 6.424
+     - 0.535%
+     - 8.030
+     - 0.669%
+   * - VSS
+     - 3.432
+     - 0.286%
+     - 4.290
+     - 0.357%
+
+The worst layer is Metal1 on both rails; the limit is 2% a rail. Sign-off's
+own ``ir`` check passed on r017 with 0.32% (3.85 mV).
+
+.. image:: r017_ir_drop.png
+   :width: 480

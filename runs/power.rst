@@ -252,3 +252,107 @@ The activity dump leaves out 24,369 pins, 11,583 of them on the clock
 network, which the cloned clock buffers of r014 enlarged. By unit at full
 load, the engine takes 10.04 mW, the decision unit 6.38 mW and the clock
 tree's top-level buffers 10.10 mW.
+
+Run r017
+========
+
+``make signoff`` of run r017 (a clean checkout, ``runs/r017_clean_signoff.rst``)
+ran ``make activity`` and ``make power`` on its final routed netlist with
+sign-off's typical SPEF of that run, at the typical corner. The check
+passes. Since commit 8b6ecb6 its 95% floor counts the pins that the
+activity dump is meant to hold: the clock network's pins, which the dump
+leaves out by design and the timer gives their clocks' activity through
+the clock gates (11,725 pins), and the pins of antenna diodes and bond pads
+(212), count on neither side. 209,367 pins carry simulated activity and 7
+do not (the divider's path into the symbol clock mux, which the dump
+leaves out with the clock network but the timer does not reach as a
+clock), so 100.0% are annotated. On r014 the old count read 94.7%. A dump
+without the decision unit's pins is the check's bad input for the floor
+(``tests/cases/layout/thin_idle.py``: 57.1%, fails).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 18 24
+
+   * - Run
+     - Cells (mW)
+     - Clock network (mW)
+     - Macros (mW)
+     - Against full load
+   * - workload
+     - 35.069
+     - 12.784
+     - 10.321
+     - 100%
+   * - idle
+     - 3.746
+     - 2.914
+     - 0.001
+     - 10.7% (limit 15%)
+   * - partial
+     - 11.213
+     - 6.019
+     - 0.531
+     - 32.0% (limit 35%)
+
+Standard-cell power by unit, in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Unit
+     - workload
+     - idle
+     - partial
+   * - u_smp_in
+     - 0.575
+     - 0.348
+     - 0.515
+   * - u_xform
+     - 10.194
+     - 0.004
+     - 2.183
+   * - u_dec
+     - 6.434
+     - 0.005
+     - 0.704
+   * - u_resid
+     - 0.711
+     - 0.001
+     - 0.259
+   * - u_out
+     - 0.718
+     - 0.075
+     - 0.144
+   * - u_seq
+     - 0.486
+     - 0.061
+     - 0.474
+   * - u_ring
+     - 0.132
+     - 0.132
+     - 0.132
+   * - u_mbist
+     - 0.180
+     - 0.052
+     - 0.077
+   * - u_clkrst
+     - 0.165
+     - 0.145
+     - 0.156
+   * - clock tree (top-level buffers)
+     - 9.900
+     - 2.040
+     - 4.464
+   * - rest (repair and hold buffers, glue, ties)
+     - 5.572
+     - 0.883
+     - 2.106
+
+The windows are those of r014 (workload 10,561,565 to 10,661,638 ns, idle
+296,973 to 371,973 ns, partial 721,575 to 796,575 ns); no macro enable is
+high on any idle cycle (``make idle-macros``, r017). Sign-off's own power
+check reads 69.39 mW for the whole chip at full load (r017), and this
+check 63.84 mW for cells, macros and pads together; the cause of the
+difference was not examined.

@@ -143,3 +143,30 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - 0
      - 1 (deck), 0 (router)
      - 1,116,159 (cells, 56.7%)
+   * - r015
+     - 8b6ecb6
+     - GDS, make signoff from a clean checkout, ECO in the chain
+     - -0.72 (sign-off, slow)
+     - -1.91
+     - +0.052 (sign-off, fast)
+     - 0
+     - 1 (deck), 0 (router)
+     - 1,123,790 (cells, 56.9%)
+   * - r016
+     - 995bd60
+     - GDS, make signoff from a clean checkout, sign-off stopped after slack, electrical and clocks
+     - -1.30 (sign-off, slow)
+     - not recorded
+     - met (sign-off)
+     - 0
+     - not run
+     - not recorded
+   * - r017
+     - 14baa1c, from the second ECO round d8df968
+     - GDS, make signoff from a clean checkout
+     - +0.047 (sign-off, slow)
+     - 0
+     - +0.031 (sign-off, fast)
+     - 0
+     - 0 (deck), 0 (router)
+     - 1,125,336 (cells, 57.0%)
