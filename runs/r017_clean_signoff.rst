@@ -152,8 +152,13 @@ corners). Sign-off then read setup +0.047 ns and hold +0.031 ns.
 5 Not checked
 =============
 
-The release run (``signoff run --release``) on r017's database had not
-finished when this record was written. The handoff views were written by
+The release run (``signoff run --release``, from the project's root with
+the lock beside it) on r017's database gave SIGNOFF FAIL with 26 checks
+passed, the lock and ``record`` among them. It failed electrical, clocks
+and the routing top-layer item, since a release run fails every open item,
+and DRC, only because it read the drc pending row before that row was
+taken out; it skips the kit's extra DRC rules for a release of over 10,000
+cells, which the plain run ran. The handoff views were written by
 ``make handoff`` from r017's database into a scratch folder (GDS, LEF,
 netlists with and without supplies, Liberty and SPEF at three corners, SDC
 per mode, pinout) and were not read back by any check.

@@ -154,7 +154,11 @@ Known weaknesses, not covered:
 
 Release 1.0 is not cut, since the design is not signed off. The release
 run (`signoff run signoff/leola_mud.toml --release`) on r017's database
-had not finished when this was written.
+gave SIGNOFF FAIL with 26 checks passed (the lock and `record` among
+them): it failed electrical, clocks and the routing top-layer item (open
+items fail a release run) and DRC, whose pending row it read before that
+row was taken out; it does not run the kit's extra DRC rules on a release
+of over 10,000 cells, which the plain run of r017 did.
 The candidate is the commit that carries this README. It contains the RTL,
 testbench, constraints, flow and checks above; `make signoff` rebuilds its
 database from a clean checkout (run r017, `runs/r017_clean_signoff.rst`)
