@@ -23,8 +23,9 @@ port skew of two symbol registers in the divided clock, the routing
 check's top-layer item (a `tool:` row) and the `record` check, whose file
 still held r014's figures during the run; sign-off also failed the slack
 and DRC checks only because their pending rows, written for r014, had
-nothing left to excuse, and those rows are gone. Each stands in `signoff/pending` with its figure
-and cause. Figures below come from r017 unless a row names another run.
+nothing left to excuse, and those rows are gone. The electrical, clock
+and routing items stand in `signoff/pending` with their figures and
+causes; the figures of `record` were recorded again from r017. Figures below come from r017 unless a row names another run.
 
 ## Targets and results
 
