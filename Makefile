@@ -66,8 +66,11 @@ $(STAMPS)/eco: $(STAMPS)/droute FORCE
 $(STAMPS)/eco2: $(STAMPS)/eco FORCE
 	@flow/stamp.sh $@ $(STAMPS)/eco $(ECO2_FILES)
 
-$(STAMPS)/final: $(STAMPS)/eco2 FORCE
-	@flow/stamp.sh $@ $(STAMPS)/eco2 $(FINAL_INPUTS)
+$(STAMPS)/eco3: $(STAMPS)/eco2 FORCE
+	@flow/stamp.sh $@ $(STAMPS)/eco2 $(ECO3_FILES)
+
+$(STAMPS)/final: $(STAMPS)/eco3 FORCE
+	@flow/stamp.sh $@ $(STAMPS)/eco3 $(FINAL_INPUTS)
 
 # ----------------------------------------------------------------------------
 # stages
@@ -144,6 +147,7 @@ ECO_CORES = 8
 ECO       = $(ORFS) NUM_CORES=$(ECO_CORES) HOLD_SLACK_MARGIN=0.05 run
 ECO_FILES = flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl
 ECO2_FILES = flow/eco_unfill.tcl
+ECO3_FILES = flow/eco_trim.tcl
 
 # mode, kind, corners, input, output and parasitics stem of one session
 define eco_repair
@@ -168,7 +172,7 @@ define eco_round
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(basename $(notdir $(3)))
 endef
 
-eco: $(RESULTS)/5_7_eco2.odb
+eco: $(RESULTS)/5_9_eco3.odb
 $(RESULTS)/5_5_eco.odb: $(STAMPS)/eco $(RESULTS)/5_route.odb
 	$(call eco_round,$(RESULTS)/5_route.odb,5_4_eco,$@)
 
@@ -177,12 +181,26 @@ $(RESULTS)/5_7_eco2.odb: $(STAMPS)/eco2 $(RESULTS)/5_5_eco.odb
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_unfill.tcl RUN_LOG_NAME_STEM=5_6_eco2_unfill
 	$(call eco_round,$(RESULTS)/5_6_eco2_unfilled.odb,5_6_eco2,$@)
 
+# A third round, extracted again, repairs no timing. It sizes up the drivers
+# of pins that the second round's route left near their slew or
+# capacitance limits, and delays the clock of output registers that arrive
+# early in their clock (flow/eco_trim.tcl), in one session at the slow
+# corner, since both checks are decided there.
+$(RESULTS)/5_9_eco3.odb: $(STAMPS)/eco3 $(RESULTS)/5_7_eco2.odb
+	ECO_INPUT=$(RESULTS)/5_7_eco2.odb ECO_OUTPUT=$(RESULTS)/5_8_eco3_unfilled.odb \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_unfill.tcl RUN_LOG_NAME_STEM=5_8_eco3_unfill
+	ECO_INPUT=$(RESULTS)/5_8_eco3_unfilled.odb ECO_SPEF=$(RESULTS)/5_8_eco3 \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_eco3_extract
+	$(call eco_repair,func,trim,slow,$(RESULTS)/5_8_eco3_unfilled.odb,$(RESULTS)/5_8_eco3_func_trim.odb,$(RESULTS)/5_8_eco3)
+	ECO_INPUT=$(RESULTS)/5_8_eco3_func_trim.odb ECO_OUTPUT=$@ \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_9_eco3
+
 # The final stage starts from the ECO's database. The density fill is the
 # GDS step's (flow/gds_finish.py), so the flow's fill step has nothing to
 # add and the ECO's database takes its place.
 final: $(RESULTS)/6_final.odb
-$(RESULTS)/6_final.odb: $(STAMPS)/final $(RESULTS)/5_7_eco2.odb
-	cp $(RESULTS)/5_7_eco2.odb $(RESULTS)/6_1_fill.odb
+$(RESULTS)/6_final.odb: $(STAMPS)/final $(RESULTS)/5_9_eco3.odb
+	cp $(RESULTS)/5_9_eco3.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # The flow's merged GDS gets the kit's seal ring and the density fill.

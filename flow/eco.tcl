@@ -144,7 +144,11 @@ global_route -start_incremental
 # 1.05 ns). The hold session repairs hold at both corners, within the setup
 # slack of the slow one, and a last session with the fast corner alone the
 # hold that is left, the divided clocks' paths among it.
-if {$kind eq "hold"} {
+# The last round's trim session sizes drivers and delays early port
+# registers' clocks (eco_trim.tcl).
+if {$kind eq "trim"} {
+    source [file join [file dirname [info script]] eco_trim.tcl]
+} elseif {$kind eq "hold"} {
     repair_timing_helper -hold
 } else {
     repair_design_helper
