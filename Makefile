@@ -181,18 +181,29 @@ $(RESULTS)/5_7_eco2.odb: $(STAMPS)/eco2 $(RESULTS)/5_5_eco.odb
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_unfill.tcl RUN_LOG_NAME_STEM=5_6_eco2_unfill
 	$(call eco_round,$(RESULTS)/5_6_eco2_unfilled.odb,5_6_eco2,$@)
 
-# A third round, extracted again, repairs no timing. It sizes up the drivers
-# of pins that the second round's route left near their slew or
-# capacitance limits, and delays the clock of output registers that arrive
-# early in their clock (flow/eco_trim.tcl), in one session at the slow
-# corner, since both checks are decided there.
+# A third round, extracted again, sizes up the drivers of pins that the
+# second round's route left near their slew or capacitance limits, and
+# delays the clock of output registers that arrive early in their clock
+# (flow/eco_trim.tcl), at the slow corner, where both checks are decided.
+# The later clocks take hold slack from the paths into those registers (a
+# trial on r017: -0.16 ns at sym_valid_q at the slow corner), which the
+# hold sessions of each mode then repair, the first at the slow corner
+# alone, so that the divided clocks' paths are repaired there too. The trim
+# session cannot repair it itself: after its own edits the estimator
+# refuses (EST-0104).
 $(RESULTS)/5_9_eco3.odb: $(STAMPS)/eco3 $(RESULTS)/5_7_eco2.odb
 	ECO_INPUT=$(RESULTS)/5_7_eco2.odb ECO_OUTPUT=$(RESULTS)/5_8_eco3_unfilled.odb \
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_unfill.tcl RUN_LOG_NAME_STEM=5_8_eco3_unfill
 	ECO_INPUT=$(RESULTS)/5_8_eco3_unfilled.odb ECO_SPEF=$(RESULTS)/5_8_eco3 \
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_eco3_extract
 	$(call eco_repair,func,trim,slow,$(RESULTS)/5_8_eco3_unfilled.odb,$(RESULTS)/5_8_eco3_func_trim.odb,$(RESULTS)/5_8_eco3)
-	ECO_INPUT=$(RESULTS)/5_8_eco3_func_trim.odb ECO_OUTPUT=$@ \
+	$(call eco_repair,func,hold,slow,$(RESULTS)/5_8_eco3_func_trim.odb,$(RESULTS)/5_8_eco3_func_hold.odb,$(RESULTS)/5_8_eco3)
+	$(call eco_repair,func,hold,fast,$(RESULTS)/5_8_eco3_func_hold.odb,$(RESULTS)/5_8_eco3_func_fast.odb,$(RESULTS)/5_8_eco3)
+	$(call eco_repair,shift,hold,slow fast,$(RESULTS)/5_8_eco3_func_fast.odb,$(RESULTS)/5_8_eco3_shift_hold.odb,$(RESULTS)/5_8_eco3)
+	$(call eco_repair,shift,hold,fast,$(RESULTS)/5_8_eco3_shift_hold.odb,$(RESULTS)/5_8_eco3_shift_fast.odb,$(RESULTS)/5_8_eco3)
+	$(call eco_repair,mbist,hold,slow fast,$(RESULTS)/5_8_eco3_shift_fast.odb,$(RESULTS)/5_8_eco3_mbist_hold.odb,$(RESULTS)/5_8_eco3)
+	$(call eco_repair,mbist,hold,fast,$(RESULTS)/5_8_eco3_mbist_hold.odb,$(RESULTS)/5_8_eco3_mbist_fast.odb,$(RESULTS)/5_8_eco3)
+	ECO_INPUT=$(RESULTS)/5_8_eco3_mbist_fast.odb ECO_OUTPUT=$@ \
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_9_eco3
 
 # The final stage starts from the ECO's database. The density fill is the

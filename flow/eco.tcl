@@ -162,10 +162,14 @@ if {$kind eq "trim"} {
 }
 keep_buffers_in_channels
 
-# That step also moves the flow's own buffers, which keep their place here.
+# That step also moves the flow's own buffers, which keep their place here,
+# unless the repair placed them on purpose (eco_placed).
+if {![info exists eco_placed]} {
+    set eco_placed [dict create]
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name]} {
+    if {[dict exists $cells_before $name] && ![dict exists $eco_placed $name]} {
         lassign [dict get $cells_before $name] master x y
         if {$master eq [[$inst getMaster] getName]} {
             $inst setLocation $x $y

@@ -33,9 +33,9 @@ proc dont_use {name} {
 set block [ord::get_db_block]
 set limit_margin 0.05
 set text [report_text {report_check_types -max_slew -max_capacitance -max_count 200 -digits 4}]
-set file [open $::env(REPORTS_DIR)/5_8_eco3_limits.rpt w]
-puts $file $text
-close $file
+set limits_file [open $::env(REPORTS_DIR)/5_8_eco3_limits.rpt w]
+puts $limits_file $text
+close $limits_file
 set near {}
 foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin limit value slack]} {
@@ -74,6 +74,132 @@ foreach line [split $text \n] {
     dict set near [$driver getName] $driver
 }
 
+# A wider cell pushes its neighbours along its row into the gaps beyond
+# them, to the right or else to the left, so that no cell moves further than
+# the growth. The rows of the port block are nearly full, and the
+# legaliser, left to itself, moved clock buffers and registers there by up
+# to 141 um (trial on r017). Clock cells and fixed cells are never pushed;
+# where they block both ways the cell keeps its size.
+proc is_clock_cell {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc row_neighbours {block inst side} {
+    set box [$inst getBBox]
+    set reach [expr {200 * [$block getDbUnitsPerMicron]}]
+    set found {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box yMin] != [$box yMin]} {
+            continue
+        }
+        if {$side eq "right" && [$other_box xMin] >= [$box xMin] && [$other_box xMin] < [$box xMax] + $reach} {
+            lappend found [list [$other_box xMin] $other]
+        } elseif {$side eq "left" && [$other_box xMax] <= [$box xMax] && [$other_box xMax] > [$box xMin] - $reach} {
+            lappend found [list [expr {-[$other_box xMax]}] $other]
+        }
+    }
+    return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
+}
+
+proc row_bounds {block inst} {
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMin]} {
+            return [list [$row_box xMin] [$row_box xMax]]
+        }
+    }
+    return ""
+}
+
+# The shifts that clear the cell's overlap on one side, or "blocked" where a
+# clock cell, a fixed cell or the row's end is in the way.
+proc push_plan {block inst side} {
+    set bounds [row_bounds $block $inst]
+    if {$bounds eq ""} {
+        return blocked
+    }
+    lassign $bounds row_min row_max
+    set box [$inst getBBox]
+    set right [row_neighbours $block $inst right]
+    set overlap 0
+    if {[llength $right]} {
+        set overlap [expr {[$box xMax] - [[[lindex $right 0] getBBox] xMin]}]
+    }
+    if {$overlap <= 0} {
+        return [list]
+    }
+    set plan {}
+    if {$side eq "right"} {
+        set edge [$box xMax]
+        foreach other $right {
+            set other_box [$other getBBox]
+            if {[$other_box xMin] >= $edge} {
+                break
+            }
+            if {[is_clock_cell $other] || [$other getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+                return blocked
+            }
+            set shift [expr {$edge - [$other_box xMin]}]
+            lappend plan $other $shift
+            set edge [expr {[$other_box xMax] + $shift}]
+        }
+        if {$edge > $row_max} {
+            return blocked
+        }
+    } else {
+        if {[$box xMin] - $overlap < $row_min} {
+            return blocked
+        }
+        lappend plan $inst [expr {-$overlap}]
+        set edge [expr {[$box xMin] - $overlap}]
+        foreach other [row_neighbours $block $inst left] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] <= $edge} {
+                break
+            }
+            if {[is_clock_cell $other] || [$other getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+                return blocked
+            }
+            set shift [expr {$edge - [$other_box xMax]}]
+            lappend plan $other $shift
+            set edge [expr {[$other_box xMin] + $shift}]
+        }
+        if {$edge < $row_min} {
+            return blocked
+        }
+    }
+    return $plan
+}
+
+set eco_placed [dict create]
+proc make_room {block inst} {
+    foreach side {right left} {
+        set plan [push_plan $block $inst $side]
+        if {$plan eq "blocked"} {
+            continue
+        }
+        foreach {other shift} $plan {
+            lassign [$other getLocation] x y
+            $other setLocation [expr {$x + $shift}] $y
+            dict set ::eco_placed [$other getName] 1
+        }
+        puts "ECO: [$inst getName] takes room on its $side, [expr {[llength $plan] / 2}] cells shifted"
+        return 1
+    }
+    return 0
+}
+
 set db [ord::get_db]
 set sized 0
 dict for {name inst} $near {
@@ -102,6 +228,11 @@ dict for {name inst} $near {
         continue
     }
     $inst swapMaster [lindex $next 0]
+    if {![make_room $block $inst]} {
+        $inst swapMaster [$db findMaster $master]
+        puts "ECO: $name ($master) finds no room in its row and keeps its size"
+        continue
+    }
     incr sized
     puts "ECO: $name $master -> [[lindex $next 0] getName]"
 }
@@ -182,17 +313,17 @@ dict for {clock registers} $by_clock {
             set cell [expr {$target - $arrival > 0.5 ? $coarse_cell : $fine_cell}]
             incr trim_index
             set net    [$iterm getNet]
-            set buffer [odb::dbInst_create $block [$db findMaster $cell] clock_trim_$trim_index]
-            set output [odb::dbNet_create $block clock_trim_net_$trim_index]
-            $output setSigType CLOCK
+            set trim_cell [odb::dbInst_create $block [$db findMaster $cell] clock_trim_$trim_index]
+            set trim_net  [odb::dbNet_create $block clock_trim_net_$trim_index]
+            $trim_net setSigType CLOCK
             $iterm disconnect
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $output
-            $iterm connect $output
-            $buffer setLocation {*}[$inst getLocation]
-            $buffer setPlacementStatus PLACED
+            [$trim_cell findITerm A] connect $net
+            [$trim_cell findITerm X] connect $trim_net
+            $iterm connect $trim_net
+            $trim_cell setLocation {*}[$inst getLocation]
+            $trim_cell setPlacementStatus PLACED
             estimate_net $net
-            estimate_net $output
+            estimate_net $trim_net
             incr cells
             set arrival [clock_arrival $name]
         }
