@@ -177,7 +177,7 @@ specification, section 5.4).
 Every flop is on one of four scan chains, inserted by the flow with the
 kit's scan flops (specification, section 9). Chain n enters at
 ``smp_data[n]`` and leaves at ``sym_data[n]`` while ``test_mode`` is 1. The
-chains of the final netlist of run r017 are listed below, as traced by
+chains of the final netlist of run r018 are listed below, as traced by
 ``make scan-shift``, which shifts patterns through every chain in a netlist
 simulation.
 

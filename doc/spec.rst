@@ -970,7 +970,10 @@ insertion from the pad at the slow corner with extracted wires.
        port register that sign-off holds within 1.2 ns of the other port
        registers; the 22 sym bus registers form a group of their own below
        the divider's clock mux, and the forwarded clock's register and its
-       output are timed against them at the pin (section 12)
+       output are timed against them at the pin (section 12); an output
+       register that arrives more than 0.3 ns ahead of the others of its
+       clock is given delay cells at its clock pin in the routed ECO's last
+       round, on extracted wires, until it is within 0.15 ns of their mean
    * - ``smp_clk`` and ``ring_clk``
      - trees of their own from their pads, the sample write gate beside
        the sample clock's entry; in ``shift`` mode ``clk`` reaches them
@@ -984,18 +987,19 @@ insertion from the pad at the slow corner with extracted wires.
 ``make clock-tree`` reports insertion, skew and clock-pin slew for each
 group at the slow and fast corners.
 
-As built in run r017 (slow corner, sign-off's extraction), the core clock's
-registers arrive at 3.27 ns on average, the group means lie between 2.92
+As built in run r018 (slow corner, sign-off's extraction), the core clock's
+registers arrive at 3.27 ns on average, the group means lie between 2.91
 and 3.59 ns, and the skew inside a group between 0.32 ns (sequencer) and
 1.29 ns (port block); the free registers spread over 1.44 ns. The targets
 above (means within 0.3 ns, skew within 0.5 ns) are therefore not met in
 six of the nine ``clk`` groups. No clock pin is over 150 ps at the typical
 corner (worst 136 ps) and no clock buffer drives more than 8 loads. The
-divided clock's 22 registers arrive between 5.08 and 5.97 ns, and the two
-on the tree builder's own branch (``sym_valid_q``, ``sym_first_q``) come
-0.65 ns before the other twenty, against sign-off's port-skew limit of
-0.5 ns for that clock (listed as open). Setup and hold are met with this
-tree in every mode at every corner after the routed ECO.
+divided clock's 22 registers arrive between 5.08 and 5.97 ns; the 20 on
+output paths lie between 5.78 and 5.90 ns, within 0.07 ns of their mean,
+since ``sym_valid_q`` and ``sym_first_q``, which the tree builder put on a
+branch of their own 0.65 ns early, took two delay cells each in the ECO's
+last round. Setup and hold are met with this tree in every mode at every
+corner after the routed ECO.
 
 9 Modes and test
 ================

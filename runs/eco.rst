@@ -338,5 +338,76 @@ inserted and resized nothing, since it plans buffers on Steiner estimates,
 which read these routed nets under their limits. Sign-off's slack,
 electrical and clock checks on the result: setup +0.071 ns, hold
 +0.031 ns, the same two electrical pins and the same ``sym_clk_div`` port
-skew (0.648 ns). A third round is therefore not in the chain; sizing up the
-drivers of the pins that sign-off reports is the step still to write.
+skew (0.648 ns). A third round of repair sessions is therefore not in the
+chain; section 10 gives the round that replaced it.
+
+10 A third round that sizes and trims: trial r018t on r017
+==========================================================
+
+The third round in the chain (``flow/eco_trim.tcl``, run in a session of
+``flow/eco.tcl``) works on the second round's database, extracted again,
+at the slow corner. It reads every pin within 5% of its slew or
+capacitance limit from the timer and sizes each driver one step up,
+outside the footprint rule that keeps the repair sessions from doing so.
+It then takes the registers on the paths to each output, grouped by clock,
+and gives each register more than 0.3 ns ahead of the others' mean delay
+cells at its clock pin, measured one at a time, until it is within
+0.15 ns of that mean. Hold sessions in every mode follow, the first at the
+slow corner alone, and the ECO route lays the changed nets.
+
+The trial ran these steps on a copy of r017's second-round database. Its
+session reported:
+
+.. code-block:: text
+
+   ECO: fanout12876/A                          2.5182 against 2.5074, driver fanout12877
+   ECO: u_core/u_xform/u_port/g_port[1].capture[43]$_DFFE_PP_/Q  0.3014 against 0.3000, ...
+   ECO: 5 drivers sized up
+   ECO: 20 output registers in clock sym_clk_div
+   ECO: clock sym_clk_div register u_core/u_out/sym_valid_q$_DFF_PN0_ from 5.321 ns
+        to 6.152 ns toward 6.154 ns, 2 cells
+
+Three faults were found on the way and fixed before the chain took the
+round. The first version named a net of its own ``output``, which is the
+session's name for its output database, and the database was written under
+the net's handle. The legaliser could not fit the wider port-block
+registers into their full rows and, in the session's fallback, moved clock
+buffers and registers there by up to 141 um; a wider cell now pushes its
+row neighbours into the gaps beyond them, to the right or else to the left,
+never past a clock cell or the row's end, and the session's restore of the
+flow's buffer positions spares cells so placed. Last, the later clocks took
+hold slack from the paths into the two registers (-0.16 ns at the slow
+corner, estimated). The trim session cannot repair it itself, since after
+its own edits the estimator refuses (``EST-0104``), so hold sessions
+follow: they inserted 4 hold buffers at the slow corner and 2 at the fast
+one, and none in the test modes.
+
+Sign-off's slack, electrical and clock checks on the trial's database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item (sign-off)
+     - r017
+     - r017 with the third round
+   * - setup WNS, func and mbist, slow
+     - +0.047 ns
+     - +0.049 ns
+   * - hold WNS, worst of three corners
+     - +0.031 ns
+     - +0.050 ns
+   * - slew, capacitance, fanout pins over
+     - 1, 1, 0
+     - 0, 0, 0
+   * - ``sym_clk_div`` port registers, slow
+     - 5.042 to 5.900 ns, 0.648 ns from the mean
+     - 5.777 to 5.900 ns, 0.062 ns from the mean
+   * - clock items
+     - 2 fail (port skew, func and mbist)
+     - all pass
+
+Both checks failed only on their pending rows, which had nothing left to
+excuse; the rows were removed. DRC, LVS, antennas and the own checks were
+not run on the trial's database; the run of the chain with three rounds is
+r018.

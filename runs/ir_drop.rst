@@ -227,3 +227,17 @@ own ``ir`` check passed on r017 with 0.32% (3.85 mV).
 
 .. image:: r017_ir_drop.png
    :width: 480
+
+Run r018
+========
+
+``make ir-drop`` in the chain of run r018 (``make signoff`` from a clean
+checkout, ``runs/r018_clean_signoff.rst``), with the same ten pads as
+sources, from a full load of 45.403 mW of cells and macros, solved at
+1.25 times (56.754 mW), gave the same figures as r017 to the microvolt:
+VDD 8.030 mV (0.669%) and VSS 4.290 mV (0.357%) at 1.25 times full load,
+6.424 mV and 3.432 mV at full load, worst on Metal1. Sign-off's own ``ir``
+check passed on r018 with 0.32% (3.85 mV).
+
+.. image:: r018_ir_drop.png
+   :width: 480

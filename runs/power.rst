@@ -356,3 +356,44 @@ high on any idle cycle (``make idle-macros``, r017). Sign-off's own power
 check reads 69.39 mW for the whole chip at full load (r017), and this
 check 63.84 mW for cells, macros and pads together; the cause of the
 difference was not examined.
+
+Run r018
+========
+
+``make signoff`` of run r018 (``runs/r018_clean_signoff.rst``) ran
+``make activity`` and ``make power`` on its final routed netlist with
+sign-off's typical SPEF of that run, at the typical corner, in the windows
+of r014. The check passes with every pin that the dump holds annotated
+(100.0%). The third ECO round added 4 delay cells and 6 hold buffers and
+sized up 5 cells, which moved the figures by 0.013 mW at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 18 24
+
+   * - Run
+     - Cells (mW)
+     - Clock network (share)
+     - Macros (mW)
+     - Against full load
+   * - workload
+     - 35.082
+     - 36.5%
+     - 10.321
+     - 100%
+   * - idle
+     - 3.757
+     - 77.9%
+     - 0.001
+     - 10.7% (limit 15%)
+   * - partial
+     - 11.225
+     - 53.7%
+     - 0.531
+     - 32.0% (limit 35%)
+
+By unit the figures are those of r017 within 0.02 mW (u_xform 10.194 mW,
+u_dec 6.434 mW and the clock tree's top-level buffers 9.902 mW at full
+load). No macro enable is high on any idle cycle (``make idle-macros``,
+r018). Sign-off's own power check reads 69.40 mW for the whole chip at
+full load (r018).

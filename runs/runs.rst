@@ -170,3 +170,21 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - 0
      - 0 (deck), 0 (router)
      - 1,125,336 (cells, 57.0%)
+   * - r018t
+     - f7c5cfb, on r017's second-round database
+     - third ECO round, sign-off's slack, electrical and clock checks only
+     - +0.049 (sign-off, slow)
+     - 0
+     - +0.050 (sign-off, fast)
+     - not run
+     - not run
+     - not recorded
+   * - r018
+     - 702dab5, from detailed routing f7c5cfb
+     - GDS, make signoff from a clean checkout, three ECO rounds
+     - +0.049 (sign-off, slow)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0 (deck), 0 (router)
+     - 1,125,510 (cells, 57.0%)

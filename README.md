@@ -8,24 +8,23 @@ codes twice, and sends 8-bit I/Q soft symbols on a source-synchronous bus.
 The chip has 12 SRAM macros and 66 pads; the design is one flat level,
 `leola_mud`.
 
-<img src="runs/r017_route.png" width="320" alt="Routed design, run r017">
+<img src="runs/r018_route.png" width="320" alt="Routed design, run r018">
 
-**Status: not signed off.** The latest run, r017, was built by `make
-signoff` from a clean checkout (build folder empty) and judged by the whole
-sign-off run and the project's own checks. Its checkout was commit 14baa1c;
-after the ECO's first round it was moved to commit d8df968, which adds the
-ECO's second round and changes no input of an earlier stage (the stage
-stamps compare content, so make kept every earlier result). Setup and hold
-are met in every mode at every corner, DRC has no marker, and function,
-equivalence, crossings, LVS, antennas, the power grid, IR drop and power
-pass (23 checks). Open: two electrical pins just over their limits, the
-port skew of two symbol registers in the divided clock, the routing
-check's top-layer item (a `tool:` row) and the `record` check, whose file
-still held r014's figures during the run; sign-off also failed the slack
-and DRC checks only because their pending rows, written for r014, had
-nothing left to excuse, and those rows are gone. The electrical, clock
-and routing items stand in `signoff/pending` with their figures and
-causes; the figures of `record` were recorded again from r017. Figures below come from r017 unless a row names another run.
+**Status: not signed off; one item open, a fault of the sign-off
+command.** The latest run, r018, was built by `make signoff` from a clean
+checkout (build folder empty) and judged by the whole sign-off run and the
+project's own checks. It started at commit 702dab5 and was moved to commit
+f7c5cfb during detailed routing, before the ECO; f7c5cfb changes only the
+ECO's scripts, so the content stamps kept synthesis to global routing, and
+the route and every later stage ran at f7c5cfb (the commit after it,
+ccbea92, changes only `signoff/pending`). Sign-off gave SIGNOFF OPEN with
+28 checks passed and one open: setup, hold, electrical limits, clocks and
+port skew are met in every mode at every corner, DRC has no marker, LVS
+passes, and every project check passes. The one open item is the routing
+check's top-layer item, which counts the chip's port pins on the bond pads
+(TopMetal2) as signal routing above Metal5; it stands in `signoff/pending`
+as a `tool:` row, and `make signal-layers` shows that no wire or via lies
+above Metal5. Figures below come from r018 unless a row names another run.
 
 ## Targets and results
 
@@ -35,32 +34,32 @@ The targets of the requirements are listed below against what was measured.
 |---|---|---|---|
 | Interval latency, last chip in to last symbol out (workload) | 3,325 cycles | 2,780 cycles | testbench run `workload` |
 | Worst latency over channel phase offsets | 3,325 cycles | 3,213 cycles | model sweep (`make model`) |
-| Testbench runs on the RTL and netlists | all pass | 12 of 12 on the RTL, 24 of 24 gate-level items | sign-off `bench`, `gatesim`, r017 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 14 of 20 (90%, 70%) | sign-off `mutants`, r017 |
-| Line and branch coverage | 90% | 98.9% and 98.7% | sign-off `coverage`, r017, also in CI |
-| Setup, every mode, slow, extracted, 5% OCV, 0.23 ns uncertainty | >= 0 | +0.047 ns (func and mbist), +0.184 ns (shift) | sign-off `slack`, r017 |
-| Hold, every mode, slow, typical and fast | >= 0 | +0.065 ns slow, +0.062 ns typical, +0.031 ns fast | sign-off `slack`, r017 |
-| Slew, capacitance, fanout | Liberty and kit limits | 1 slew pin (2.518 ns against 2.507), 1 capacitance pin (301.4 fF against 300) at slow, no fanout pin over | sign-off `electrical`, r017 (open) |
-| Clock-pin slew at typical | 150 ps | no pin over | sign-off `clocks`, r017 |
-| Port registers' clock skew | 0.5 ns for `sym_clk_div`, 1.2 ns for `clk` in shift | `sym_clk_div` 0.648 ns at slow (2 of 20 registers); `clk` in shift within | sign-off `clocks`, r017 (open) |
-| Static IR drop | 2% a rail at 1.25 x full load | VDD 8.03 mV (0.67%), VSS 4.29 mV (0.36%) | `make ir-drop`, r017 |
-| Idle power against full load (standard cells) | at most 15% | 10.7% (3.75 of 35.07 mW); all but 7 of the pins that the activity dump holds are annotated | `make power`, r017 |
-| One channel, 32 codes, against full load | at most 35% | 32.0% (11.21 mW) | `make power`, r017 |
-| Macro enables on idle cycles | none | none in the idle window | `make idle-macros`, r017 |
-| Core utilisation | 56% | 57.0% after routing | `make utilisation`, r017 |
-| Flops behind clock gates, two levels | 90%, a root gate per unit | 95.2%, 88.0% behind a root gate | `make gate-coverage`, r017 |
-| Scan chains | four, nearly equal | 1,608 flops each, 1,607, 1,608, 1,608, 1,608 shift cycles, shift passes | `make scan-shift`, r017 |
-| Control outputs after reset (Icarus) | none unknown | 104 of 104 known | `make reset-x`, r017 |
-| BIST on the final netlist, stuck bit in one macro of each type | named in BIST_RESULT | fb0 0x001, ws5 0x080, tap1 0x800, clean 0x000 | `make bist-fault`, r017 |
-| Pad sides | as specified | pass (50 signal, 16 supply) | `make pad-sides`, r017 |
-| TopMetal2 spacing (TM2.bR) | no marker | 0 markers | `make tm2-spacing`, r017 |
-| Signal wires and vias on Metal1 to Metal5 | none above | none above (1,105,607 segments) | `make signal-layers`, r017 |
-| Router violations, antennas | 0 | 0, 0 | sign-off `routing`, `antenna`, r017 |
-| LVS | pass | 26 of 26 items | sign-off `lvs`, r017 |
-| DRC (kit deck with the extra rules) | no marker | 0 markers (r014 and r015: 1, NW.b1 above the tap store) | sign-off `drc`, r017 |
-| Die area | at most 6,563,692 um2 | 6,523,702 um2 (2,447.0 x 2,666.0 um) | sign-off `goals`, r017 |
+| Testbench runs on the RTL and netlists | all pass | 12 of 12 on the RTL, 24 of 24 gate-level items | sign-off `bench`, `gatesim`, r018 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 14 of 20 (90%, 70%) | sign-off `mutants`, r018 |
+| Line and branch coverage | 90% | 98.9% and 98.7% | sign-off `coverage`, r018, also in CI |
+| Setup, every mode, slow, extracted, 5% OCV, 0.23 ns uncertainty | >= 0 | +0.049 ns (func and mbist), +0.184 ns (shift) | sign-off `slack`, r018 |
+| Hold, every mode, slow, typical and fast | >= 0 | +0.071 ns slow, +0.108 ns typical, +0.050 ns fast | sign-off `slack`, r018 |
+| Slew, capacitance, fanout | Liberty and kit limits | no pin over at any corner (r017: 1 slew and 1 capacitance pin about 0.5% over) | sign-off `electrical`, r018 |
+| Clock-pin slew at typical | 150 ps | no pin over (worst 136 ps) | sign-off `clocks`, r018 |
+| Port registers' clock skew | 0.5 ns for `sym_clk_div`, 1.2 ns for `clk` in shift | `sym_clk_div` registers 5.777 to 5.900 ns at slow, 0.062 ns from their mean (r017: 0.648 ns); `clk` in shift within | sign-off `clocks`, r018 |
+| Static IR drop | 2% a rail at 1.25 x full load | VDD 8.03 mV (0.67%), VSS 4.29 mV (0.36%) | `make ir-drop`, r018 |
+| Idle power against full load (standard cells) | at most 15% | 10.7% (3.76 of 35.08 mW); every pin that the activity dump holds is annotated | `make power`, r018 |
+| One channel, 32 codes, against full load | at most 35% | 32.0% (11.23 mW) | `make power`, r018 |
+| Macro enables on idle cycles | none | none in the idle window | `make idle-macros`, r018 |
+| Core utilisation | 56% | 57.0% after routing | `make utilisation`, r018 |
+| Flops behind clock gates, two levels | 90%, a root gate per unit | 95.2%, 88.0% behind a root gate | `make gate-coverage`, r018 |
+| Scan chains | four, nearly equal | 1,608 flops each, 1,607, 1,608, 1,608, 1,608 shift cycles, shift passes | `make scan-shift`, r018 |
+| Control outputs after reset (Icarus) | none unknown | 104 of 104 known | `make reset-x`, r018 |
+| BIST on the final netlist, stuck bit in one macro of each type | named in BIST_RESULT | fb0 0x001, ws5 0x080, tap1 0x800, clean 0x000 | `make bist-fault`, r018 |
+| Pad sides | as specified | pass (50 signal, 16 supply) | `make pad-sides`, r018 |
+| TopMetal2 spacing (TM2.bR) | no marker | 0 markers | `make tm2-spacing`, r018 |
+| Signal wires and vias on Metal1 to Metal5 | none above | none above (1,105,812 segments) | `make signal-layers`, r018 |
+| Router violations, antennas | 0 | 0, 0 | sign-off `routing`, `antenna`, r018 |
+| LVS | pass | 26 of 26 items | sign-off `lvs`, r018 |
+| DRC (kit deck with the extra rules) | no marker | 0 markers (r014 and r015: 1, NW.b1 above the tap store) | sign-off `drc`, r018 |
+| Die area | at most 6,563,692 um2 | 6,523,702 um2 (2,447.0 x 2,666.0 um) | sign-off `goals`, r018 |
 | Flow's routed timing against sign-off's | 0.1 ns on the worst 20 endpoints | 0.000 ns in all six sessions | `make timing-compare`, r013 |
-| Clock insertion and skew by group, slow | group skew 0.5 ns (specification 8.4) | core clock mean 3.27 ns, group means 2.92 to 3.59 ns, group skew 0.32 to 1.29 ns (port block); the 0.5 ns target is not met in six of the nine groups | `make clock-tree`, r017 |
+| Clock insertion and skew by group, slow | group skew 0.5 ns (specification 8.4) | core clock mean 3.27 ns, group means 2.91 to 3.59 ns, group skew 0.32 to 1.29 ns (port block); the 0.5 ns target is not met in six of the nine groups | `make clock-tree`, r018 |
 
 ## What is closed and what is open
 
@@ -86,11 +85,14 @@ Closed:
 - the clock tree of specification section 8.4: root gates at the centre of
   their sinks, one trunk, clock buffers cloned for fanout and span in rounds
   until none is left over, the divider delayed to within the shift-mode port
-  skew (r017: no clock pin over 150 ps, no clock buffer over 8 loads);
-- the routed ECO in the chain that `make signoff` runs, two rounds, each
-  extracting as sign-off does and repairing one mode a session
-  (`runs/eco.rst`): setup and hold met in every mode at every corner in
-  r017;
+  skew (r018: no clock pin over 150 ps, no clock buffer over 8 loads);
+- the routed ECO in the chain that `make signoff` runs, in three rounds,
+  each extracting as sign-off does (`runs/eco.rst`): two rounds repair one
+  mode a session, and the third sizes up the drivers of pins within 5% of
+  their slew or capacitance limits, delays the clocks of output registers
+  that arrive early in their clock, and repairs the hold that this costs;
+  setup, hold, electrical limits and port skew met in every mode at every
+  corner in r018;
 - scan chains stitched after global placement, ordered by clock-gate group
   (`runs/scan_order.rst`);
 - the density fill on every layer (`runs/fill.rst`), and rows that keep the
@@ -115,23 +117,20 @@ DR-28):
   edges; no register at a macro pin has an asynchronous reset now, and the
   `mbist` run resets the chip at seven points of a march.
 
-Open (each in `signoff/pending` with its figure):
+Open:
 
-- electrical at the slow corner: `fanout12876/A` at 2.518 ns against
-  2.507 and `g_port[1].capture[43]/Q` at 301.4 fF against 300, nets that
-  the ECO's second round rerouted; its electrical repair found them in a
-  third round on r017's database and left them unchanged (trial in
-  `runs/eco.rst` section 9);
-- clocks: the divided clock's port registers `sym_valid_q` and
-  `sym_first_q` hang on a branch of their own, 0.648 ns earlier than the
-  gated branch of the 20 data registers, against 0.5 ns; the tree balance
-  equalises groups, not the branches inside the divided group;
-- sign-off's routing check counts the bond pads' port pins on TopMetal2 as
-  signal routing (a fault of the check for a padded chip, listed as
-  `tool:`, tried again with signoff 1.6d on r014 and r017); `make
-  signal-layers` stands in;
-- `record`: the run read the figures recorded from r014; they are recorded
-  again from r017.
+- sign-off's routing check (in `signoff/pending` as a `tool:` row) counts the bond pads' port pins on TopMetal2 as
+  signal routing (a fault of the check for a padded chip, tried again with signoff 1.6d on r014 and twice on r017); `make
+  signal-layers` stands in and finds no wire or via above Metal5 (r018);
+- the specification's own clock-tree targets (section 8.4: group skew
+  0.5 ns, group means within 0.3 ns) are not met in six of the nine `clk`
+  groups (`make clock-tree` reports them, and fails only where a register
+  has no clock or the tree cannot be measured);
+  sign-off's clock checks pass.
+
+Closed since r017: the two electrical pins about 0.5% over their limits
+and the divided clock's port skew (0.648 ns against 0.5), both by the
+ECO's third round (`runs/eco.rst` section 10, `runs/r018_clean_signoff.rst`).
 
 Known weaknesses, not covered:
 
@@ -142,7 +141,14 @@ Known weaknesses, not covered:
   nets, which detour round the macro column; repairs are repeated at global
   route, whose estimate reads 0.94, and the ECO estimates the nets it
   reroutes with a 30% allowance at the slow corner and then judges them
-  extracted in its second round;
+  extracted in its second and third rounds;
+- the third ECO round reads the pins near their limits from the timer's
+  report text; a report that it cannot parse leaves every driver at its
+  size without an error, and only sign-off's electrical check would then
+  show a pin over;
+- the third round's clock trim measures each delay cell at the register
+  before legalisation; a cell placed away from its register (up to 35 um in
+  r018) arrives a few picoseconds off the measured figure;
 - the own netlist simulations start from all-zero flops, give the divider a
   10 ps clock-to-output delay and do not trace the clock network, since
   Verilator stops on it; the power check takes the clock network's activity
@@ -153,21 +159,26 @@ Known weaknesses, not covered:
 
 ## Release 1.0
 
-Release 1.0 is not cut, since the design is not signed off. The release
-run (`signoff run signoff/leola_mud.toml --release`) on r017's database
-gave SIGNOFF FAIL with 26 checks passed (the lock and `record` among
-them): it failed electrical, clocks and the routing top-layer item (open
-items fail a release run) and DRC, whose pending row it read before that
-row was taken out; it does not run the kit's extra DRC rules on a release
-of over 10,000 cells, which the plain run of r017 did.
-The candidate is the commit that carries this README. It contains the RTL,
-testbench, constraints, flow and checks above; `make signoff` rebuilds its
-database from a clean checkout (run r017, `runs/r017_clean_signoff.rst`)
-and `make handoff` writes the hand-off views (sealed and filled GDS, LEF,
-Liberty at three corners, netlists with and without supplies, SPEF per
-corner, SDC per mode) into `build/handoff`; `doc/integration.rst` lists
-them with their commands. What is open is listed above and in
-`signoff/pending`.
+Release 1.0 is the commit that carries this section, with the database of
+run r018. It is released not signed off: its one open item is the routing
+check's top-layer item, a fault of the sign-off command for a padded chip
+(`tool:` row in `signoff/pending`), and the project's stand-in check for
+it, `make signal-layers`, passes. The release run (`signoff run
+signoff/leola_mud.toml --release`, from the project's root with the lock
+beside it) on r018's database gave SIGNOFF FAIL with 29 checks passed, the
+lock, DRC, LVS, slack, clocks, electrical and `record` among them; it
+failed only the routing check's top-layer item, since a release run fails
+every open item. A release run does not run the kit's extra DRC rules on a
+design of over 10,000 cells; the plain run of r018 did, with no marker.
+
+The release contains the RTL, testbench, constraints, flow, ECO and checks
+above. `make signoff` rebuilds its database from a clean checkout and
+judges it (run r018, `runs/r018_clean_signoff.rst`, about four hours on this
+machine), and `make handoff` writes the hand-off views
+(sealed and filled GDS, LEF, Liberty at three corners, netlists with and
+without supplies, SPEF per corner, SDC per mode, pinout) into
+`build/handoff`; `doc/integration.rst` lists them with their commands.
+What is open is listed above and in `signoff/pending`.
 
 ## Tools
 
@@ -183,7 +194,7 @@ Verilog, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | model checks, `signoff --only lock,design,bench,mutants,coverage`, the flow through placement, the placed checks with a bad input, and `signoff --early` |
 | `make model` | the reference model's code-set, layout, request-table, schedule and vector checks |
 | `make place`, `cts`, `grt`, `route`, `final`, `gds` | the flow in `build/flow`, each stage rerun when its inputs' content changes |
-| `make eco` | the routed ECO's two rounds on the routed database (part of `make final` and `make signoff`) |
+| `make eco` | the routed ECO's three rounds on the routed database (part of `make final` and `make signoff`) |
 | `make check` | constraint, macro, supply, floorplan and scan checks on the placed design |
 | `make signoff` | the flow to GDS, then `signoff run` and the project's own checks |
 | `make timing-compare` | the flow's routed timing against sign-off's, worst 20 endpoints a mode and corner |
