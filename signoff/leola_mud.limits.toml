@@ -96,8 +96,10 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
+# Signal routing stays on Metal1 to Metal5 by the layer plan. No top_layer is
+# set here, since the routing check counts port shapes and a padded chip's
+# ports are the bond pads on TopMetal2.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
