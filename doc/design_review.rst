@@ -291,6 +291,56 @@ and the test or run that covers it.
        9, interface section 5.4).
      - mbist run; directed test of ``rst_n`` during a march followed by a
        full march
+   * - DR-29
+     - Equivalence and the RTL comparison left ``sym_data[0]`` to
+       ``sym_data[3]`` out, since the sign-off configuration listed them
+       as rewired by scan. A fault on the functional path through the scan
+       output muxes would then rest on the bench alone.
+     - low
+     - The muxes stand in the RTL with their scan input tied low, and the
+       functional mode holds ``test_mode`` and ``scan_en`` low, so the four
+       outputs are compared like the others. Only the chains' own path is
+       left to the scan shift simulation.
+     - sign-off ``equiv`` and ``rtl``; ``make scan-shift``
+   * - DR-30
+     - The decision lanes' ``power_s6`` registers (the main tap's squared
+       magnitude, 20 bits, summed from a folded squarer) are not proved
+       equal between the RTL and the synthesized netlist. Synthesis
+       rebuilds the adder tree in another shape, and the RTL comparison
+       leaves 26 points to random cycles. No vector set drives a main tap
+       above 300, so ``power_s6[19:17]`` never leaves 0 in any run.
+     - low
+     - None in this release, since the vector sets are frozen with the
+       testbench. Equivalence proves the synthesized netlist against the
+       final one, so the open step is synthesis alone. Listed as a
+       weakness.
+     - bench on the RTL and the final netlist (every symbol compared);
+       sign-off ``rtl`` random cycles
+   * - DR-31
+     - The working-store byte masks have no reset, and the RTL comparison
+       reads the upper mask bits of the four odd macros as unknown in its
+       random cycles, since synthesis merges them with the lower bits
+       (those macros are written only with whole words). A write with an
+       unknown mask would corrupt a word.
+     - none found
+     - The mask register loads on the same port-clock edge as the write
+       enable, from sources that are known after reset (all ones, the
+       residual unit's write bits, the decision unit's reset mask), and in
+       BIST the macros take the mask from their BIST pins, tied to ones.
+       No write can meet an unknown mask.
+     - sign-off ``equiv`` (synthesized against final netlist); four-state
+       simulations of a reset and a full march, and of the port block
+       over 200,000 random cycles with mid-traffic resets, showed no write
+       with an unknown mask (not part of the checks)
+   * - DR-32
+     - Sign-off's IR check and ``make ir-drop`` leave the pads' own
+       current out, and nothing checks the IOVDD and IOVSS rails.
+     - low
+     - The pads draw their output drive from IOVDD. Their share on the
+       core VDD is under 0.3 mW by the pad Liberty's tables, which would
+       move the 8.03 mV of the core rail by under 0.1 mV. The I/O rails are
+       left to integration (integration notes, section 3).
+     - ``make ir-drop``; listed as a weakness
 
 Surviving mutants
 =================

@@ -57,12 +57,12 @@ sdc  = ["constraints/leola_mud_mbist.sdc"]
 # ----------------------------------------------------------------------------
 # scan inserted after synthesis
 # ----------------------------------------------------------------------------
-# The flow swaps every flop for its scan twin and stitches four chains, whose
-# outputs it muxes onto sym_data[3:0] under test_mode. The functional mode
-# holds both test inputs low.
+# The flow swaps every flop for its scan twin and stitches four chains, and
+# joins each chain's last flop to its output mux on sym_data[3:0], whose scan
+# input the RTL ties low. The functional mode holds both test inputs low, so
+# the muxes pass the functional data and those outputs are compared too.
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["sym_data[0]", "sym_data[1]", "sym_data[2]", "sym_data[3]"]
 stage  = "layout"
 reason = "scan chains and their output muxes are added by the flow after synthesis"
 
