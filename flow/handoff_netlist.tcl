@@ -11,7 +11,10 @@ set folder  $::env(HANDOFF_DIR)
 # design
 # ----------------------------------------------------------------------------
 # Liberty tells the logic cells from the physical ones, such as fill, I/O
-# filler and bond pads, which the netlists leave out.
+# filler and bond pads, which the netlists leave out. Antenna diodes stay,
+# since they have a Liberty model and load their nets: without them the
+# SPEF's nets that hold a diode did not match the netlist (r019: 21 nets
+# left unannotated).
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
 }
@@ -20,7 +23,8 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set physical {}
 set unmodelled {}
 foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {$inst getMaster}]] {
-    if {[is_physical_only_master $master] || (![has_signal_pins $master] && ![has_liberty_cell $master])} {
+    set modelled [expr {[has_signal_pins $master] && [has_liberty_cell $master]}]
+    if {([is_physical_only_master $master] && !$modelled) || (![has_signal_pins $master] && ![has_liberty_cell $master])} {
         lappend physical [$master getName]
     } elseif {![has_liberty_cell $master]} {
         lappend unmodelled [$master getName]
