@@ -26,7 +26,7 @@ LAYOUT_MAKE   = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 export OPENROAD_EXE PYTHON_EXE
 
-.PHONY: layout-checks power gate-coverage utilisation clock-tree clock-tree-corner pad-sides tm2-spacing \
+.PHONY: layout-checks power clock-power gate-coverage utilisation clock-tree clock-tree-corner pad-sides tm2-spacing \
         signal-layers layout-checks-bad power-bad gate-coverage-bad utilisation-bad clock-tree-bad \
         pad-sides-bad tm2-spacing-bad signal-layers-bad
 
@@ -72,6 +72,18 @@ power:
 	    LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(SPEF_TYP) POWER_SDC=$(FUNC_SDC) \
 	    ACTIVITY_DIR=$(ACTIVITY_DIR) CHECK_OUT=$(LAYOUT_CHECK_OUT)/power \
 	    $(OPENROAD_RUN) checks/power.tcl)
+
+# The clock network's share of power by part, kind and group, one run a
+# session; its clock total must equal the power check's.
+clock-power:
+	$(call layout_check,clock_power,$(LAYOUT_CHECK_OUT)/clock_power_workload.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(SPEF_TYP) POWER_SDC=$(FUNC_SDC) POWER_RUN=workload \
+	    ACTIVITY_DIR=$(ACTIVITY_DIR) CHECK_OUT=$(LAYOUT_CHECK_OUT)/clock_power \
+	    $(OPENROAD_RUN) checks/clock_power.tcl)
+	$(call layout_check,clock_power,$(LAYOUT_CHECK_OUT)/clock_power_idle.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(SPEF_TYP) POWER_SDC=$(FUNC_SDC) POWER_RUN=idle \
+	    ACTIVITY_DIR=$(ACTIVITY_DIR) CHECK_OUT=$(LAYOUT_CHECK_OUT)/clock_power \
+	    $(OPENROAD_RUN) checks/clock_power.tcl)
 
 gate-coverage:
 	$(call layout_check,gate_coverage,$(LAYOUT_CHECK_OUT)/gate_coverage.log, \

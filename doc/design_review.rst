@@ -342,6 +342,90 @@ and the test or run that covers it.
        left to integration (integration notes, section 3).
      - ``make ir-drop``; listed as a weakness
 
+Clock tree plan
+===============
+
+The tree plan of the next release (specification section 8.4.1) was
+reviewed in the same way, against the requirements and the tree trials'
+record. The findings are listed below. None is covered by a run yet, since
+the plan is not built; the last column names the run that must cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR-1
+     - Raising the macros' clock pins to the latest branch takes away
+       their lead of 0.4 to 0.8 ns, which covers part of their inputs'
+       hold of about 1 ns at the slow corner. In the trial the tap macros
+       would rise by 0.85 ns, so ``u_tap0`` ``A_DIN[35]`` (+0.056 ns at
+       fast), ``u_ws2`` ``A_DIN[1]`` (+0.054) and the ws3 collar into
+       ``A_BIST_DIN[33]`` (+0.052) go negative, with about 2,800 macro
+       inputs to buffer in the channels.
+     - high
+     - Macro clock pins are left out of the branch balance and keep a
+       lead set from the macros' hold and read margins.
+     - hold at every macro input in every mode at fast and slow on the
+       trial tree and routed, with the count of hold buffers
+   * - TR-2
+     - ``sym_clk_q`` has +0.184 ns of setup into its pad in ``shift``
+       mode. Raising the free tree by the trial's 0.39 ns costs about
+       0.41 ns with OCV, so the output fails by about 0.23 ns.
+     - high
+     - ``sym_clk_q`` keeps its latency; func setup of the symbol bus is
+       rechecked with it.
+     - shift setup at the ``sym_clk`` port and func setup of the symbol
+       bus at the slow corner, trial tree and routed
+   * - TR-3
+     - The plan gave no insertion figure, and balancing to the latest
+       branch raises the core clock's mean to 3.8 ns, 0.6 ns over the
+       3.27 ns of release 1.0.1. Halving a gate removes a level only when
+       the halves hold 64 sinks or fewer.
+     - medium
+     - The target is stated (below 3.27 ns), and the late branches are
+       made faster before early ones are delayed.
+     - ``make clock-tree`` core and group means, trial tree and routed
+   * - TR-4
+     - The trial's balance overshoots: a delay cell's step is 0.58 to
+       0.71 ns at the slow corner and is taken above a 0.45 ns deficit,
+       and the buffer added at a delayed macro pin after the loop leaves
+       it 0.13 to 0.24 ns late.
+     - medium
+     - A two-sided tolerance of 0.08 ns with the largest measured step
+       that does not pass the target; macros out of the balance (TR-1).
+     - each branch's distance from its target in the balance log and
+       ``make clock-tree``
+   * - TR-5
+     - Added clock delay is not common to launch and capture, and 5% OCV
+       on 0.4 ns at the output group and 0.4 ns at the divider takes
+       0.04 ns of the +0.049 ns of ``slot_read[1]`` to ``sym_data_q[3]``.
+     - medium
+     - OCV on added delay is budgeted; the ``clk`` to ``sym_clk_div``
+       paths limit the delay at those two roots, or the output stage is
+       first placed at the symbol pads.
+     - slow setup with OCV on those paths, trial tree and routed
+   * - TR-6
+     - The trial's balance treats each of a macro's clock pins as a
+       branch of its own, so functional and BIST clocks of one macro end
+       at different latencies.
+     - low
+     - A macro is one branch, delayed once on its shared net (moot while
+       macros stay out, TR-1).
+     - balance log; mbist setup and hold
+   * - TR-7
+     - The trials' record claimed no clock pin over 150 ps at the slow
+       corner where its table shows 209 ps, and its power breakdown was
+       still to be written.
+     - low
+     - The record gives the slow figure against the typical limit, and
+       its breakdown comes from ``make power``'s activity on r019.
+     - run record "Clock network power and tree trials"
+
 Surviving mutants
 =================
 

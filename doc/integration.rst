@@ -64,6 +64,14 @@ assumes all five core pads of each rail. The static drop and its limit of
 2% a rail at 1.25 times full-load power are given in the run record
 "Static IR drop of the core rails".
 
+Neither the static drop of the core rails nor any other check here counts
+the pads' own current. The output pads draw their drive into the board
+loads from ``IOVDD`` (pad power in the run record "Power of the
+full-load, idle and partial runs"), and their share on ``VDD`` is under
+0.3 mW by the pad Liberty, which would add under 0.1 mV to the core drop.
+The drop of ``IOVDD`` and ``IOVSS`` across the three pads of each rail is
+not judged and depends on the package; it is left to integration.
+
 4 Clocks
 ========
 
@@ -177,7 +185,7 @@ specification, section 5.4).
 Every flop is on one of four scan chains, inserted by the flow with the
 kit's scan flops (specification, section 9). Chain n enters at
 ``smp_data[n]`` and leaves at ``sym_data[n]`` while ``test_mode`` is 1. The
-chains of the final netlist of run r018 are listed below, as traced by
+chains of the final netlist of run r019 are listed below, as traced by
 ``make scan-shift``, which shifts patterns through every chain in a netlist
 simulation.
 
@@ -284,6 +292,32 @@ channel with 32 active codes, at most 35%). The record names each figure's
 test, window, netlist, parasitics and commit, and gives the split by unit
 and the clock network's share.
 
+The figures to budget are sign-off's, listed below for release 1.0.1 at
+full load, typical corner. They come from a simulation of the final
+netlist that traces every clock pin, while the project's own power check
+undercounts the clock trees below the second-level gates and the clock
+pins of their registers by about 5 mW at full load (run record, section 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Full load (mW)
+     - Supply
+   * - standard cells
+     - 40.50
+     - ``VDD``
+   * - SRAM macros (typical-only model, an estimate)
+     - 10.46
+     - ``VDD``
+   * - pads, mostly the 10 pF board loads
+     - 18.45
+     - ``IOVDD``
+   * - chip
+     - 69.40
+     -
+
 11 Hand-off views
 =================
 
@@ -311,7 +345,8 @@ log in ``logs/`` beside the views.
      - ``write_abstract_lef -bloat_occupied_layers``
        (``flow/handoff_netlist.tcl``)
    * - ``leola_mud.v``
-     - netlist without supply pins, fill and other physical cells left out
+     - netlist without supply pins; fill, decap, filler and bond pads left
+       out, antenna diodes kept, since the SPEF loads their nets
      - none
      - ``write_verilog`` (``flow/handoff_netlist.tcl``)
    * - ``leola_mud_pg.v``
@@ -337,7 +372,21 @@ log in ``logs/`` beside the views.
      - ``flow/pinout.tcl``
 
 The platform's extraction rules hold a single process model, so the three
-SPEF files carry the same parasitics and differ in name only. The pads and
-SRAMs are modelled in each corner by the kit's Liberty, whose SRAM fast view
-is characterised at -55 C. The table in section 2 is made by ``make
-pinout`` from the same database.
+SPEF files carry the same parasitics and differ in name only. Sign-off
+scales their capacitance by 1.12 at the slow and 0.88 at the fast corner.
+The pads and SRAMs are modelled in each corner by the kit's Liberty, whose
+SRAM fast view is characterised at -55 C. The table in section 2 is made
+by ``make pinout`` from the same database.
+
+Every view was read back once on release 1.0.1 (run record "r019 release
+1.0.1, the released database judged", section 5). Two limits were found
+and are open. The timing model's arcs at ``sym_clk`` refer to that output
+itself, the generated clock of the forwarded symbol clock, so a reader
+drops them and the model carries no delay from ``clk`` to ``sym_clk``; the
+symbol bus must be timed against ``sym_clk`` from the netlist and SPEF.
+Timed with these views alone in OpenSTA, the chip's worst setup slack in
+func mode at the slow corner reads -0.07 ns (symbol bus output registers)
+and its worst hold at the fast corner -0.03 ns, against +0.049 and +0.050
+ns from sign-off, which moves the port budgets to the mean clock arrival.
+The chip's own margins are therefore sign-off's, and a flat timing of the
+views at the top must allow those 0.12 ns.

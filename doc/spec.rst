@@ -987,7 +987,8 @@ insertion from the pad at the slow corner with extracted wires.
 ``make clock-tree`` reports insertion, skew and clock-pin slew for each
 group at the slow and fast corners.
 
-As built in run r018 (slow corner, sign-off's extraction), the core clock's
+As built in release 1.0.1 (run r019, the database of r018; slow corner,
+sign-off's extraction), the core clock's
 registers arrive at 3.27 ns on average, the group means lie between 2.91
 and 3.59 ns, and the skew inside a group between 0.32 ns (sequencer) and
 1.29 ns (port block); the free registers spread over 1.44 ns. The targets
@@ -1000,6 +1001,78 @@ since ``sym_valid_q`` and ``sym_first_q``, which the tree builder put on a
 branch of their own 0.65 ns early, took two delay cells each in the ECO's
 last round. Setup and hold are met with this tree in every mode at every
 corner after the routed ECO.
+
+8.4.1 Tree plan of the next release
+-----------------------------------
+
+The tree above takes 12.80 mW of the 35.08 mW of standard-cell power at
+full load and misses the group targets, for two reasons found on its
+database (run record "Clock network power and tree trials"). Every tree
+buffer is an ``sg13g2_buf_16``, whose internal power is about two thirds
+of the clock power. Below each root gate the directly clocked registers
+and the macros arrive 0.4 to 0.8 ns ahead of the gated ones, whose own
+trees differ in depth. The next release builds the tree by the rules
+below. None of them is in the flow of release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Rule
+   * - buffers
+     - ``sg13g2_buf_8`` on trunks and branches, ``sg13g2_buf_4`` for the
+       leaf clusters, ``sg13g2_buf_16`` only as the root drive beside each
+       root gate; no dummy loads
+   * - leaf clusters, spans
+     - as above: 8 sinks within 60 um, buffers every 150 um
+   * - branch balance
+     - below each root gate and below the ``clk`` pad's free tree, every
+       register branch is delayed at its top toward the latest branch mean
+       of its root, to within 0.08 ns either side, by the largest measured
+       step that does not pass the target: a second-level gate at its
+       clock pin, a subtree without a gate at its top buffer, a register
+       on a gated net at its own pin. The balance stops at the test clock
+       muxes, whose outputs start the sample, ring and divided clocks' own
+       trees, which are balanced the same way from their own roots
+   * - macro clock pins
+     - left out of the branch balance. Each macro keeps a lead over its
+       port registers, since its inputs need about 1 ns of hold at the
+       slow corner, and the lead is set from the macros' hold and read
+       margins; a macro's functional and BIST clock pins share one net
+   * - forwarded clock
+     - ``sym_clk_q`` keeps its latency, since in ``shift`` mode its output
+       has 0.18 ns of setup at the slow corner (release 1.0.1)
+   * - on-chip variation
+     - every delay added on one side of a path costs 5% of itself on that
+       path; delay is added at the output group's root and at the divider
+       only as far as the ``clk`` to ``sym_clk_div`` paths allow (0.05 ns
+       of setup in release 1.0.1), or after the output stage is placed at
+       the symbol pads
+   * - group balance
+     - each group's mean is raised at its root to the latest group mean of
+       its clock, as above
+   * - output registers
+     - the divided clock's port registers are one branch group of the
+       divided clock's tree and are balanced with it, so that the routed
+       ECO adds no delay cells at their clock pins
+   * - insertion
+     - the core clock's mean insertion at the slow corner stays below
+       3.27 ns, its value in release 1.0.1. Delaying the early branches
+       alone raises it to the latest branch (3.59 ns in trial t10), so the
+       late gated branches are made faster first: their trees take larger
+       leaf buffers or fewer levels, and a gate with 65 to 128 sinks is
+       cloned into halves, which takes one buffer level off (about
+       0.1 ns)
+
+The targets are those of the table above, and at most 10.2 mW of clock
+power at full load (typical corner, ``make power``). At the tree stage the
+buffers and the branch balance gave an estimated 38% less clock power and
+group skew of 0.16 to 0.59 ns (trial t10); the free registers, the group
+means' spread and the insertion are not yet within their targets. A
+review of this plan found seven faults (review rows TR-1 to TR-7), which
+the rules above take in; two of them, the macros' hold and the forwarded
+clock's setup in ``shift`` mode, would have failed sign-off.
 
 9 Modes and test
 ================

@@ -9,14 +9,14 @@ Static IR drop of the core rails
 1 Result
 ========
 
-The static IR drop of run r011 at 1.25 times full-load power is 8.95 mV
-(0.75% of VDD) on VDD and 5.53 mV (0.46%) on VSS, against the
-specification's 2% a rail. The figures come from ``make ir-drop``
-(``checks/ir_drop.tcl``), which solves the grid with OpenROAD's
+The static IR drop of release 1.0.1 (run r019, commit 5ce948e, the
+database of r018 rebuilt) at 1.25 times full-load power is 8.03 mV (0.67%
+of VDD) on VDD and 4.29 mV (0.36%) on VSS, against the specification's 2% a
+rail. The figures come from ``make ir-drop`` (``checks/ir_drop.tcl``) in
+the chain of ``make signoff``, which solves the grid with OpenROAD's
 ``analyze_power_grid``, fed at the bond pads of the five VDD and five VSS
-core pads given in a source file (``-vsrc``). They are trial figures of
-r011, not of a signed-off layout, and do not come from sign-off's ``ir``
-check.
+core pads. Sign-off's own ``ir`` check, with its own feed points and
+power, passed on the same database with 0.32% (3.85 mV).
 
 2 Basis
 =======
@@ -30,16 +30,18 @@ The solution rests on the items listed below.
    * - Item
      - Source
    * - layout
-     - run r011, ``6_final.odb``, with the grid of ``flow/pdn.tcl``
+     - run r019, ``6_final.odb``, with the grid of ``flow/pdn.tcl``
    * - current
      - each instance's power in the workload run's window at the typical
        corner on extracted wires, as written by ``make power``
        (``workload_instances.tsv``, run record "Power of the full-load,
        idle and partial runs"), divided by 1.20 V.
-       Cells and macros draw 44.09 mW, and the solver is given 1.25 times
-       that, 55.12 mW
+       Cells and macros draw 45.403 mW, and the solver is given 1.25
+       times that, 56.754 mW
    * - pads
-     - left out, since their power is mostly the 3.3 V output drive on IOVDD
+     - left out, since their power is the 3.3 V output drive on IOVDD; the
+       pad Liberty puts their share on VDD under 0.3 mW, which would add
+       under 0.1 mV (review row DR-32)
    * - sources
      - a 70 um square on each supply pad's bond pad, on TopMetal2, at
        1.20 V for VDD and 0 V for VSS
@@ -180,64 +182,33 @@ Commands:
    make ir-drop FLOW_VARIANT=r011 LAYOUT_CHECK_OUT=build/h_handoff/checks/layout
    make ir-drop-bad FLOW_VARIANT=r011 LAYOUT_CHECK_OUT=build/h_handoff/checks/layout
 
-Run r014
-========
+6 Earlier runs
+==============
 
-``make ir-drop`` on the database of run r014, from the per-instance power of
-its full-load run (read although the power check failed its annotation
-floor), gives VDD 5.80 mV (0.48%) and VSS 3.68 mV (0.31%) at full load, and
-7.25 mV (0.60%) and 4.60 mV (0.38%) at 1.25 times it, against the limit of
-2%. The worst layer is Metal1 on both rails.
-
-.. image:: r014_ir_drop.png
-   :width: 480
-
-Run r017
-========
-
-``make ir-drop`` in the chain of run r017 (``make signoff`` from a clean
-checkout), from the per-instance power of its full-load run, with the five
-VDD pads (``u_pad_east_vdd0``, ``u_pad_north_vdd0``, ``u_pad_north_vdd1``,
-``u_pad_south_vdd0``, ``u_pad_west_vdd0``) and the five VSS pads
-(``u_pad_east_vss0``, ``u_pad_north_vss0``, ``u_pad_north_vss1``,
-``u_pad_south_vss0``, ``u_pad_west_vss0``) as sources:
+The drop of earlier databases is listed below, each solved by ``make
+ir-drop`` at 1.25 times its own full-load power.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 16 20 20 44
 
-   * - Rail
-     - Full load (mV)
-     - % of VDD
-     - 1.25 x full load (mV)
-     - % of VDD
-   * - VDD
-     - 6.424
-     - 0.535%
-     - 8.030
-     - 0.669%
-   * - VSS
-     - 3.432
-     - 0.286%
-     - 4.290
-     - 0.357%
-
-The worst layer is Metal1 on both rails; the limit is 2% a rail. Sign-off's
-own ``ir`` check passed on r017 with 0.32% (3.85 mV).
-
-.. image:: r017_ir_drop.png
-   :width: 480
-
-Run r018
-========
-
-``make ir-drop`` in the chain of run r018 (``make signoff`` from a clean
-checkout, ``runs/r018_clean_signoff.rst``), with the same ten pads as
-sources, from a full load of 45.403 mW of cells and macros, solved at
-1.25 times (56.754 mW), gave the same figures as r017 to the microvolt:
-VDD 8.030 mV (0.669%) and VSS 4.290 mV (0.357%) at 1.25 times full load,
-6.424 mV and 3.432 mV at full load, worst on Metal1. Sign-off's own ``ir``
-check passed on r018 with 0.32% (3.85 mV).
-
-.. image:: r018_ir_drop.png
-   :width: 480
+   * - Run
+     - VDD (mV, %)
+     - VSS (mV, %)
+     - Note
+   * - r011
+     - 8.95, 0.75%
+     - 5.53, 0.46%
+     - first solution, at 55.12 mW
+   * - r014
+     - 7.25, 0.60%
+     - 4.60, 0.38%
+     - read from a power run that failed its annotation floor
+   * - r017
+     - 8.030, 0.669%
+     - 4.290, 0.357%
+     - sign-off's ``ir`` 0.32%
+   * - r018
+     - 8.030, 0.669%
+     - 4.290, 0.357%
+     - release 1.0, the same figures to the microvolt

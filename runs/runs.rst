@@ -188,3 +188,22 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - 0
      - 0 (deck), 0 (router)
      - 1,125,510 (cells, 57.0%)
+   * - r019
+     - 5ce948e, start to end
+     - GDS, make signoff from a clean checkout; release 1.0.1
+     - +0.049 (sign-off, slow)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0 (deck), 0 (router)
+     - 1,125,510 (cells, 57.0%)
+   * - t1 to t10
+     - 5ce948e, r019's placement
+     - tree stage only, tree trials (run record "Clock network power and
+       tree trials")
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not recorded

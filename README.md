@@ -8,23 +8,19 @@ codes twice, and sends 8-bit I/Q soft symbols on a source-synchronous bus.
 The chip has 12 SRAM macros and 66 pads; the design is one flat level,
 `leola_mud`.
 
-<img src="runs/r018_route.png" width="320" alt="Routed design, run r018">
+<img src="runs/r018_route.png" width="320" alt="Routed design of release 1.0.1 (runs r018 and r019)">
 
-**Status: not signed off; one item open, a fault of the sign-off
-command.** The latest run, r018, was built by `make signoff` from a clean
-checkout (build folder empty) and judged by the whole sign-off run and the
-project's own checks. It started at commit 702dab5 and was moved to commit
-f7c5cfb during detailed routing, before the ECO; f7c5cfb changes only the
-ECO's scripts, so the content stamps kept synthesis to global routing, and
-the route and every later stage ran at f7c5cfb (the commit after it,
-ccbea92, changes only `signoff/pending`). Sign-off gave SIGNOFF OPEN with
-28 checks passed and one open: setup, hold, electrical limits, clocks and
-port skew are met in every mode at every corner, DRC has no marker, LVS
-passes, and every project check passes. The one open item is the routing
-check's top-layer item, which counts the chip's port pins on the bond pads
-(TopMetal2) as signal routing above Metal5; it stands in `signoff/pending`
-as a `tool:` row, and `make signal-layers` shows that no wire or via lies
-above Metal5. Figures below come from r018 unless a row names another run.
+**Status: signed off, release 1.0.1.** Run r019 was built by `make signoff`
+in a clean checkout of commit 5ce948e with an empty build folder, at that
+one commit from start to end, and judged by the whole sign-off run and the
+project's own checks: SIGNOFF PASS, and every project check passes. The
+release run (`signoff run signoff/leola_mud.toml --release`, from the
+project's root with the lock beside it) on the same database also gave
+SIGNOFF PASS. Setup, hold, electrical limits, clocks and port skew are met
+in every mode at every corner, DRC has no marker and LVS passes. The
+database is the one of release 1.0 (run r018): the clean rebuild repeated
+it to the last digit. Figures below come from r019 unless a row names
+another run (`runs/r019_release.rst`).
 
 ## Targets and results
 
@@ -34,32 +30,32 @@ The targets of the requirements are listed below against what was measured.
 |---|---|---|---|
 | Interval latency, last chip in to last symbol out (workload) | 3,325 cycles | 2,780 cycles | testbench run `workload` |
 | Worst latency over channel phase offsets | 3,325 cycles | 3,213 cycles | model sweep (`make model`) |
-| Testbench runs on the RTL and netlists | all pass | 12 of 12 on the RTL, 24 of 24 gate-level items | sign-off `bench`, `gatesim`, r018 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 14 of 20 (90%, 70%) | sign-off `mutants`, r018 |
-| Line and branch coverage | 90% | 98.9% and 98.7% | sign-off `coverage`, r018, also in CI |
-| Setup, every mode, slow, extracted, 5% OCV, 0.23 ns uncertainty | >= 0 | +0.049 ns (func and mbist), +0.184 ns (shift) | sign-off `slack`, r018 |
-| Hold, every mode, slow, typical and fast | >= 0 | +0.071 ns slow, +0.108 ns typical, +0.050 ns fast | sign-off `slack`, r018 |
-| Slew, capacitance, fanout | Liberty and kit limits | no pin over at any corner (r017: 1 slew and 1 capacitance pin about 0.5% over) | sign-off `electrical`, r018 |
-| Clock-pin slew at typical | 150 ps | no pin over (worst 136 ps) | sign-off `clocks`, r018 |
-| Port registers' clock skew | 0.5 ns for `sym_clk_div`, 1.2 ns for `clk` in shift | `sym_clk_div` registers 5.777 to 5.900 ns at slow, 0.062 ns from their mean (r017: 0.648 ns); `clk` in shift within | sign-off `clocks`, r018 |
-| Static IR drop | 2% a rail at 1.25 x full load | VDD 8.03 mV (0.67%), VSS 4.29 mV (0.36%) | `make ir-drop`, r018 |
-| Idle power against full load (standard cells) | at most 15% | 10.7% (3.76 of 35.08 mW); every pin that the activity dump holds is annotated | `make power`, r018 |
-| One channel, 32 codes, against full load | at most 35% | 32.0% (11.23 mW) | `make power`, r018 |
-| Macro enables on idle cycles | none | none in the idle window | `make idle-macros`, r018 |
-| Core utilisation | 56% | 57.0% after routing | `make utilisation`, r018 |
-| Flops behind clock gates, two levels | 90%, a root gate per unit | 95.2%, 88.0% behind a root gate | `make gate-coverage`, r018 |
-| Scan chains | four, nearly equal | 1,608 flops each, 1,607, 1,608, 1,608, 1,608 shift cycles, shift passes | `make scan-shift`, r018 |
-| Control outputs after reset (Icarus) | none unknown | 104 of 104 known | `make reset-x`, r018 |
-| BIST on the final netlist, stuck bit in one macro of each type | named in BIST_RESULT | fb0 0x001, ws5 0x080, tap1 0x800, clean 0x000 | `make bist-fault`, r018 |
-| Pad sides | as specified | pass (50 signal, 16 supply) | `make pad-sides`, r018 |
-| TopMetal2 spacing (TM2.bR) | no marker | 0 markers | `make tm2-spacing`, r018 |
-| Signal wires and vias on Metal1 to Metal5 | none above | none above (1,105,812 segments) | `make signal-layers`, r018 |
-| Router violations, antennas | 0 | 0, 0 | sign-off `routing`, `antenna`, r018 |
-| LVS | pass | 26 of 26 items | sign-off `lvs`, r018 |
-| DRC (kit deck with the extra rules) | no marker | 0 markers (r014 and r015: 1, NW.b1 above the tap store) | sign-off `drc`, r018 |
-| Die area | at most 6,563,692 um2 | 6,523,702 um2 (2,447.0 x 2,666.0 um) | sign-off `goals`, r018 |
+| Testbench runs on the RTL and netlists | all pass | 12 of 12 on the RTL, 24 of 24 gate-level items | sign-off `bench`, `gatesim`, r019 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 14 of 20 (90%, 70%) | sign-off `mutants`, r019 |
+| Line and branch coverage | 90% | 98.9% and 98.7% | sign-off `coverage`, r019, also in CI |
+| Setup, every mode, slow, extracted, 5% OCV, 0.23 ns uncertainty | >= 0 | +0.049 ns (func and mbist), +0.184 ns (shift) | sign-off `slack`, r019 |
+| Hold, every mode, slow, typical and fast | >= 0 | +0.071 ns slow, +0.108 ns typical, +0.050 ns fast | sign-off `slack`, r019 |
+| Slew, capacitance, fanout | Liberty and kit limits | no pin over at any corner (r017: 1 slew and 1 capacitance pin about 0.5% over) | sign-off `electrical`, r019 |
+| Clock-pin slew at typical | 150 ps | no pin over (worst 136 ps) | sign-off `clocks`, r019 |
+| Port registers' clock skew | 0.5 ns for `sym_clk_div`, 1.2 ns for `clk` in shift | `sym_clk_div` registers 5.777 to 5.900 ns at slow, 0.062 ns from their mean (r017: 0.648 ns); `clk` in shift within | sign-off `clocks`, r019 |
+| Static IR drop | 2% a rail at 1.25 x full load | VDD 8.03 mV (0.67%), VSS 4.29 mV (0.36%) | `make ir-drop`, r019 |
+| Idle power against full load (standard cells) | at most 15% | 10.7% (3.76 of 35.08 mW); every pin that the activity dump holds is annotated | `make power`, r019 |
+| One channel, 32 codes, against full load | at most 35% | 32.0% (11.23 mW) | `make power`, r019 |
+| Macro enables on idle cycles | none | none in the idle window | `make idle-macros`, r019 |
+| Core utilisation | 56% | 57.0% after routing | `make utilisation`, r019 |
+| Flops behind clock gates, two levels | 90%, a root gate per unit | 95.2%, 88.0% behind a root gate | `make gate-coverage`, r019 |
+| Scan chains | four, nearly equal | 1,608 flops each, 1,607, 1,608, 1,608, 1,608 shift cycles, shift passes | `make scan-shift`, r019 |
+| Control outputs after reset (Icarus) | none unknown | 104 of 104 known | `make reset-x`, r019 |
+| BIST on the final netlist, stuck bit in one macro of each type | named in BIST_RESULT | fb0 0x001, ws5 0x080, tap1 0x800, clean 0x000 | `make bist-fault`, r019 |
+| Pad sides | as specified | pass (50 signal, 16 supply) | `make pad-sides`, r019 |
+| TopMetal2 spacing (TM2.bR) | no marker | 0 markers | `make tm2-spacing`, r019 |
+| Signal routing on Metal1 to Metal5 (the layer plan) | no signal wire or via above Metal5 | none above (1,105,812 segments) | `make signal-layers` on the final DEF, and sign-off `routing`, r019 |
+| Router violations, opens, shorts, antennas | 0 | 0, 0, 0, 0 | sign-off `routing`, `antenna`, r019 |
+| LVS | pass | 26 of 26 items | sign-off `lvs`, r019 |
+| DRC (kit deck with the extra rules) | no marker | 0 markers (r014 and r015: 1, NW.b1 above the tap store) | sign-off `drc`, r019 |
+| Die area | at most 6,563,692 um2 | 6,523,702 um2 (2,447.0 x 2,666.0 um) | sign-off `goals`, r019 |
 | Flow's routed timing against sign-off's | 0.1 ns on the worst 20 endpoints | 0.000 ns in all six sessions | `make timing-compare`, r013 |
-| Clock insertion and skew by group, slow | group skew 0.5 ns (specification 8.4) | core clock mean 3.27 ns, group means 2.91 to 3.59 ns, group skew 0.32 to 1.29 ns (port block); the 0.5 ns target is not met in six of the nine groups | `make clock-tree`, r018 |
+| Clock insertion and skew by group, slow | group skew 0.5 ns (specification 8.4) | core clock mean 3.27 ns, group means 2.91 to 3.59 ns, group skew 0.32 to 1.29 ns (port block); the 0.5 ns target is not met in six of the nine groups | `make clock-tree`, r019 |
 
 ## What is closed and what is open
 
@@ -85,14 +81,14 @@ Closed:
 - the clock tree of specification section 8.4: root gates at the centre of
   their sinks, one trunk, clock buffers cloned for fanout and span in rounds
   until none is left over, the divider delayed to within the shift-mode port
-  skew (r018: no clock pin over 150 ps, no clock buffer over 8 loads);
+  skew (r019: no clock pin over 150 ps, no clock buffer over 8 loads);
 - the routed ECO in the chain that `make signoff` runs, in three rounds,
   each extracting as sign-off does (`runs/eco.rst`): two rounds repair one
   mode a session, and the third sizes up the drivers of pins within 5% of
   their slew or capacitance limits, delays the clocks of output registers
   that arrive early in their clock, and repairs the hold that this costs;
   setup, hold, electrical limits and port skew met in every mode at every
-  corner in r018;
+  corner in r019;
 - scan chains stitched after global placement, ordered by clock-gate group
   (`runs/scan_order.rst`);
 - the density fill on every layer (`runs/fill.rst`), and rows that keep the
@@ -119,18 +115,21 @@ DR-28):
 
 Open:
 
-- sign-off's routing check (in `signoff/pending` as a `tool:` row) counts the bond pads' port pins on TopMetal2 as
-  signal routing (a fault of the check for a padded chip, tried again with signoff 1.6d on r014 and twice on r017); `make
-  signal-layers` stands in and finds no wire or via above Metal5 (r018);
 - the specification's own clock-tree targets (section 8.4: group skew
   0.5 ns, group means within 0.3 ns) are not met in six of the nine `clk`
   groups (`make clock-tree` reports them, and fails only where a register
-  has no clock or the tree cannot be measured);
-  sign-off's clock checks pass.
+  has no clock or the tree cannot be measured); sign-off's clock checks
+  pass. The clock network takes 36.5% of the standard-cell power at full
+  load; a tree that meets section 8.4 with less power is the next release's
+  work (`runs/clock_power.rst`).
 
-Closed since r017: the two electrical pins about 0.5% over their limits
-and the divided clock's port skew (0.648 ns against 0.5), both by the
-ECO's third round (`runs/eco.rst` section 10, `runs/r018_clean_signoff.rst`).
+Closed since release 1.0: the routing check's top-layer item. The locked
+limits no longer set a top layer for ports, since a padded chip's ports are
+its bond pads on TopMetal2; signal routing on Metal1 to Metal5 is the layer
+plan's own target, held by the flow's routing layers and by `make
+signal-layers` on the final DEF, and sign-off's routing check passes.
+Equivalence and the RTL comparison now compare `sym_data[0]` to
+`sym_data[3]` too (review row DR-29).
 
 Known weaknesses, not covered:
 
@@ -156,29 +155,46 @@ Known weaknesses, not covered:
 - the core ring is strapped to the supply pads on the west and east sides
   only; the north and south core pads reach it through the pad ring's own
   rails, which the IR model counts.
+- the decision lanes' squared main-tap magnitude (`power_s6`) is not
+  proved equal between the RTL and the synthesized netlist (26 points rest
+  on the RTL comparison's random cycles), and no vector set drives a main
+  tap above 300, so its top three bits never leave 0 (review row DR-30);
+- the pads' own current is left out of both IR-drop checks, and no check
+  judges the IOVDD and IOVSS rails (review row DR-32).
+- `make power` gives the trees below the second-level gates about 0.56
+  of the clock pulses that a simulation of every clock pin counts, so its
+  full-load figure is about 5 mW under sign-off's (63.85 against 69.40 mW
+  for the chip, `runs/power.rst` section 4); integration budgets
+  sign-off's figure, and the ratios of idle and partial load rest on the
+  check's own figures;
+- the hand-off views timed alone in OpenSTA read -0.07 ns of setup and
+  -0.03 ns of hold where sign-off reads +0.049 and +0.050 ns, and the
+  timing model carries no delay from `clk` to `sym_clk`
+  (`doc/integration.rst` section 11).
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the commit that carries this section, with the database of
-run r018. It is released not signed off: its one open item is the routing
-check's top-layer item, a fault of the sign-off command for a padded chip
-(`tool:` row in `signoff/pending`), and the project's stand-in check for
-it, `make signal-layers`, passes. The release run (`signoff run
-signoff/leola_mud.toml --release`, from the project's root with the lock
-beside it) on r018's database gave SIGNOFF FAIL with 29 checks passed, the
-lock, DRC, LVS, slack, clocks, electrical and `record` among them; it
-failed only the routing check's top-layer item, since a release run fails
-every open item. A release run does not run the kit's extra DRC rules on a
-design of over 10,000 cells; the plain run of r018 did, with no marker.
+Release 1.0.1 is the database of run r019, built by `make signoff` in a
+clean checkout of commit 5ce948e (`runs/r019_release.rst`), with the
+documents and hand-off fixes of the commit that carries this section. It is
+signed off: `make signoff` gave SIGNOFF PASS with every project check
+passing, and the release run (`signoff run signoff/leola_mud.toml
+--release`, from the project's root with the lock beside it) on the same
+database gave SIGNOFF PASS. The release run was made at commit ee648d4,
+whose configuration also compares the four scan-muxed `sym_data` outputs
+(review row DR-29). A release run does not run the kit's extra DRC rules
+on a design of over 10,000 cells; the plain run did, with no marker.
 
-The release contains the RTL, testbench, constraints, flow, ECO and checks
-above. `make signoff` rebuilds its database from a clean checkout and
-judges it (run r018, `runs/r018_clean_signoff.rst`, about four hours on this
-machine), and `make handoff` writes the hand-off views
-(sealed and filled GDS, LEF, Liberty at three corners, netlists with and
-without supplies, SPEF per corner, SDC per mode, pinout) into
-`build/handoff`; `doc/integration.rst` lists them with their commands.
-What is open is listed above and in `signoff/pending`.
+Release 1.0 (commit 30fe52d, run r018) was the same database, released not
+signed off while the locked limits set a top layer for ports that a padded
+chip cannot meet; that limit was corrected in the lock.
+
+`make signoff` rebuilds the database from a clean checkout and judges it
+(about four hours on this machine), and `make handoff` writes the hand-off
+views (sealed and filled GDS, LEF, Liberty at three corners, netlists with
+and without supplies, SPEF per corner, SDC per mode, pinout) into
+`build/handoff`; `doc/integration.rst` lists them with their commands and
+the two limits found when they were read back.
 
 ## Tools
 
