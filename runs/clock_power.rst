@@ -26,10 +26,12 @@ routed.
 ============================
 
 The clock network's power on r019's database was broken down by
-``checks/clock_power.tcl``, which reads the same database, Liberty,
-constraints, typical SPEF and activity as ``make power`` and must find the
-same clock total (12.797 mW at full load, 2.926 mW at idle, both equal to
-the power check's clock group to 0.1 uW). The full-load run is listed by
+``checks/clock_power.tcl`` (``make clock-power``), which reads the same
+database, Liberty, constraints, typical SPEF and activity as ``make
+power`` and must find the same clock total (12.797 mW at full load,
+2.926 mW at idle, both equal to the power check's clock group to 0.1 uW).
+It fails when its parts do not add up to that total within 0.1% (seen on a
+copy that drops 200 cells) and when the SPEF is missing. The full-load run is listed by
 part below. A tree level counts buffers from the group's root.
 
 .. list-table::

@@ -103,28 +103,90 @@ standard-cell power.
      - 35.082
      - 12.80 (36.5%)
      - 10.321
-     - PAD_W
+     - 18.450
      - 100.0%
    * - idle
      - 3.757
      - 2.93 (77.9%)
      - 0.001
-     - PAD_I
+     - 8.285
      - 10.7% (limit 15%)
    * - partial
      - 11.225
      - 6.03 (53.7%)
      - 0.531
-     - PAD_P
+     - 8.944
      - 32.0% (limit 35%)
 
-UNIT_TABLE
+The standard-cell power of each unit is listed below in mW. A cell
+belongs to the unit named second in its instance path (``u_core/u_dec``
+and so on). The clock tree row holds the tree's buffers, which the tree
+tools name at the top level. The rest holds the repair and hold buffers
+named at the top, the glue and tie cells of ``mud_core``, and the leakage
+of the fill, decap and antenna cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Unit
+     - Full load
+     - Idle
+     - Partial
+   * - ``u_smp_in``
+     - 0.575
+     - 0.347
+     - 0.515
+   * - ``u_xform``
+     - 10.194
+     - 0.004
+     - 2.183
+   * - ``u_dec``
+     - 6.434
+     - 0.005
+     - 0.704
+   * - ``u_resid``
+     - 0.711
+     - 0.001
+     - 0.259
+   * - ``u_out``
+     - 0.719
+     - 0.076
+     - 0.144
+   * - ``u_seq``
+     - 0.486
+     - 0.061
+     - 0.474
+   * - ``u_ring``
+     - 0.132
+     - 0.132
+     - 0.132
+   * - ``u_mbist``
+     - 0.180
+     - 0.052
+     - 0.076
+   * - ``u_clkrst``
+     - 0.165
+     - 0.145
+     - 0.156
+   * - clock tree
+     - 9.902
+     - 2.040
+     - 4.465
+   * - rest
+     - 5.583
+     - 0.895
+     - 2.117
+   * - total
+     - 35.082
+     - 3.757
+     - 11.225
 
 The check's verdict line was:
 
 .. code-block:: text
 
-   VERDICT_LINE
+   CHECK power PASS workload_mw=35.082 idle_mw=3.757 partial_mw=11.225 idle=10.7% partial=32.0%
 
 4 Two figures of full-load power
 ================================
@@ -214,7 +276,7 @@ the decision unit, which take 17 of the 35 mW at full load, fall to a few
 microwatts. The clock network's own breakdown is in the run record "Clock
 network power and tree trials".
 
-Pads take PAD_W mW at full load, mostly the switching of the 10 pF board
+Pads take 18.450 mW at full load, mostly the switching of the 10 pF board
 loads by the output pads from IOVDD. The pad figure comes from the kit's
 pad Liberty at 3.3 V and is not part of the standard-cell ratios.
 

@@ -18,10 +18,30 @@ that lock and empties ``signoff/pending``.
 
 Run r019 is ``make signoff`` in a fresh clone of commit 5ce948e with an
 empty build folder, at that one commit from start to end (22:48 to
-TIME_END, TOTAL_TIME on 15 cores). No stage reads the changed files, so it
+03:50, 5 h 2 min on 15 cores, which the release run and tree trials
+shared for the last two hours). No stage reads the changed files, so it
 rebuilt the database of release 1.0 (run r018).
 
-VERDICT_MAKE
+Verdict of ``make signoff``: SIGNOFF PASS, with 29 checks passed and
+lock, frozen, rebuilt, levels and faults not applicable (the clone has no
+lock beside it). DRC ran the kit's extra rules (0 markers, 5,548 s), and
+every project check passed with the figures of r018 to the last digit:
+
+.. code-block:: text
+
+   SIGNOFF PASS leola_mud: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   CHECK scan_shift PASS chains=4 flops=6432 lengths=1607,1608,1608,1608 resets=245 seed=7 time=64s
+   CHECK reset_x PASS signals=104 reset_ns=400 watched_ns=5000 time=14s
+   CHECK idle_macros PASS pins=42 span=296973-435373ns high=0 before_span=1 bench=pass time=200s
+   CHECK bist_fault PASS cases=4 failed=0 time=82s
+   CHECK power PASS workload_mw=35.082 idle_mw=3.757 partial_mw=11.225 idle=10.7% partial=32.0%
+   CHECK ir_drop PASS factor=1.25 vdd_mv=8.03 vdd_pct=0.669 vss_mv=4.29 vss_pct=0.357
+   CHECK gate_coverage PASS flops=6432 gated=95.2% root=88.0% two_level=76.5% ungated=307
+   CHECK utilisation PASS utilisation=57.0% target=56.0% cells_um2=1125510 macros_um2=782807 core_um2=3348042
+   CHECK clock_tree PASS slow clk:2.293/3.944/3.268/1.651 ...
+   CHECK pad_sides PASS signal=50 supply=16
+   CHECK tm2_spacing PASS polygons=1810 wide=180 markers=0
+   CHECK signal_layers PASS nets=71894 segments=1105812 above=0
 
 The release run (``signoff run signoff/leola_mud.toml -D variant=r019
 --release``, from the project's root with the lock beside it, the flow
@@ -61,7 +81,49 @@ so r018's file stands for both.
 2 Figures
 =========
 
-FIGURES_TABLE
+The figures of r018 (release 1.0) and r019 are listed below; every one
+repeats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item (sign-off unless named)
+     - r018
+     - r019
+   * - setup WNS, func and mbist, slow
+     - +0.049 ns
+     - +0.049 ns
+   * - setup WNS, shift, slow
+     - +0.184 ns
+     - +0.184 ns
+   * - hold WNS, slow / typical / fast
+     - +0.071 / +0.108 / +0.050 ns
+     - +0.071 / +0.108 / +0.050 ns
+   * - slew, capacitance, fanout pins over
+     - 0, 0, 0
+     - 0, 0, 0
+   * - clock-pin slew at typical, worst
+     - 136 ps
+     - 136 ps
+   * - DRC markers (with the extra rules), LVS
+     - 0, 26 of 26
+     - 0, 26 of 26
+   * - router violations, antennas, top-layer item
+     - 0, 0, open (``tool:`` row)
+     - 0, 0, no longer set by the limits
+   * - cell area, wire length
+     - 1,125,510 um2, 5.326 m
+     - 1,125,510 um2, 5.326 m
+   * - sign-off power (clock group), IR drop at that power
+     - 69.40 mW, 0.32%
+     - 69.40 mW (15.99 mW), 0.32%
+   * - verdict of ``make signoff``
+     - SIGNOFF OPEN, 28 passed
+     - SIGNOFF PASS, 29 passed
+   * - verdict of the release run
+     - SIGNOFF FAIL, 29 passed
+     - SIGNOFF PASS, 30 passed
 
 3 Worst paths
 =============
@@ -352,6 +414,21 @@ release run's no longer does (review row DR-29).
        the lower ones, as those macros are written only whole
      - review row DR-31: no write can meet an unknown mask; equivalence
        compares the netlists
+   * - black boxes in DRC and LVS: the SRAM macros, bond pads, I/O cells,
+       corner and I/O fillers (drc, lvs)
+     - the kit's own cells, placed as the kit draws them
+     - the kit's verification of its cells; the ports and wiring round
+       them are compared by LVS
+   * - 794 markers not counted inside black boxes, where a bond pad meets
+       its I/O cell (``Pad.fR`` on Metal2 to TopMetal2) (drc)
+     - the bond pad cell sits on the I/O cell's pad opening, as the kit's
+       pad ring places it; the rule sees the two cells' metal as one
+       frame
+     - not examined further; the same placement as the kit's pad ring
+   * - the kit's extra rules not run on a release of over 10,000 cells
+       (drc)
+     - sign-off's time limit for a release run
+     - the plain run of ``make signoff`` ran them: 0 markers
    * - nine surviving mutants (mutants)
      - each explained in the design review's table of survivors
      - ``doc/design_review.rst``, section "Surviving mutants"
@@ -442,4 +519,10 @@ and are not part of the project's checks.
 6 Not checked
 =============
 
-NOT_CHECKED
+The release run skipped the kit's extra DRC rules, which the plain run
+ran. The hand-off views' timing differs from sign-off's by about 0.12 ns
+at the worst endpoints for a cause that was not found (section 5). The
+four-state simulations behind review row DR-31 were run once outside the
+project's checks. ``make power``'s undercount below the second-level gates
+(``runs/power.rst`` section 4) is not corrected. The specification's own
+clock-tree targets (section 8.4) remain unmet, as in release 1.0.
