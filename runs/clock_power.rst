@@ -246,6 +246,9 @@ against the 12.80 mW of ``make power``. The trials are listed below.
      - t1 with single-load repeaters removed where the next buffer lies
        within 400 um
      - 30 removed, 80.2 (-38%), skew as t1
+   * - t9 to t11
+     - t7's balance carried further (below)
+     - below
 
 The figures of the tree stage are listed below, r019's own tree first.
 
@@ -366,6 +369,19 @@ the pad's net and the divider's delay cells sit among them), the spread of
 the group means (0.42 ns against 0.3) and the core clock's mean insertion
 (3.59 ns against 3.27). The ring clock's registers (0.75 ns) are not yet
 balanced, since the trial balances only the ``clk`` root gates and pad.
+
+Trial t11 took in the review's first findings (specification 8.4.1): the
+macros' clock pins and ``sym_clk_q`` stay out of the balance, a step is
+taken only where it lands nearer the target, and the ring and sample
+clocks' trees are balanced from their muxes. Its clock power estimate is
+80.9 mW; the groups' skew is 0.09 to 0.43 ns in seven root-gate groups and
+the ring clock's registers fell from 0.75 to 0.18 ns. The decision group
+reads 0.995 ns, since ``make clock-tree`` counts the two tap macros, which
+now keep their lead (2.75 ns against the registers' 3.34 to 3.74 ns), in
+the group. The specification's group target must therefore say whether a
+macro's lead counts; that and the free registers (1.61 ns), the means'
+spread (0.40 ns) and the insertion (3.56 ns) are open. The tree stage
+ended at -0.00 ns of setup and +0.13 ns of hold on placement parasitics.
 
 4 Why the groups are skewed
 ===========================

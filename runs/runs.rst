@@ -197,7 +197,7 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - 0
      - 0 (deck), 0 (router)
      - 1,125,510 (cells, 57.0%)
-   * - t1 to t10
+   * - t1 to t11
      - 5ce948e, r019's placement
      - tree stage only, tree trials (run record "Clock network power and
        tree trials")
