@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/floorplan.tcl flow/pad.tcl \
                    flow/macro_place.tcl flow/clock_place.tcl flow/pdn.tcl
 PLACE_INPUTS     = flow/place.mk flow/layer_rc.tcl flow/scan_stitch.tcl flow/region_release.tcl \
                    flow/place_repair.tcl flow/channel_buffers.tcl flow/detail_place.tcl
-CTS_INPUTS       = flow/cts.mk flow/cts_repair.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/unchain.tcl \
+CTS_INPUTS       = flow/cts.mk flow/clock_branch.tcl flow/cts_repair.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/unchain.tcl \
                    flow/mode_repair.tcl \
                    $(wildcard constraints/*.sdc)
 ROUTE_INPUTS     = flow/route.mk flow/global_route.tcl flow/grt_layers.tcl \
@@ -267,8 +267,8 @@ early: $(RESULTS)/3_place.odb
 # measure what it does not. Both run in full before the target fails. The
 # activity runs come before power, which reads them, and power before the
 # IR drop, which reads its per-instance power.
-OWN_CHECKS = scan-shift reset-x idle-macros bist-fault activity power ir-drop gate-coverage utilisation \
-             clock-tree pad-sides tm2-spacing signal-layers
+OWN_CHECKS = scan-shift reset-x idle-macros bist-fault activity power clock-power ir-drop gate-coverage \
+             utilisation clock-tree pad-sides tm2-spacing signal-layers
 
 signoff: gds
 	failed=0; \

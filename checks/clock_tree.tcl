@@ -367,6 +367,256 @@ if {[info exists ::env(CHECK_OUT)]} {
 }
 
 # ----------------------------------------------------------------------------
+# targets of specification section 8.4
+# ----------------------------------------------------------------------------
+# At the slow corner: skew within each core clock root-gate group at most
+# 0.5 ns over its registers, the groups' means within 0.3 ns of each other,
+# each free core clock register within 0.5 ns of the root-gate groups' mean,
+# the core clock's mean insertion below 3.27 ns (release 1.0.1), and the
+# divided clock's port registers within 0.5 ns of each other. Two free
+# registers have targets of their own: the divider stands 0.8 ns short of
+# the latest group (a port register in shift mode), and the forwarded
+# clock's register keeps its latency (section 8.4.1). Macro clock pins keep
+# a lead over their group's registers for their input hold; the lead is
+# reported and is no target. At the typical corner: every clock pin's slew
+# at most 150 ps. At every corner: no clock buffer drives more than 8 loads.
+set group_skew_limit   0.5
+set mean_spread_limit  0.3
+set free_limit         0.5
+set insertion_limit    3.27
+set port_spread_limit  0.5
+set slew_limit         0.150
+set fanout_limit       8
+set divider_short      0.8
+set divider_tolerance  0.25
+set exceptions {u_core/u_clkrst/divider* u_core/u_out/sym_clk_q*}
+
+proc entry_values {entries} {
+    return [lmap entry $entries {expr {[lindex $entry 2] * 1e9}}]
+}
+proc values_mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+proc is_exception {name} {
+    foreach pattern $::exceptions {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Whether a register's output reaches an output port through at most four
+# combinational cells (buffers, the scan output muxes), a pad counting as
+# the port.
+proc drives_port {inst} {
+    set q [$inst findITerm Q]
+    if {$q eq "NULL" || [$q getNet] eq "NULL"} {
+        return 0
+    }
+    set pending [list [list [$q getNet] 0]]
+    set seen {}
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net depth
+        set pending [lrange $pending 1 end]
+        if {[lsearch -exact $seen $net] >= 0} {
+            continue
+        }
+        lappend seen $net
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[[$load getMaster] isPad]} {
+                return 1
+            }
+            if {$depth >= 4 || [$load findITerm CLK] ne "NULL" || [[$load getMaster] isBlock]} {
+                continue
+            }
+            foreach out [$load getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend pending [list [$out getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return 0
+}
+
+puts ""
+set target_lines {}
+if {$corner eq "slow" && [dict exists $registers clk]} {
+    set group_means [dict create]
+    set rooted {}
+    foreach key [lsort [dict keys $groups]] {
+        lassign $key clock group
+        if {$clock ne "clk" || $group eq "free"} {
+            continue
+        }
+        set regs [lsearch -all -inline -index 0 [dict get $groups $key] registers]
+        set macs [lsearch -all -inline -index 0 [dict get $groups $key] macros]
+        if {![llength $regs]} {
+            continue
+        }
+        set values [entry_values $regs]
+        lappend rooted {*}$values
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [values_mean $values]
+        dict set group_means $group $mean
+        set verdict [expr {$high - $low <= $group_skew_limit ? "met" : "MISSED"}]
+        set line [format "target clk %-13s register skew %.3f ns (limit %.2f) %s, mean %.3f ns" \
+            $group [expr {$high - $low}] $group_skew_limit $verdict $mean]
+        if {[llength $macs]} {
+            set leads [lmap value [entry_values $macs] {expr {$mean - $value}}]
+            append line [format ", %d macro clock pins lead the mean by %.3f to %.3f ns" [llength $macs] \
+                [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+        }
+        puts $line
+        if {$verdict ne "met"} {
+            fail [format "clk group %s: register skew %.3f ns over %.2f ns" $group [expr {$high - $low}] $group_skew_limit]
+        }
+    }
+    if {[dict size $group_means] >= 2} {
+        set means [dict values $group_means]
+        set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+        set verdict [expr {$spread <= $mean_spread_limit ? "met" : "MISSED"}]
+        puts [format "target clk group means %.3f to %.3f ns, spread %.3f ns (limit %.2f) %s" \
+            [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $spread $mean_spread_limit $verdict]
+        if {$verdict ne "met"} {
+            fail [format "clk group means spread over %.3f ns, limit %.2f ns" $spread $mean_spread_limit]
+        }
+    } else {
+        fail "fewer than two clk root-gate groups with registers"
+    }
+    if {[llength $rooted]} {
+        set rooted_mean [values_mean $rooted]
+        set far {}
+        set free_values {}
+        foreach entry [dict get $groups {clk free}] {
+            lassign $entry kind name latency
+            if {$kind ne "registers"} {
+                continue
+            }
+            set value [expr {$latency * 1e9}]
+            set inst [[lindex $entry 3] getInst]
+            if {[string match u_core/u_clkrst/divider* $name]} {
+                set goal [expr {[tcl::mathfunc::max {*}[dict values $group_means]] - $divider_short}]
+                set verdict [expr {abs($value - $goal) <= $divider_tolerance ? "met" : "MISSED"}]
+                puts [format "target divider %s at %.3f ns, goal %.3f ns (latest group less %.1f) within %.2f %s" \
+                    $name $value $goal $divider_short $divider_tolerance $verdict]
+                if {$verdict ne "met"} {
+                    fail [format "divider at %.3f ns, goal %.3f ns" $value $goal]
+                }
+                continue
+            }
+            if {[is_exception $name]} {
+                puts [format "target %s at %.3f ns keeps its latency (section 8.4.1), reported only" $name $value]
+                continue
+            }
+            lappend free_values $value
+            if {abs($value - $rooted_mean) > $free_limit} {
+                lappend far [format "%s %.3f" $name $value]
+            }
+        }
+        if {[llength $free_values]} {
+            set verdict [expr {[llength $far] ? "MISSED" : "met"}]
+            puts [format "target clk free registers %d at %.3f to %.3f ns, root-gate groups' mean %.3f ns, %d beyond %.2f ns %s" \
+                [llength $free_values] [tcl::mathfunc::min {*}$free_values] [tcl::mathfunc::max {*}$free_values] \
+                $rooted_mean [llength $far] $free_limit $verdict]
+            if {[llength $far]} {
+                fail "[llength $far] free clk registers beyond $free_limit ns of the groups' mean, first [lindex $far 0]"
+            }
+        }
+    }
+    set all [lmap entry [dict get $registers clk] {expr {[lindex $entry 1] * 1e9}}]
+    set insertion [values_mean $all]
+    set verdict [expr {$insertion < $insertion_limit ? "met" : "MISSED"}]
+    puts [format "target clk mean insertion %.3f ns over %d registers (below %.2f) %s" \
+        $insertion [llength $all] $insertion_limit $verdict]
+    if {$verdict ne "met"} {
+        fail [format "clk mean insertion %.3f ns, target below %.2f ns" $insertion $insertion_limit]
+    }
+    if {[dict exists $registers sym_clk_div]} {
+        set ports {}
+        foreach entry [dict get $registers sym_clk_div] {
+            if {[drives_port [[lindex $entry 2] getInst]]} {
+                lappend ports [expr {[lindex $entry 1] * 1e9}]
+            }
+        }
+        if {[llength $ports]} {
+            set spread [expr {[tcl::mathfunc::max {*}$ports] - [tcl::mathfunc::min {*}$ports]}]
+            set verdict [expr {$spread <= $port_spread_limit ? "met" : "MISSED"}]
+            puts [format "target sym_clk_div port registers %d at %.3f to %.3f ns, spread %.3f ns (limit %.2f) %s" \
+                [llength $ports] [tcl::mathfunc::min {*}$ports] [tcl::mathfunc::max {*}$ports] $spread \
+                $port_spread_limit $verdict]
+            if {$verdict ne "met"} {
+                fail [format "sym_clk_div port registers spread over %.3f ns" $spread]
+            }
+        } else {
+            fail "no sym_clk_div register drives an output port"
+        }
+    } else {
+        fail "no sym_clk_div registers"
+    }
+}
+
+# Clock-pin slew at the typical corner.
+if {$corner eq "typ"} {
+    set worst 0.0
+    set worst_name ""
+    set over 0
+    foreach table [list $registers $macros] {
+        dict for {clock entries} $table {
+            foreach entry $entries {
+                set slew [expr {[lindex $entry 3] * 1e9}]
+                if {$slew > $worst} {
+                    set worst $slew
+                    set worst_name [lindex $entry 0]
+                }
+                if {$slew > $slew_limit} {
+                    incr over
+                }
+            }
+        }
+    }
+    set verdict [expr {$over ? "MISSED" : "met"}]
+    puts [format "target clock-pin slew worst %.3f ns at %s, %d pins over %.3f ns %s" $worst $worst_name $over $slew_limit $verdict]
+    if {$over} {
+        fail [format "%d clock pins over %.0f ps of slew, worst %.0f ps at %s" $over [expr {$slew_limit * 1e3}] \
+            [expr {$worst * 1e3}] $worst_name]
+    }
+}
+
+# Loads of every clock buffer, inverter and delay cell.
+set crowded {}
+set most 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match -nocase {sg13g2_[bdi][ulin]*} [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        set most [expr {max($most, $loads)}]
+        if {$loads > $fanout_limit} {
+            lappend crowded "[$inst getName] $loads"
+        }
+    }
+}
+puts [format "target clock buffer loads at most %d: largest %d, %d over %s" $fanout_limit $most [llength $crowded] \
+    [expr {[llength $crowded] ? "MISSED" : "met"}]]
+if {[llength $crowded]} {
+    fail "[llength $crowded] clock buffers drive more than $fanout_limit loads, first [lindex $crowded 0]"
+}
+
+# ----------------------------------------------------------------------------
 # verdict
 # ----------------------------------------------------------------------------
 set text "$corner [join $figures { }] (clock:min/max/mean/skew ns)"

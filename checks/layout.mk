@@ -94,10 +94,12 @@ utilisation:
 	$(call layout_check,utilisation,$(LAYOUT_CHECK_OUT)/utilisation.log, \
 	    LAYOUT_ODB=$(LAYOUT_ODB) $(OPENROAD_RUN) checks/utilisation.tcl)
 
-# Both corners run, and either one failing fails the target.
+# Three corners run, and any one failing fails the target: the group
+# targets at slow, clock-pin slew at typical, hold-side figures at fast.
 clock-tree:
 	@status=0; \
 	$(LAYOUT_MAKE) clock-tree-corner CLOCK_CORNER=slow CLOCK_SPEF=$(SPEF_SLOW) || status=1; \
+	$(LAYOUT_MAKE) clock-tree-corner CLOCK_CORNER=typ CLOCK_SPEF=$(SPEF_TYP) || status=1; \
 	$(LAYOUT_MAKE) clock-tree-corner CLOCK_CORNER=fast CLOCK_SPEF=$(SPEF_FAST) || status=1; \
 	exit $$status
 
@@ -161,6 +163,11 @@ clock-tree-bad:
 	    CLOCK_SDC=$(FUNC_SDC) CHECK_EDIT=tests/cases/layout/clock_cut.tcl \
 	    CHECK_OUT=$(LAYOUT_BAD)/clock_tree $(OPENROAD_RUN) checks/clock_tree.tcl, \
 	    have no clock.*u_core/u_seq [0-9])
+	$(call layout_bad,clock_tree,$(LAYOUT_BAD)/clock_tree_late.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(SPEF_SLOW) CLOCK_CORNER=slow \
+	    CLOCK_SDC=$(FUNC_SDC) CHECK_EDIT=tests/cases/layout/group_late.tcl \
+	    CHECK_OUT=$(LAYOUT_BAD)/clock_tree_late $(OPENROAD_RUN) checks/clock_tree.tcl, \
+	    clk group means spread over)
 
 pad-sides-bad:
 	$(call layout_bad,pad_sides,$(LAYOUT_BAD)/pad_sides.log, \

@@ -67,6 +67,48 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# long upper nets
+# ----------------------------------------------------------------------------
+# An upper tree buffer whose net spans more than 200 um drives the wire to
+# the next level at the full rate of every sink below it; as sg13g2_buf_8
+# it took up to 0.34 ns a hop on the decision unit's way to its far
+# registers (trial t11). Such buffers, about 250, become sg13g2_buf_16.
+# With those over 300 um upsized (112), the core clock's mean insertion
+# came to 3.24 ns at the tree stage, with those over 200 um (252) to
+# 3.21 ns and the group means within 0.08 ns, for 3% more clock power
+# (trials t14, t15; without, 3.44 ns in trial t12).
+set strong [[ord::get_db] findMaster sg13g2_buf_16]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+        continue
+    }
+    set x [$inst findITerm X]
+    if {$x eq "NULL" || [$x getNet] eq "NULL" || [[$x getNet] getSigType] ne "CLOCK"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    set upper 0
+    foreach iterm [[$x getNet] getITerms] {
+        lassign [[$iterm getInst] getLocation] px py
+        lappend xs $px
+        lappend ys $py
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set upper 1
+        }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$upper && $span > 200} {
+        $inst swapMaster $strong
+        incr upsized
+    }
+}
+puts "Clock: $upsized upper buffers on nets over 300 um made sg13g2_buf_16"
+
+source [file join [file dirname [info script]] clock_branch.tcl]
+
+# ----------------------------------------------------------------------------
 # sinks by root
 # ----------------------------------------------------------------------------
 # Every unit's tree hangs below its root gate beside the clock pad, while
@@ -336,48 +378,119 @@ proc cell_step {pin cell} {
 }
 
 set inserted 0
-set coarse_step ""
-set fine_step   ""
+set balanced_pins {}
 dict for {root values} $groups {
     if {$root in {divided unknown}} {
         continue
     }
     set domain [dict get $domains $root]
     set target [dict get $targets $domain]
-    set pins   [expr {$root eq $domain ? [free_roots $block $domain] : [list "$root/CLK"]}]
-    foreach pin $pins {
-        set before [cone_latency $pin]
-        if {![llength $before]} {
-            continue
-        }
-        set deficit [expr {$target - [mean $before]}]
-        if {$coarse_step eq "" && $deficit > 0.7} {
-            set coarse_step [cell_step $pin $coarse_cell]
-            set deficit [expr {$deficit - $coarse_step}]
-            incr inserted
-            puts [format "Clock: %s takes %.3f ns" $coarse_cell $coarse_step]
-        }
-        set coarse [expr {$coarse_step eq "" ? 0 : int(floor($deficit / $coarse_step + 0.25))}]
-        if {$coarse > 0} {
-            add_delay [list $pin] $coarse $coarse_cell
-            set deficit [expr {$deficit - $coarse * $coarse_step}]
-        }
-        if {$fine_step eq "" && $deficit > 0.15} {
-            set fine_step [cell_step $pin $fine_cell]
-            set deficit [expr {$deficit - $fine_step}]
-            incr inserted
-            puts [format "Clock: %s takes %.3f ns" $fine_cell $fine_step]
-        }
-        set fine [expr {$fine_step eq "" ? 0 : int(round($deficit / $fine_step))}]
-        if {$fine > 0} {
-            add_delay [list $pin] $fine $fine_cell
-        }
-        incr inserted [expr {max(0, $coarse) + max(0, $fine)}]
-        puts [format "Clock: %s from %.3f ns toward %.3f ns, %d delay cells and %d buffers" \
-            $pin [mean $before] $target [expr {max(0, $coarse)}] [expr {max(0, $fine)}]]
+    foreach pin [expr {$root eq $domain ? [free_roots $block $domain] : [list "$root/CLK"]}] {
+        lappend balanced_pins [list $pin $target]
     }
 }
+
+# Each step is measured before any count is placed, on the first root whose
+# shortfall holds it, with the parasitics up to date on both sides (trial
+# t13: a buffer measured behind two unestimated delay cells read 0.000 ns).
+set coarse_step ""
+set fine_step   ""
+foreach {cell low} [list $coarse_cell 0.7 $fine_cell 0.15] {
+    foreach entry $balanced_pins {
+        lassign $entry pin target
+        set before [cone_latency $pin]
+        if {[llength $before] && $target - [mean $before] > $low} {
+            set step [cell_step $pin $cell]
+            incr inserted
+            puts [format "Clock: %s takes %.3f ns at %s" $cell $step $pin]
+            if {$step > 0.01} {
+                if {$cell eq $coarse_cell} {
+                    set coarse_step $step
+                } else {
+                    set fine_step $step
+                }
+            }
+            break
+        }
+    }
+}
+
+foreach entry $balanced_pins {
+    lassign $entry pin target
+    set before [cone_latency $pin]
+    if {![llength $before]} {
+        continue
+    }
+    set deficit [expr {$target - [mean $before]}]
+    # delay cells up to the target and no further than half a tolerance
+    # past it (trial t12: rounding a 0.46 ns shortfall to one 0.60 ns cell
+    # put the engine group 0.17 ns past the target)
+    set coarse [expr {$coarse_step eq "" ? 0 : max(0, int(floor(($deficit + 0.04) / $coarse_step)))}]
+    if {$coarse > 0} {
+        add_delay [list $pin] $coarse $coarse_cell
+        set deficit [expr {$deficit - $coarse * $coarse_step}]
+    }
+    set fine [expr {$fine_step eq "" ? 0 : max(0, int(round($deficit / $fine_step)))}]
+    if {$fine > 0} {
+        add_delay [list $pin] $fine $fine_cell
+    }
+    incr inserted [expr {$coarse + $fine}]
+    puts [format "Clock: %s from %.3f ns toward %.3f ns, %d delay cells and %d buffers" \
+        $pin [mean $before] $target $coarse $fine]
+}
 estimate_parasitics -placement
+
+# The steps were measured once, and a cell's delay depends on what it
+# drives, so each root is measured again: a buffer more where it is still
+# short by more than 0.08 ns, the last buffer off where it passed the
+# target by more.
+proc balance_remove {pin cell_name} {
+    set block [ord::get_db_block]
+    set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+    set net [$iterm getNet]
+    if {![string match clock_balance_net_* [$net getName]]} {
+        return 0
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+            set cell [$driver getInst]
+            if {[[$cell getMaster] getName] ne $cell_name} {
+                return 0
+            }
+            set input [[$cell findITerm A] getNet]
+            $iterm disconnect
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+            $iterm connect $input
+            return 1
+        }
+    }
+    return 0
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set edits 0
+    foreach entry $balanced_pins {
+        lassign $entry pin target
+        set values [cone_latency $pin]
+        if {![llength $values]} {
+            continue
+        }
+        set mean [mean $values]
+        if {$target - $mean > 0.08} {
+            add_delay [list $pin] 1 [expr {$target - $mean > 0.55 ? $coarse_cell : $fine_cell}]
+            incr inserted
+            incr edits
+        } elseif {$mean - $target > 0.08 && [balance_remove $pin $fine_cell]} {
+            incr inserted -1
+            incr edits
+        }
+    }
+    estimate_parasitics -placement
+    puts "Clock: group balance pass $pass, $edits cells added or taken out"
+    if {$edits == 0} {
+        break
+    }
+}
 
 # ----------------------------------------------------------------------------
 # divider

@@ -5,6 +5,11 @@
 # ----------------------------------------------------------------------------
 # clock tree
 # ----------------------------------------------------------------------------
+# Buffers: sg13g2_buf_8 on trunks and branches and sg13g2_buf_4 at the
+# leaves; without a list the builder took sg13g2_buf_16 for every one of
+# 2,487 buffers, 93.5% of the clock power (r019, make clock-power). No dummy
+# loads: they took 0.59 mW and balanced nothing that the branch balance of
+# clock_branch.tcl does not.
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8
 # sinks at most, and the trunks from the root gates to their units are
 # buffered every 150 um. The hook balances the root-gate trees against the
@@ -12,7 +17,9 @@
 # The tree's nets keep the default rule: with double spacing the router
 # took the rule off one group of clock nets after another round the macro
 # column, each after thirty iterations (r004).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+export CTS_ARGS = -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+                  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
+                  -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                   -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
                   -distance_between_buffers 150
 export SKIP_CTS_REPAIR_TIMING = 1
