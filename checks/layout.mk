@@ -157,6 +157,9 @@ utilisation-bad:
 	    $(OPENROAD_RUN) checks/utilisation.tcl, \
 	    points off)
 
+# The late group's delay cells are not in the SPEF, whose annotation guard
+# would stop the check before the group targets, so that case is timed on
+# placement parasitics.
 clock-tree-bad:
 	$(call layout_bad,clock_tree,$(LAYOUT_BAD)/clock_tree.log, \
 	    LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(SPEF_SLOW) CLOCK_CORNER=slow \
@@ -164,7 +167,7 @@ clock-tree-bad:
 	    CHECK_OUT=$(LAYOUT_BAD)/clock_tree $(OPENROAD_RUN) checks/clock_tree.tcl, \
 	    have no clock.*u_core/u_seq [0-9])
 	$(call layout_bad,clock_tree,$(LAYOUT_BAD)/clock_tree_late.log, \
-	    LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(SPEF_SLOW) CLOCK_CORNER=slow \
+	    LAYOUT_ODB=$(LAYOUT_ODB) CLOCK_CORNER=slow \
 	    CLOCK_SDC=$(FUNC_SDC) CHECK_EDIT=tests/cases/layout/group_late.tcl \
 	    CHECK_OUT=$(LAYOUT_BAD)/clock_tree_late $(OPENROAD_RUN) checks/clock_tree.tcl, \
 	    clk group means spread over)

@@ -345,10 +345,12 @@ and the test or run that covers it.
 Clock tree plan
 ===============
 
-The tree plan of the next release (specification section 8.4.1) was
-reviewed in the same way, against the requirements and the tree trials'
-record. The findings are listed below. None is covered by a run yet, since
-the plan is not built; the last column names the run that must cover it.
+The tree plan (specification section 8.4.1) was reviewed in the same way,
+against the requirements and the tree trials' record, before it was built;
+TR-1 to TR-7 are that review's findings. TR-8 and TR-9 were found on run
+r020, the first build of the plan from start to end. The last column names
+the run that covers each; a routed release run has not yet covered any of
+them.
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +427,28 @@ the plan is not built; the last column names the run that must cover it.
      - The record gives the slow figure against the typical limit, and
        its breakdown comes from ``make power``'s activity on r019.
      - run record "Clock network power and tree trials"
+   * - TR-8
+     - The branch and group balance read arrivals on placement
+       parasitics, which take a Steiner tree over the macros. The clock
+       nets of the working-store and BIST trees route round the macro
+       column at 2 to 2.5 times their bounding box, so the tree met every
+       group target at the tree stage of run r020 and missed five once
+       routed (groups' means over 0.43 ns, working-store and BIST skew
+       0.76 and 0.83 ns).
+     - high
+     - The balance reads arrivals on a global route of the whole design,
+       rerouted incrementally after each pass (a global route of r020's
+       tree-stage database read its routed means within 0.06 ns).
+     - run record "r020 the clock tree of specification 8.4 built end to
+       end", trial t19 routed and extracted
+   * - TR-9
+     - The detailed router's antenna repair puts diodes on clock nets; on
+       r020 five stand on the core clock's trunk below the pad, which then
+       has 10 loads against the kit's fanout limit of 8.
+     - medium
+     - Open: the tree leaves room on long trunk nets, or their antennas
+       are repaired by layer changes rather than diodes.
+     - ``make clock-tree`` buffer loads on the routed database
 
 Surviving mutants
 =================

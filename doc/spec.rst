@@ -914,8 +914,10 @@ slow corner (run r009). The enable cone of each root gate, with the
 sequencer registers that feed only it, stands beside the gate, so the
 enables settle well ahead of the clock edge at the gate.
 
-The tree is built by the flow's tree builder under each gate, with the
-rules below.
+The tree is built by the flow's tree builder under each gate, and then
+cloned, sized and balanced by the flow's own steps, with the rules below
+(release 1.1; the tree of release 1.0.1 is described at the end of this
+section).
 
 .. list-table::
    :header-rows: 1
@@ -923,27 +925,62 @@ rules below.
 
    * - Item
      - Rule
+   * - buffers
+     - ``sg13g2_buf_8`` on trunks and branches and ``sg13g2_buf_4`` for the
+       leaf clusters, given to the tree builder as its list; no dummy
+       loads. An upper buffer whose net spans more than 200 um (about 250
+       of them) becomes an ``sg13g2_buf_16``, so that the long hops to the
+       far sinks of the large groups do not set the insertion
    * - leaf clusters
      - 8 sinks at most within 60 um, the kit's fanout limit of 8
-   * - buffers
+   * - buffers on spans
      - every 150 um on trunks; a buffer left with more than 8 loads, or a
        leaf net whose sinks spread over more than 150 um, is cloned so that
        each copy drives a share of the loads from its centre, in rounds
-       until a round makes no copy; the tree builder's dummy loads count
-       for fanout and not for span, and only a buffer below a net makes it
-       an upper level (a clock inverter or gate is a sink of its leaf)
+       until a round makes no copy; only a buffer below a net makes it an
+       upper level (a clock inverter or gate is a sink of its leaf)
    * - root gates
      - each drives its tree through a ``sg13g2_buf_16`` beside it
-   * - balance
-     - each group's mean insertion is raised to the largest group mean of
-       its clock by delay cells and buffers at the group's root, so that
-       paths between groups see the skew of their leaves alone
+   * - branch balance
+     - below each root gate, below the ``clk`` pad's free tree and below
+       the ring, sample and divided clocks' muxes, every branch is raised
+       toward the latest branch mean of its root, to within 0.08 ns either
+       side: a second-level gate at its clock pin, a subtree without a
+       gate at its top buffer, a register on a gated net at its own pin,
+       and below a mux whose tree holds no gate, each leaf buffer. Delay
+       cells take the bulk and ``sg13g2_buf_2`` the rest, by steps
+       measured once on the tree; later passes add a buffer where a branch
+       is still short by more than 0.08 ns. The balance stops at the test
+       clock muxes, whose outputs start the sample, ring and divided
+       clocks' own trees. Arrivals are read on placement parasitics,
+       which miss the detours of the clock nets round the macro column:
+       balanced on them, the routed groups drifted apart by 0.43 ns (run
+       r020). The flow's setting ``CLOCK_BALANCE_ON = global_route``
+       reads them on a global route of the whole design instead and only
+       adds cells; it meets the means but raises the insertion to
+       3.93 ns (trial t19), so it is not the default yet
+   * - group balance
+     - each group's mean insertion is then raised at its root to the
+       largest group mean of its clock by delay cells and ``sg13g2_buf_8``,
+       no further than 0.04 ns past it, with correcting passes as above;
+       a root of the free tree whose cone holds a root gate, the divider
+       or a clock mux's test input is split further, so that none of them
+       is delayed with the free registers (run r020: the ring clock mux's
+       test input behind the free tree's delay cells put the ring's
+       registers 1.93 ns late in ``shift`` mode)
+   * - macro clock pins
+     - left out of both balances. Each macro keeps a lead over its group's
+       registers, since its inputs need about 1 ns of hold at the slow
+       corner (review row TR-1); ``make clock-tree`` reports the lead
+   * - forwarded clock
+     - ``sym_clk_q`` is left out of the balance (review row TR-2)
    * - clock-pin slew
-     - at most 150 ps at the typical corner, also measured at the slow one
+     - at most 150 ps at the typical corner, also reported at the slow one
        (``make clock-tree``)
 
 The groups and their targets are listed below. The targets are for
-insertion from the pad at the slow corner with extracted wires.
+insertion from the pad at the slow corner with sign-off's extraction; skew
+and means count registers, not macros.
 
 .. list-table::
    :header-rows: 1
@@ -954,38 +991,48 @@ insertion from the pad at the slow corner with extracted wires.
    * - unit trees under the eight ``clk`` root gates
      - group means within 0.3 ns of each other, skew within a group
        0.5 ns at most
+   * - core clock
+     - mean insertion over all its registers below 3.27 ns (release
+       1.0.1's figure)
    * - free ``clk`` registers (crossing receivers, ring core side,
        sequencer state)
-     - balanced to the root-gate groups' mean
+     - each within 0.5 ns of the root-gate groups' mean, except the two
+       below
    * - macro clock pins
      - sinks of their unit's tree (working store under the port block's
        gate, frame-buffer read ports under the sample read gate, taps under
-       the decision gate), balanced with the registers at their pins
+       the decision gate), ahead of their registers by the lead above
    * - BIST collars
      - under the BIST gate, beside their macros; in ``mbist`` mode the
        macros' BIST clock pins are sinks of the same tree
    * - divider and ``sym_clk_div``
      - the divider is a free ``clk`` sink, delayed cell by cell to 0.8 ns
-       short of the core clock's target, since in ``shift`` mode it is a
-       port register that sign-off holds within 1.2 ns of the other port
-       registers; the 22 sym bus registers form a group of their own below
-       the divider's clock mux, and the forwarded clock's register and its
-       output are timed against them at the pin (section 12); an output
-       register that arrives more than 0.3 ns ahead of the others of its
-       clock is given delay cells at its clock pin in the routed ECO's last
-       round, on extracted wires, until it is within 0.15 ns of their mean
+       short of the latest group (within 0.25 ns), since in ``shift`` mode
+       it is a port register that sign-off holds within 1.2 ns of the
+       other port registers; the 22 symbol bus registers form the divided
+       clock's own tree below its mux, whose leaves are balanced, so that
+       its 20 port registers arrive within 0.5 ns of each other by the
+       tree alone. The routed ECO's last round still gives delay cells to
+       an output register that arrives more than 0.3 ns ahead of the others
+       of its clock; the run record counts any it adds
+   * - ``sym_clk_q``
+     - keeps its latency; reported, no target
    * - ``smp_clk`` and ``ring_clk``
      - trees of their own from their pads, the sample write gate beside
-       the sample clock's entry; in ``shift`` mode ``clk`` reaches them
-       through the test clock muxes
+       the sample clock's entry, balanced from their test clock muxes; in
+       ``shift`` mode ``clk`` reaches them through those muxes
    * - scan chains
      - stitched after global placement; each chain visits the clock-gate
        groups nearest first and takes a short path through each group, so
        that a shift step seldom crosses between the trees of two gates
        (run record "Scan order by placement and clock group")
+   * - every clock buffer
+     - 8 loads at most
 
 ``make clock-tree`` reports insertion, skew and clock-pin slew for each
-group at the slow and fast corners.
+group at the slow, typical and fast corners, and fails where a target
+above is missed: the group targets at the slow corner, slew at the typical
+one, and buffer loads at each.
 
 As built in release 1.0.1 (run r019, the database of r018; slow corner,
 sign-off's extraction), the core clock's
@@ -1002,77 +1049,41 @@ branch of their own 0.65 ns early, took two delay cells each in the ECO's
 last round. Setup and hold are met with this tree in every mode at every
 corner after the routed ECO.
 
-8.4.1 Tree plan of the next release
------------------------------------
+8.4.1 How the tree of release 1.1 was reached
+---------------------------------------------
 
-The tree above takes 12.80 mW of the 35.08 mW of standard-cell power at
-full load and misses the group targets, for two reasons found on its
-database (run record "Clock network power and tree trials"). Every tree
-buffer is an ``sg13g2_buf_16``, whose internal power is about two thirds
-of the clock power. Below each root gate the directly clocked registers
-and the macros arrive 0.4 to 0.8 ns ahead of the gated ones, whose own
-trees differ in depth. The next release builds the tree by the rules
-below. None of them is in the flow of release 1.0.1.
+The tree of release 1.0.1 takes 12.80 mW of the 35.08 mW of standard-cell
+power at full load and misses the group targets, for two reasons found on
+its database (run record "Clock network power and tree trials"). Every
+tree buffer is an ``sg13g2_buf_16``, whose internal power is about two
+thirds of the clock power. Below each root gate the directly clocked
+registers and the macros arrive 0.4 to 0.8 ns ahead of the gated ones,
+whose own trees differ in depth.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+A plan for the next tree (smaller buffers, no dummy loads, each branch
+delayed at its top toward the latest branch of its root) was reviewed
+before it was built, and the review found seven faults (review rows TR-1
+to TR-7), two of which would have failed sign-off: raising the macros'
+clock pins takes their input hold, and raising ``sym_clk_q`` takes the
+0.18 ns of ``shift``-mode setup at its output. The rules above take them
+in. Delaying the early branches alone raised the core clock's mean
+insertion to the latest branch (3.56 to 3.59 ns at the tree stage in trials
+t10 and t11, and 3.44 ns with the flow's wire model in t12), so the late
+branches were made faster first: the upper buffers on long nets became
+``sg13g2_buf_16``, which took the decision group's mean from 3.70 to
+3.44 ns before any balance (trial t13) and the core clock's mean to 3.21 ns
+once balanced (trial t15). Cloning a gate into halves, the plan's other
+way to take a level off, was not needed and was not built.
 
-   * - Item
-     - Rule
-   * - buffers
-     - ``sg13g2_buf_8`` on trunks and branches, ``sg13g2_buf_4`` for the
-       leaf clusters, ``sg13g2_buf_16`` only as the root drive beside each
-       root gate; no dummy loads
-   * - leaf clusters, spans
-     - as above: 8 sinks within 60 um, buffers every 150 um
-   * - branch balance
-     - below each root gate and below the ``clk`` pad's free tree, every
-       register branch is delayed at its top toward the latest branch mean
-       of its root, to within 0.08 ns either side, by the largest measured
-       step that does not pass the target: a second-level gate at its
-       clock pin, a subtree without a gate at its top buffer, a register
-       on a gated net at its own pin. The balance stops at the test clock
-       muxes, whose outputs start the sample, ring and divided clocks' own
-       trees, which are balanced the same way from their own roots
-   * - macro clock pins
-     - left out of the branch balance. Each macro keeps a lead over its
-       port registers, since its inputs need about 1 ns of hold at the
-       slow corner, and the lead is set from the macros' hold and read
-       margins; a macro's functional and BIST clock pins share one net
-   * - forwarded clock
-     - ``sym_clk_q`` keeps its latency, since in ``shift`` mode its output
-       has 0.18 ns of setup at the slow corner (release 1.0.1)
-   * - on-chip variation
-     - every delay added on one side of a path costs 5% of itself on that
-       path; delay is added at the output group's root and at the divider
-       only as far as the ``clk`` to ``sym_clk_div`` paths allow (0.05 ns
-       of setup in release 1.0.1), or after the output stage is placed at
-       the symbol pads
-   * - group balance
-     - each group's mean is raised at its root to the latest group mean of
-       its clock, as above
-   * - output registers
-     - the divided clock's port registers are one branch group of the
-       divided clock's tree and are balanced with it, so that the routed
-       ECO adds no delay cells at their clock pins
-   * - insertion
-     - the core clock's mean insertion at the slow corner stays below
-       3.27 ns, its value in release 1.0.1. Delaying the early branches
-       alone raises it to the latest branch (3.59 ns in trial t10), so the
-       late gated branches are made faster first: their trees take larger
-       leaf buffers or fewer levels, and a gate with 65 to 128 sinks is
-       cloned into halves, which takes one buffer level off (about
-       0.1 ns)
-
-The targets are those of the table above, and at most 10.2 mW of clock
-power at full load (typical corner, ``make power``). At the tree stage the
-buffers and the branch balance gave an estimated 38% less clock power and
-group skew of 0.16 to 0.59 ns (trial t10); the free registers, the group
-means' spread and the insertion are not yet within their targets. A
-review of this plan found seven faults (review rows TR-1 to TR-7), which
-the rules above take in; two of them, the macros' hold and the forwarded
-clock's setup in ``shift`` mode, would have failed sign-off.
+Run r020 built this tree from start to end (run record "r020 the clock
+tree of specification 8.4 built end to end"). It took the clock network
+from 12.80 to 8.77 mW at full load and from 2.93 to 2.36 mW at idle, and
+met every group target at the tree stage, but once routed the
+working-store, BIST and decision groups' skew (0.81, 0.80 and 0.57 ns),
+the means' spread (0.44 ns) and the core clock's insertion (3.61 ns)
+missed: the first two groups' nets route round the macros between their
+channels at 2 to 2.5 times their bounding box. Those targets are open;
+the next step is a tree whose leaves stay inside one channel.
 
 9 Modes and test
 ================

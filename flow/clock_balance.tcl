@@ -104,432 +104,58 @@ foreach inst [$block getInsts] {
         incr upsized
     }
 }
-puts "Clock: $upsized upper buffers on nets over 300 um made sg13g2_buf_16"
-
-source [file join [file dirname [info script]] clock_branch.tcl]
-
-# ----------------------------------------------------------------------------
-# sinks by root
-# ----------------------------------------------------------------------------
-# Every unit's tree hangs below its root gate beside the clock pad, while
-# the free registers of the domain hang on the pad's own tree, whose
-# latency is far shorter. Each register is traced up to its root gate, or
-# to the pad when it has none.
-estimate_parasitics -placement
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-# A register's root is its root gate, the divider for the divided clock,
-# or else its clock pad.
-proc root_of {net} {
-    global root_cache
-    set path {}
-    set root unknown
-    while {$net ne "NULL"} {
-        if {[info exists root_cache($net)]} {
-            set root $root_cache($net)
-            break
-        }
-        lappend path $net
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            break
-        }
-        set inst [$driver getInst]
-        if {[string match u_core/u_clkrst/u_gate_*/u_gate [$inst getName]]} {
-            set root [$inst getName]
-            break
-        }
-        if {[[$inst getMaster] isPad]} {
-            set root [$inst getName]
-            break
-        }
-        if {[$inst findITerm Q] ne "NULL"} {
-            set root divided
-            break
-        }
-        set next "NULL"
-        foreach pin {CLK A A0} {
-            set iterm [$inst findITerm $pin]
-            if {$iterm ne "NULL"} {
-                set next [$iterm getNet]
-                break
-            }
-        }
-        set net $next
-    }
-    foreach step $path {
-        set root_cache($step) $root
-    }
-    return $root
-}
-
-# A root gate belongs to the domain of the pad that clocks it.
-proc domain_of {block root} {
-    if {[string match u_pad_* $root]} {
-        return $root
-    }
-    return [root_of [[[$block findInst $root] findITerm CLK] getNet]]
-}
-
-proc group_latencies {block} {
-    global root_cache
-    array unset root_cache
-    set groups [dict create]
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$inst findITerm Q] eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
-            continue
-        }
-        set clock_net [[$inst findITerm CLK] getNet]
-        if {$clock_net eq "NULL"} {
-            continue
-        }
-        set root [root_of $clock_net]
-        set pin [get_pins -quiet "[$inst getName]/CLK"]
-        if {$pin eq ""} {
-            continue
-        }
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival > 1e10} {
-            continue
-        }
-        dict lappend groups $root $arrival
-    }
-    return $groups
-}
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
+puts "Clock: $upsized upper buffers on nets over 200 um made sg13g2_buf_16"
 
 # ----------------------------------------------------------------------------
 # balance
 # ----------------------------------------------------------------------------
-# The late arrival at the slow corner is made alike for every group of a
-# domain, by delay cells ahead of each root gate's clock pin and ahead of
-# each root of the free tree. The divided clock's divider stays where it is,
-# since its tree already brings the symbol registers near the gated units.
-set coarse_cell   sg13g2_dlygate4sd3_1
-set fine_cell     sg13g2_buf_8
-set ::balance_index 0
-
-set groups [group_latencies $block]
-dict for {root values} $groups {
-    puts [format "Clock: %-36s %5d registers, mean latency %.3f ns" $root [llength $values] [mean $values]]
-}
-set targets [dict create]
-set domains [dict create]
-dict for {root values} $groups {
-    if {$root in {divided unknown}} {
-        continue
+# The branches and then the groups are balanced (clock_branch.tcl,
+# clock_group.tcl) on the parasitics that CLOCK_BALANCE_ON names (cts.mk).
+#
+# placement: placement parasitics, with cells taken out again where a
+# branch overshoots. On run r020 this met every group target at the tree
+# stage and missed five once routed, since the clock nets round the macro
+# column route 2 to 2.5 times their bounding box, which a Steiner tree
+# over the macros cannot see (run record "r020 the clock tree of
+# specification 8.4 built end to end").
+#
+# global_route: a global route of the whole design, rerouted incrementally
+# after each pass. A global route of r020's tree-stage database read its
+# routed group means within 0.06 ns and the core clock's mean insertion
+# within 0.03 ns. The tree is unbalanced until here, so cells are only
+# added: the global router holds every net, and taking a cell out while it
+# does stops the session. Every group is then raised to the working-store
+# group, whose routed nets are the longest (trial t19: core clock mean
+# 3.86 ns on global routes, against 3.61 ns routed for r020), which the
+# shift mode's output paths cannot afford yet. The routing stage routes
+# again from scratch.
+set balance_on [expr {[info exists ::env(CLOCK_BALANCE_ON)] ? $::env(CLOCK_BALANCE_ON) : "placement"}]
+if {$balance_on eq "global_route"} {
+    # the copies, moved leaf buffers and sized buffers are legalised first,
+    # or the router finds no access to their pins (DRT-0073)
+    detailed_placement
+    source [file join [file dirname [info script]] grt_layers.tcl]
+    pin_access
+    global_route -congestion_iterations 30 -allow_congestion
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    proc clock_estimate {} {
+        global_route -end_incremental -allow_congestion -congestion_iterations 5
+        estimate_parasitics -global_routing
+        global_route -start_incremental
     }
-    set domain [domain_of $block $root]
-    dict set domains $root $domain
-    if {![dict exists $targets $domain] || [mean $values] > [dict get $targets $domain]} {
-        dict set targets $domain [mean $values]
-    }
-}
-
-# A pad's free tree starts at the loads of the pad's net whose cones hold
-# no root gate, after the test clock mux where there is one.
-proc free_roots {block pad} {
-    set pad_net [[[$block findInst $pad] findITerm p2c] getNet]
-    set pending [list $pad_net]
-    set roots {}
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[string match u_core/u_clkrst/u_gate_*/u_gate [$inst getName]]
-                || [string match u_core/u_clkrst/divider* [$inst getName]]} {
-                continue
-            }
-            set out [passing_output $inst]
-            if {$out ne "" && [cone_has_root_gate [$out getNet]]} {
-                lappend pending [$out getNet]
-                continue
-            }
-            lappend roots "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    return $roots
-}
-
-# Buffers, inverters and muxes pass the clock on. Registers and gates end
-# a tree's branch.
-proc passing_output {inst} {
-    if {[$inst findITerm Q] ne "NULL" || [$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]} {
-        return ""
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-# A cone that holds a root gate, or the divider of the divided clock, is
-# split further, so that neither is delayed with the free registers.
-proc cone_has_root_gate {net} {
-    set pending [list $net]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[string match u_core/u_clkrst/u_gate_*/u_gate [$inst getName]]
-                || [string match u_core/u_clkrst/divider* [$inst getName]]} {
-                return 1
-            }
-            set out [passing_output $inst]
-            if {$out ne ""} {
-                lappend pending [$out getNet]
-            }
-        }
-    }
-    return 0
-}
-
-# The mean latency of the registers below one pin.
-proc cone_latency {pin} {
-    set block [ord::get_db_block]
-    set inst  [$block findInst [file dirname $pin]]
-    set start [$inst findITerm [file tail $pin]]
-    set pending [list $start]
-    set values {}
-    while {[llength $pending]} {
-        set iterm [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set inst [$iterm getInst]
-        if {[$inst findITerm Q] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-            set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-            if {$arrival ne "" && $arrival < 1e10} {
-                lappend values $arrival
-            }
-            continue
-        }
-        set out [passing_output $inst]
-        if {$out eq ""} {
-            set out [$inst findITerm GCLK]
-            if {$out eq "NULL"} {
-                continue
-            }
-        }
-        foreach load [[$out getNet] getITerms] {
-            if {[$load isInputSignal]} {
-                lappend pending $load
-            }
-        }
-    }
-    return $values
-}
-
-# Each buffer goes between a pin and its net, beside the pin's cell. The
-# database is edited directly, since the resizer's insert_buffer fails to
-# name cells in this hierarchy.
-proc add_delay {pins count cell} {
-    global balance_index
-    set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster $cell]
-    foreach pin $pins {
-        set inst  [$block findInst [file dirname $pin]]
-        set iterm [$inst findITerm [file tail $pin]]
-        lassign [$inst getLocation] x y
-        for {set step 0} {$step < $count} {incr step} {
-            incr balance_index
-            set net    [$iterm getNet]
-            set buffer [odb::dbInst_create $block $master clock_balance_$balance_index]
-            set output [odb::dbNet_create $block clock_balance_net_$balance_index]
-            $output setSigType CLOCK
-            $iterm disconnect
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $output
-            $iterm connect $output
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-        }
-    }
-}
-
-# Each root pin gets delay cells for the bulk of its shortfall and buffers
-# for the rest. A cell's delay is measured once on the first root gate, since
-# arrivals behind second-level gates are not always updated after an edit.
-proc cell_step {pin cell} {
-    set before [mean [cone_latency $pin]]
-    add_delay [list $pin] 1 $cell
-    estimate_parasitics -placement
-    return [expr {[mean [cone_latency $pin]] - $before}]
-}
-
-set inserted 0
-set balanced_pins {}
-dict for {root values} $groups {
-    if {$root in {divided unknown}} {
-        continue
-    }
-    set domain [dict get $domains $root]
-    set target [dict get $targets $domain]
-    foreach pin [expr {$root eq $domain ? [free_roots $block $domain] : [list "$root/CLK"]}] {
-        lappend balanced_pins [list $pin $target]
-    }
-}
-
-# Each step is measured before any count is placed, on the first root whose
-# shortfall holds it, with the parasitics up to date on both sides (trial
-# t13: a buffer measured behind two unestimated delay cells read 0.000 ns).
-set coarse_step ""
-set fine_step   ""
-foreach {cell low} [list $coarse_cell 0.7 $fine_cell 0.15] {
-    foreach entry $balanced_pins {
-        lassign $entry pin target
-        set before [cone_latency $pin]
-        if {[llength $before] && $target - [mean $before] > $low} {
-            set step [cell_step $pin $cell]
-            incr inserted
-            puts [format "Clock: %s takes %.3f ns at %s" $cell $step $pin]
-            if {$step > 0.01} {
-                if {$cell eq $coarse_cell} {
-                    set coarse_step $step
-                } else {
-                    set fine_step $step
-                }
-            }
-            break
-        }
-    }
-}
-
-foreach entry $balanced_pins {
-    lassign $entry pin target
-    set before [cone_latency $pin]
-    if {![llength $before]} {
-        continue
-    }
-    set deficit [expr {$target - [mean $before]}]
-    # delay cells up to the target and no further than half a tolerance
-    # past it (trial t12: rounding a 0.46 ns shortfall to one 0.60 ns cell
-    # put the engine group 0.17 ns past the target)
-    set coarse [expr {$coarse_step eq "" ? 0 : max(0, int(floor(($deficit + 0.04) / $coarse_step)))}]
-    if {$coarse > 0} {
-        add_delay [list $pin] $coarse $coarse_cell
-        set deficit [expr {$deficit - $coarse * $coarse_step}]
-    }
-    set fine [expr {$fine_step eq "" ? 0 : max(0, int(round($deficit / $fine_step)))}]
-    if {$fine > 0} {
-        add_delay [list $pin] $fine $fine_cell
-    }
-    incr inserted [expr {$coarse + $fine}]
-    puts [format "Clock: %s from %.3f ns toward %.3f ns, %d delay cells and %d buffers" \
-        $pin [mean $before] $target $coarse $fine]
-}
-estimate_parasitics -placement
-
-# The steps were measured once, and a cell's delay depends on what it
-# drives, so each root is measured again: a buffer more where it is still
-# short by more than 0.08 ns, the last buffer off where it passed the
-# target by more.
-proc balance_remove {pin cell_name} {
-    set block [ord::get_db_block]
-    set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
-    set net [$iterm getNet]
-    if {![string match clock_balance_net_* [$net getName]]} {
-        return 0
-    }
-    foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-            set cell [$driver getInst]
-            if {[[$cell getMaster] getName] ne $cell_name} {
-                return 0
-            }
-            set input [[$cell findITerm A] getNet]
-            $iterm disconnect
-            odb::dbInst_destroy $cell
-            odb::dbNet_destroy $net
-            $iterm connect $input
-            return 1
-        }
-    }
-    return 0
-}
-for {set pass 1} {$pass <= 3} {incr pass} {
-    set edits 0
-    foreach entry $balanced_pins {
-        lassign $entry pin target
-        set values [cone_latency $pin]
-        if {![llength $values]} {
-            continue
-        }
-        set mean [mean $values]
-        if {$target - $mean > 0.08} {
-            add_delay [list $pin] 1 [expr {$target - $mean > 0.55 ? $coarse_cell : $fine_cell}]
-            incr inserted
-            incr edits
-        } elseif {$mean - $target > 0.08 && [balance_remove $pin $fine_cell]} {
-            incr inserted -1
-            incr edits
-        }
-    }
-    estimate_parasitics -placement
-    puts "Clock: group balance pass $pass, $edits cells added or taken out"
-    if {$edits == 0} {
-        break
-    }
-}
-
-# ----------------------------------------------------------------------------
-# divider
-# ----------------------------------------------------------------------------
-# In shift mode the divider's register is on a port path, and sign-off holds
-# every port register within 1.2 ns of their mean arrival. At the tree's
-# first free branch it came 1.74 ns early (r013). Delayed by a step measured
-# on a root gate, it took 2 buffers for 0.45 ns and gained 0.02 (r014: 1.41
-# ns early once routed), since a buffer before one flop adds far less than
-# one before a gate's tree. It is now delayed cell by cell, each measured
-# where it stands, to 0.8 ns short of the core clock's target, which leaves
-# 0.4 ns of the limit to the step from estimates to extraction. The symbol
-# registers below it follow, which their output setup margin at the slow
-# corner allows (r014: 2.2 ns).
-set divider [lindex [lmap inst [$block getInsts] {
-    expr {[string match u_core/u_clkrst/divider* [$inst getName]] ? $inst : [continue]}
-}] 0]
-if {$divider ne "" && [dict exists $targets u_pad_clk]} {
-    set pin_name "[$divider getName]/CLK"
-    set target [expr {[dict get $targets u_pad_clk] - 0.8}]
-    set start  [get_property [get_pins $pin_name] arrival_max_rise]
-    set arrival $start
-    set cells 0
-    while {$cells < 12 && $target - $arrival > 0.05} {
-        add_delay [list $pin_name] 1 [expr {$target - $arrival > 0.5 ? $coarse_cell : $fine_cell}]
+    set ::clock_add_only 1
+} elseif {$balance_on eq "placement"} {
+    proc clock_estimate {} {
         estimate_parasitics -placement
-        incr cells
-        set last $arrival
-        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-        if {$arrival <= $last} {
-            puts "Clock: divider arrival did not move with a delay cell"
-            break
-        }
     }
-    puts [format "Clock: divider from %.3f ns to %.3f ns toward %.3f ns, %d cells" \
-        $start $arrival $target $cells]
+    set ::clock_add_only 0
+} else {
+    utl::error FLW 961 "CLOCK_BALANCE_ON is $balance_on, not placement or global_route"
 }
-
-dict for {root values} [group_latencies $block] {
-    puts [format "Clock: %-36s balanced mean latency %.3f ns" $root [mean $values]]
+source [file join [file dirname [info script]] clock_branch.tcl]
+source [file join [file dirname [info script]] clock_group.tcl]
+if {$balance_on eq "global_route"} {
+    global_route -end_incremental -allow_congestion -congestion_iterations 5
 }
-puts "Clock: $inserted balance buffers inserted"

@@ -155,6 +155,10 @@ proc branch_delay {iterm cell} {
     set inst   [$iterm getInst]
     lassign [$inst getLocation] x y
     incr branch_index
+    # a name taken by an earlier stage is skipped
+    while {[$block findInst clock_branch_$branch_index] ne "NULL" || [$block findNet clock_branch_net_$branch_index] ne "NULL"} {
+        incr branch_index
+    }
     set net    [$iterm getNet]
     set buffer [odb::dbInst_create $block $master clock_branch_$branch_index]
     set output [odb::dbNet_create $block clock_branch_net_$branch_index]
@@ -271,7 +275,7 @@ foreach gate $roots {
     }
 }
 
-estimate_parasitics -placement
+clock_estimate
 
 # Branch means of one root, and its target: the latest mean among the
 # branches that carry no added cell, so that an overshoot does not raise it.
@@ -289,6 +293,10 @@ proc branch_means {tops} {
 proc branch_target {means} {
     set free {}
     set all {}
+    # with no cell to take out, every branch is raised to the latest
+    if {$::clock_add_only} {
+        return [tcl::mathfunc::max {*}[lmap entry $means {lindex $entry 1}]]
+    }
     foreach entry $means {
         lassign $entry top mean
         lappend all $mean
@@ -303,7 +311,7 @@ proc branch_target {means} {
 # the parasitics estimated again.
 proc branch_measure {top cell mean} {
     branch_delay $top $cell
-    estimate_parasitics -placement
+    clock_estimate
     set step [expr {[branch_mean [branch_arrivals $top]] - $mean}]
     puts [format "Clock: %s takes %.3f ns at %s" $cell $step "[[$top getInst] getName]/[[$top getMTerm] getName]"]
     return $step
@@ -333,6 +341,12 @@ set removed 0
 dict for {gate tops} $root_tops {
     set means  [branch_means $tops]
     set target [branch_target $means]
+    set sorted [lsort -real -decreasing -index 1 $means]
+    set latest [lmap entry [lrange $sorted 0 2] {
+        format "%s %.3f (%d)" "[[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]" [lindex $entry 1] [lindex $entry 2]
+    }]
+    puts [format "Clock: %-36s median branch %.3f ns, latest %s" [$gate getName] \
+        [lindex [lindex $sorted [expr {[llength $sorted] / 2}]] 1] [join $latest {, }]]
     set cells 0
     foreach entry $means {
         lassign $entry top mean
@@ -364,7 +378,7 @@ dict for {gate tops} $root_tops {
     incr added $cells
     puts [format "Clock: %-36s %3d branches, latest %.3f ns, %d delay cells" [$gate getName] [llength $means] $target $cells]
 }
-estimate_parasitics -placement
+clock_estimate
 
 # later passes: a buffer more or one cell less where a branch is still off
 for {set pass 2} {$pass <= 4} {incr pass} {
@@ -378,13 +392,13 @@ for {set pass 2} {$pass <= 4} {incr pass} {
                 branch_delay $top [expr {$target - $mean > 0.55 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
                 incr added
                 incr edits
-            } elseif {$mean - $target > $branch_tolerance && [branch_remove $top]} {
+            } elseif {!$::clock_add_only && $mean - $target > $branch_tolerance && [branch_remove $top]} {
                 incr removed
                 incr edits
             }
         }
     }
-    estimate_parasitics -placement
+    clock_estimate
     puts "Clock: branch balance pass $pass, $edits cells added or taken out"
     if {$edits == 0} {
         break

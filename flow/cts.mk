@@ -22,6 +22,9 @@ export CTS_ARGS = -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
                   -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                   -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
                   -distance_between_buffers 150
+# Parasitics that the tree's branch and group balance reads: placement or
+# global_route (flow/clock_balance.tcl gives the figures of each).
+export CLOCK_BALANCE_ON       = placement
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 

@@ -207,3 +207,23 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - not run
      - not run
      - not recorded
+   * - t12 to t21
+     - 5ce948e and later, r019's placement
+     - tree stage (t19: also routed), tree trials (run records "Clock
+       network power and tree trials" and "r020 the clock tree of
+       specification 8.4 built end to end")
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not recorded
+   * - r020
+     - 79c4271, start to end (make signoff stopped in sign-off's DRC)
+     - GDS; sign-off's timing, layout and power checks only
+     - +0.015 (sign-off, slow)
+     - 0
+     - +0.036 (sign-off)
+     - 0
+     - not run
+     - 1,087,461

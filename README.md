@@ -10,17 +10,21 @@ The chip has 12 SRAM macros and 66 pads; the design is one flat level,
 
 <img src="runs/r018_route.png" width="320" alt="Routed design of release 1.0.1 (runs r018 and r019)">
 
-**Status: signed off, release 1.0.1.** Run r019 was built by `make signoff`
-in a clean checkout of commit 5ce948e with an empty build folder, at that
-one commit from start to end, and judged by the whole sign-off run and the
-project's own checks: SIGNOFF PASS, and every project check passes. The
-release run (`signoff run signoff/leola_mud.toml --release`, from the
-project's root with the lock beside it) on the same database also gave
-SIGNOFF PASS. Setup, hold, electrical limits, clocks and port skew are met
-in every mode at every corner, DRC has no marker and LVS passes. The
-database is the one of release 1.0 (run r018): the clean rebuild repeated
-it to the last digit. Figures below come from r019 unless a row names
-another run (`runs/r019_release.rst`).
+**Status: signed off, release 1.0.1; release 1.1 (the clock tree of
+specification section 8.4) in progress, not released.** Release 1.0.1 is
+run r019, built by `make signoff` in a clean checkout of commit 5ce948e with
+an empty build folder, at that one commit from start to end, and judged by
+the whole sign-off run and the project's own checks: SIGNOFF PASS, and every
+project check passes. The release run (`signoff run
+signoff/leola_mud.toml --release`, from the project's root with the lock
+beside it) on the same database also gave SIGNOFF PASS. Setup, hold,
+electrical limits, clocks and port skew are met in every mode at every
+corner, DRC has no marker and LVS passes. The targets table below gives
+r019's figures unless a row names another run (`runs/r019_release.rst`).
+The commits after 5ce948e change the clock tree's flow and checks; `make
+signoff` at 5ce948e still rebuilds release 1.0.1, while `make signoff` at
+the newest commit builds the tree that is still being brought to its
+targets (section "Work towards release 1.1").
 
 ## Targets and results
 
@@ -55,7 +59,7 @@ The targets of the requirements are listed below against what was measured.
 | DRC (kit deck with the extra rules) | no marker | 0 markers (r014 and r015: 1, NW.b1 above the tap store) | sign-off `drc`, r019 |
 | Die area | at most 6,563,692 um2 | 6,523,702 um2 (2,447.0 x 2,666.0 um) | sign-off `goals`, r019 |
 | Flow's routed timing against sign-off's | 0.1 ns on the worst 20 endpoints | 0.000 ns in all six sessions | `make timing-compare`, r013 |
-| Clock insertion and skew by group, slow | group skew 0.5 ns (specification 8.4) | core clock mean 3.27 ns, group means 2.91 to 3.59 ns, group skew 0.32 to 1.29 ns (port block); the 0.5 ns target is not met in six of the nine groups | `make clock-tree`, r019 |
+| Clock insertion and skew by group, slow | specification 8.4: register skew 0.5 ns a group, means within 0.3 ns, core clock mean below 3.27 ns | core clock mean 3.268 ns, group means 2.96 to 3.60 ns, register skew 0.23 to 1.25 ns; `make clock-tree`, which now judges those targets, fails with seven misses | `make clock-tree` of the newest commit, r019 |
 
 ## What is closed and what is open
 
@@ -115,13 +119,11 @@ DR-28):
 
 Open:
 
-- the specification's own clock-tree targets (section 8.4: group skew
-  0.5 ns, group means within 0.3 ns) are not met in six of the nine `clk`
-  groups (`make clock-tree` reports them, and fails only where a register
-  has no clock or the tree cannot be measured); sign-off's clock checks
-  pass. The clock network takes 36.5% of the standard-cell power at full
-  load; a tree that meets section 8.4 with less power is the next release's
-  work (`runs/clock_power.rst`).
+- release 1.1, the clock tree of specification section 8.4 with a fifth
+  less clock power, is not released (section "Work towards release 1.1");
+  release 1.0.1's tree misses the section's group targets in six of the
+  nine `clk` groups, and `make clock-tree`, which now judges every target
+  of section 8.4, fails on its database with seven misses.
 
 Closed since release 1.0: the routing check's top-layer item. The locked
 limits no longer set a top layer for ports, since a padded chip's ports are
@@ -172,6 +174,63 @@ Known weaknesses, not covered:
   timing model carries no delay from `clk` to `sym_clk`
   (`doc/integration.rst` section 11).
 
+## Work towards release 1.1
+
+Release 1.1 rebuilds the clock tree to specification section 8.4 with at
+most 10.2 mW of clock power (`make power`, typical, against 12.80 mW in
+release 1.0.1). What is in the flow now, and what it gave:
+
+- The tree builder is given `sg13g2_buf_8` and `sg13g2_buf_4` (it took
+  `sg13g2_buf_16` for all 2,487 buffers when given no list) and no dummy
+  loads; upper buffers on nets over 200 um are sized to `sg13g2_buf_16`;
+  every branch below each root gate, the clock pad and the ring, sample and
+  divided clocks' muxes is balanced to its latest branch, then each group
+  to its clock's latest group (`flow/clock_balance.tcl`,
+  `flow/clock_branch.tcl`, `flow/clock_group.tcl`, commit 79c4271 and
+  the commit that carries this section).
+- `make clock-tree` judges every target of section 8.4 (group skew over
+  registers, group means, free registers, divider, core clock insertion,
+  `sym_clk_div` port registers at slow; clock-pin slew at typical; buffer
+  loads at every corner) and fails on a miss; it fails on release 1.0.1's
+  database (seven misses) and on two bad inputs (`make clock-tree-bad`).
+- Run r020 (`make signoff` in a clean clone of 79c4271; its sign-off run
+  was stopped in DRC at the end of the working session, and sign-off's
+  timing, layout and power checks were run on its database separately):
+
+| Figure | release 1.0.1 (r019) | r020 |
+|---|---|---|
+| `make power`, full load: standard cells, clock network | 35.08 mW, 12.80 mW | 31.32 mW, 8.77 mW |
+| `make power`, idle (clock), one channel of 32 codes | 3.76 mW (2.93), 11.23 mW: 10.7%, 32.0% | 3.22 mW (2.36), 9.75 mW: 10.3%, 31.1% |
+| sign-off chip power, clock group | 69.40 mW, 15.99 mW | 64.26 mW, 10.59 mW |
+| `clk` group skew over registers, slow | 0.23 to 1.25 ns | 0.09 to 0.81 ns (three groups over 0.5) |
+| group means, slow | 2.96 to 3.60 ns | 3.43 to 3.87 ns |
+| core clock mean insertion, slow | 3.268 ns | 3.613 ns |
+| setup / hold WNS, sign-off | +0.049 / +0.050 ns | +0.015 / +0.036 ns |
+| sign-off clocks | pass | fail: port skew in `shift` 1.93 ns (limit 1.2) |
+| cell area, wire length | 1,125,510 um2, 5.326 m | 1,087,461 um2, 5.310 m |
+
+  The clock power targets are met (8.77 mW; idle clock 2.36 mW); the
+  standard cells fell by 3.76 mW, 0.26 mW less than the clock saving, so
+  that target is missed. The tree met every group target at the tree
+  stage and missed five once routed: the working-store and BIST trees'
+  nets detour round the macro column at 2 to 2.5 times their bounding
+  box, which the placement parasitics that the balance read cannot see
+  (`runs/r020_tree.rst`). The port-skew failure came from the group
+  balance delaying the free-tree root that also feeds the ring clock
+  mux's test input; the balance now leaves that input out (trial t21).
+- Balancing on a global route instead (`CLOCK_BALANCE_ON = global_route`
+  in `flow/cts.mk`, trial t19, routed) meets the group means (0.15 ns)
+  and the divider but raises every group to the working-store tree: core
+  clock insertion 3.93 ns, which the `shift` mode's output paths cannot
+  afford. The flow keeps the placement balance until the trees beside the
+  macro column are rebuilt so that their leaves stay inside one channel.
+
+Open for release 1.1: group skew of the working-store, BIST and decision
+groups and the means' spread once routed; the core clock's insertion
+(3.27 ns); the tap1 macro's clock pin (175 ps at typical); antenna diodes
+on the clock trunk (10 loads, review row TR-9); a clean `make signoff` and
+the release run.
+
 ## Release 1.0.1
 
 Release 1.0.1 is the database of run r019, built by `make signoff` in a
@@ -216,6 +275,7 @@ Verilog, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make timing-compare` | the flow's routed timing against sign-off's, worst 20 endpoints a mode and corner |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC in `build/handoff` |
 | `make pinout` | `doc/pinout.rst` from the final layout |
+| `make power`, `clock-power`, `clock-tree`, `clock-tree-bad` | the own power, clock network power and clock-tree checks on the final database, the last on its bad inputs (`checks/layout.mk`) |
 
 `build/` is a work folder and is never committed; it may be a link to a
 cache folder.
