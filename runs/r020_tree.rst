@@ -21,9 +21,11 @@ release: it met the clock-power targets and kept setup and hold
 met in every mode at every corner, and it misses sign-off's port skew in
 ``shift`` mode and seven of ``make clock-tree``'s targets (sections 2 and
 5). The whole ``make signoff`` could not finish inside the working
-session: its sign-off run was stopped after the flow had written the GDS
-and after sign-off's timing, layout and power checks had been run on the
-database (below); DRC, LVS and the function checks were not run on it.
+session. Its sign-off run passed every check but the clocks check
+(function, logic, timing, layout, power, IR and LVS, 26 of 26 items) and
+was still in DRC, with the kit's extra rules, when the session ended, so
+DRC is not judged for r020. The project's own checks that ``make
+signoff`` runs after it were run separately on the database (below).
 
 At the tree stage, read by ``make clock-tree``'s own code on placement
 parasitics with the flow's wire model, every target of section 8.4 was
@@ -321,8 +323,7 @@ diodes as loads; ``make clock-tree`` counts them.
 6 Not run, and what is next
 ===========================
 
-Not run on r020: sign-off's DRC, LVS and function checks, the hand-off
-views and the release run. The routed ECO added no delay cells at the
+Not run on r020: the hand-off views and the release run, and DRC to its end. The routed ECO added no delay cells at the
 output registers' clocks (its third round found the 20 ``sym_clk_div``
 output registers within 0.3 ns of their mean).
 
