@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/floorplan.tcl flow/pad.tcl \
                    flow/macro_place.tcl flow/clock_place.tcl flow/pdn.tcl
 PLACE_INPUTS     = flow/place.mk flow/layer_rc.tcl flow/scan_stitch.tcl flow/region_release.tcl \
                    flow/place_repair.tcl flow/channel_buffers.tcl flow/detail_place.tcl
-CTS_INPUTS       = flow/cts.mk flow/clock_branch.tcl flow/clock_group.tcl flow/grt_layers.tcl flow/cts_repair.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/unchain.tcl \
+CTS_INPUTS       = flow/cts.mk flow/clock_channels.tcl flow/clock_branch.tcl flow/clock_group.tcl flow/grt_layers.tcl flow/cts_repair.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/unchain.tcl \
                    flow/mode_repair.tcl \
                    $(wildcard constraints/*.sdc)
 ROUTE_INPUTS     = flow/route.mk flow/global_route.tcl flow/grt_layers.tcl \

@@ -25,6 +25,12 @@ export CTS_ARGS = -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
 # Parasitics that the tree's branch and group balance reads: placement or
 # global_route (flow/clock_balance.tcl gives the figures of each).
 export CLOCK_BALANCE_ON       = placement
+# Clock buffers at the open end of each macro channel ahead of the tree
+# (flow/clock_channels.tcl), 0 or 1. On global routes the working-store
+# group's skew rose to 1.46 ns and the insertion to 3.91 ns (trial t25),
+# so it is off.
+export CLOCK_CHANNEL_BUFFERS  = 0
+export PRE_CTS_TCL            = $(if $(filter 1,$(CLOCK_CHANNEL_BUFFERS)),$(FLOW_DIR)/clock_channels.tcl)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 
