@@ -79,8 +79,21 @@ proc split_clock_buffers {max_fanout max_span_um} {
             if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
                 set leaf 0
             }
+            # A macro's clock pin lies on its edge. At the macro's centre,
+            # a copy for the tap1 macro was legalised on the far side of
+            # the macro and its wire routed round it (r020: 175 ps of slew
+            # at A_CLK at typical).
             set box [[$iterm getInst] getBBox]
-            lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                if {$found} {
+                    set x $pin_x
+                    set y $pin_y
+                }
+            }
+            lappend loads [list $iterm $x $y]
         }
         if {[llength $loads] < 1} {
             continue
