@@ -347,7 +347,7 @@ Clock tree plan
 
 The tree plan (specification section 8.4.1) was reviewed in the same way,
 against the requirements and the tree trials' record, before it was built;
-TR-1 to TR-7 are that review's findings. TR-8 and TR-9 were found on run
+TR-1 to TR-7 are that review's findings. TR-8 to TR-10 were found on run
 r020, the first build of the plan from start to end. The last column names
 the run that covers each; a routed release run has not yet covered any of
 them.
@@ -436,11 +436,14 @@ them.
        routed (groups' means over 0.43 ns, working-store and BIST skew
        0.76 and 0.83 ns).
      - high
-     - The balance reads arrivals on a global route of the whole design,
-       rerouted incrementally after each pass (a global route of r020's
-       tree-stage database read its routed means within 0.06 ns).
-     - run record "r020 the clock tree of specification 8.4 built end to
-       end", trial t19 routed and extracted
+     - Open after three attempts: balance on a global route of the whole
+       design (trial t19: means met, insertion 3.93 ns), channel buffers
+       ahead of the tree (trials t23 to t25: working-store skew 1.46 ns on
+       a global route), and the placement balance of the release; the
+       targets stand in ``signoff/pending`` with their best figures.
+     - run records "r020 the clock tree of specification 8.4 built end to
+       end" (t19 routed and extracted) and "Clock buffers per macro
+       channel" (t25 on a global route)
    * - TR-9
      - The detailed router's antenna repair puts diodes on clock nets; on
        r020 five stand on the core clock's trunk below the pad, which then
@@ -449,6 +452,16 @@ them.
      - Open: the tree leaves room on long trunk nets, or their antennas
        are repaired by layer changes rather than diodes.
      - ``make clock-tree`` buffer loads on the routed database
+   * - TR-10
+     - The tree's copies are placed at the centre of their loads, and a
+       macro load counted at the macro's centre. On r020 the copy that
+       drives ``u_tap1``'s clock pins was legalised north of the macro,
+       while the pins face the channel to its south, and the net routed
+       round the macro: 175 ps of slew at ``A_CLK`` at typical.
+     - medium
+     - A macro load counts at its clock pin (commit 1338c21).
+     - trial t26 at the tree stage (worst clock-pin slew 76 ps at
+       typical); ``make clock-tree`` at typical on run r022
 
 Surviving mutants
 =================

@@ -938,7 +938,9 @@ section).
        leaf net whose sinks spread over more than 150 um, is cloned so that
        each copy drives a share of the loads from its centre, in rounds
        until a round makes no copy; only a buffer below a net makes it an
-       upper level (a clock inverter or gate is a sink of its leaf)
+       upper level (a clock inverter or gate is a sink of its leaf), and a
+       macro counts at its clock pin, which lies on the edge that faces
+       its channel
    * - root gates
      - each drives its tree through a ``sg13g2_buf_16`` beside it
    * - branch balance
@@ -1082,8 +1084,19 @@ met every group target at the tree stage, but once routed the
 working-store, BIST and decision groups' skew (0.81, 0.80 and 0.57 ns),
 the means' spread (0.44 ns) and the core clock's insertion (3.61 ns)
 missed: the first two groups' nets route round the macros between their
-channels at 2 to 2.5 times their bounding box. Those targets are open;
-the next step is a tree whose leaves stay inside one channel.
+channels at 2 to 2.5 times their bounding box.
+
+Two more attempts at those groups missed too (run record "Clock buffers
+per macro channel"). Balancing on a global route of the whole design
+(trial t19) met the means' spread but raised every group to the detoured
+trees, 3.93 ns of insertion. A clock buffer at the open end of each
+channel for each clock net's sinks there, ahead of the tree (trials t23
+to t25), left the detours in and gave 3.91 ns on a global route. The
+group skew beside the column, the means' spread, the insertion and the
+divider's goal are therefore open in release 1.1 with their best
+figures. They follow from the channels of the macro column and the root
+gates' place, which the release keeps. Both settings stay in the flow,
+off.
 
 9 Modes and test
 ================

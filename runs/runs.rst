@@ -227,3 +227,32 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - 0
      - not run
      - 1,087,461
+   * - t23 to t26
+     - c029995 and 1338c21, r019's placement
+     - tree stage, t23 to t25 also on a global route; channel buffers and
+       the macro clock pin's copy (run record "Clock buffers per macro
+       channel", review row TR-10)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not recorded
+   * - r021
+     - c029995, start to end, not finished
+     - routed ECO's first round when set aside for r022 (fallback)
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 (router, first route)
+     - not recorded
+   * - r022
+     - 1338c21, start to end, not finished
+     - running when the working session ended
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not recorded

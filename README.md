@@ -11,7 +11,10 @@ The chip has 12 SRAM macros and 66 pads; the design is one flat level,
 <img src="runs/r018_route.png" width="320" alt="Routed design of release 1.0.1 (runs r018 and r019)">
 
 **Status: signed off, release 1.0.1; release 1.1 (the clock tree of
-specification section 8.4) in progress, not released.** Release 1.0.1 is
+specification section 8.4) in progress, not released.** Run r022, the
+`make signoff` of commit 1338c21 meant to become release 1.1, was stopped
+with the working session before its sign-off run (section "Work towards
+release 1.1"). Release 1.0.1 is
 run r019, built by `make signoff` in a clean checkout of commit 5ce948e with
 an empty build folder, at that one commit from start to end, and judged by
 the whole sign-off run and the project's own checks: SIGNOFF PASS, and every
@@ -123,7 +126,12 @@ Open:
   less clock power, is not released (section "Work towards release 1.1");
   release 1.0.1's tree misses the section's group targets in six of the
   nine `clk` groups, and `make clock-tree`, which now judges every target
-  of section 8.4, fails on its database with seven misses.
+  of section 8.4, fails on its database with seven misses;
+- four of section 8.4's targets for the routed tree (group skew beside the
+  macro column, the means' spread, the core clock's insertion, the
+  divider's goal) were missed by three different attempts and stand in
+  `signoff/pending` under `clock-tree` with their best figures; the
+  standard-cell saving of release 1.1 stands there under `power`.
 
 Closed since release 1.0: the routing check's top-layer item. The locked
 limits no longer set a top layer for ports, since a padded chip's ports are
@@ -223,14 +231,42 @@ release 1.0.1). What is in the flow now, and what it gave:
   in `flow/cts.mk`, trial t19, routed) meets the group means (0.15 ns)
   and the divider but raises every group to the working-store tree: core
   clock insertion 3.93 ns, which the `shift` mode's output paths cannot
-  afford. The flow keeps the placement balance until the trees beside the
-  macro column are rebuilt so that their leaves stay inside one channel.
+  afford.
+- A clock buffer for each clock net's sinks in each macro channel, placed
+  at the channel's open end ahead of the tree (`CLOCK_CHANNEL_BUFFERS` in
+  `flow/cts.mk`, trials t23 to t25, tree stage and global route), left the
+  detours in: on the global route the working-store group's skew rose to
+  1.46 ns and the insertion to 3.91 ns (`runs/clock_channels.rst`).
+- These three attempts each missed the core clock's insertion, and the
+  routed group targets beside the macro column follow from the column's
+  channels and the root gates' place, which the release keeps. The
+  targets are listed in `signoff/pending` with their best figures
+  (`runs/clock_channels.rst`, section 3), and release 1.1 goes on with the
+  placement balance.
+- The standard cells' saving fell 0.26 mW short of the clock's in r020:
+  its 2,357 hold buffers draw 0.72 mW against 0.34 mW for release 1.0.1's
+  1,530, the hold repair that the routed groups' skew costs.
+- r020's tap1 macro clock pin (175 ps at typical) had its leaf buffer on
+  the far side of the macro: the tree's copies were placed at the centre
+  of their loads, a macro counting at its centre, and the legaliser put
+  the copy north of `u_tap1` while its pin faces the channel to the
+  south. A copy now counts a macro at its clock pin (commit 1338c21; trial
+  t26 at the tree stage: worst clock-pin slew 76 ps at typical, every
+  other figure within 0.01 ns).
+- Run r021 (`make signoff` in a clean clone of c029995, the flow of r020
+  with the group-balance fix of trial t21, started at 10:25) repeated t21
+  at the tree stage to the last digit; it was set to the lowest CPU
+  priority in the routed ECO's first round, since it still carries the
+  tap1 fault, and serves as the fallback database. Run r022 is `make
+  signoff` in a clean clone of 1338c21 with an empty build folder,
+  started at 13:07, to become release 1.1. Both stop with the working
+  session and resume from their last finished stage in their own clones,
+  at their own commits.
 
-Open for release 1.1: group skew of the working-store, BIST and decision
-groups and the means' spread once routed; the core clock's insertion
-(3.27 ns); the tap1 macro's clock pin (175 ps at typical); antenna diodes
-on the clock trunk (10 loads, review row TR-9); a clean `make signoff` and
-the release run.
+Open for release 1.1: run r022 to its end, the release run (`--release
+--record`) on its database, the run record and the release documents;
+the antenna diodes on the clock trunk (10 loads in r020, review row
+TR-9), after one attempt.
 
 ## Release 1.0.1
 
