@@ -243,6 +243,13 @@ release 1.0.1). What is in the flow now, and what it gave:
   targets are listed in `signoff/pending` with their best figures
   (`runs/clock_channels.rst`, section 3), and release 1.1 goes on with the
   placement balance.
+- r020's worst setup, +0.015 ns against +0.049 ns in release 1.0.1, is
+  the `sym_clk` output in `shift` mode (+0.184 ns in release 1.0.1),
+  whose paths start at `sym_clk_q` and the core clock's registers, which
+  are clocked 0.35 ns later on average with the raised insertion (review
+  row TR-2). Its worst hold, +0.036 ns against
+  +0.050 ns, is the divider into `slot_shown[0]` at the fast corner, the
+  divider arriving 0.58 ns ahead of its goal once routed.
 - The standard cells' saving fell 0.26 mW short of the clock's in r020:
   its 2,357 hold buffers draw 0.72 mW against 0.34 mW for release 1.0.1's
   1,530, the hold repair that the routed groups' skew costs.
