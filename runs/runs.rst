@@ -240,7 +240,8 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - not recorded
    * - r021
      - c029995, start to end, not finished
-     - routed ECO's first round when set aside for r022 (fallback)
+     - routed ECO's second round at the lowest priority when the session
+       ended (set aside for r022)
      - not judged
      - not judged
      - not judged
@@ -248,11 +249,12 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - 0 (router, first route)
      - not recorded
    * - r022
-     - 1338c21, start to end, not finished
-     - running when the working session ended
-     - not judged
-     - not judged
-     - not judged
-     - not judged
-     - not judged
+     - 1338c21, start to end, sign-off not finished
+     - GDS; sign-off fails electrical, slack and clocks (run record "r022
+       the release 1.1 candidate, three sign-off misses")
+     - -0.256 (sign-off, slow)
+     - -3.049
+     - met (sign-off)
+     - 0
+     - 0 (router); deck not run
      - not recorded

@@ -1,0 +1,95 @@
+.. ==========================================================================
+.. r022_clean_signoff.rst  The release 1.1 candidate's sign-off misses
+.. ==========================================================================
+
+=====================================================
+r022 the release 1.1 candidate, three sign-off misses
+=====================================================
+
+1 Result
+========
+
+Run r022 is ``make signoff`` in a fresh clone of commit 1338c21 with an
+empty build folder, started at 13:07. Commit 1338c21 holds the tree of
+run r020 with two fixes found on r020: the group balance splits a
+free-tree root that feeds a clock mux's test input (trial t21), and a
+tree copy counts a macro load at its clock pin (trial t26, review row
+TR-10). The flow ran to GDS in 2 h 18 min. The tree stage repeated t26 to
+the last digit (``make clock-tree``'s code on placement parasitics: every
+target of section 8.4 met, worst clock-pin slew 76 ps at typical), the
+first route and every ECO round ended without a router violation, and
+the global route without overflow.
+
+Sign-off's own run, which ``make signoff`` starts after the GDS, had
+reported these checks when the working session ended; the rest of it,
+DRC and LVS among them, and the project's own checks after it did not
+finish, and the run stops with the session. r022 is therefore no release.
+
+.. code-block:: text
+
+   PASS  design, size, structure, antenna, bench, placement, equiv, crossings,
+         parasitics, corners, coverage, grid, constrained, sdc, exceptions
+   FAIL  electrical   19 of 28 items passed, 201 s
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst
+         u_core/u_xform/u_port/u_ws6/u_sram/A_BIST_DIN[61] 0.846 ns (at most 0.5952),
+         u_core/u_xform/u_port/u_ws6/u_sram/A_BIST_DIN[63] 0.8459 ns (at most 0.5952)
+   FAIL  slack        60 of 63 items passed, 208 s
+         fail setup/func/slow_1p08V_125C: -0.25649 ns (at least 0),
+         u_core/u_xform/u_port/g_port[1].capture[2]$_DFFE_PP_/Q to
+         u_core/u_resid/wr_points[19]$_DFFE_PP_/D; 19 of 15246 endpoints miss, by 3.049 ns in all
+         fail output_setup/shift/slow_1p08V_125C: -0.002212 ns (at least 0),
+         u_core/u_out/sym_clk_q$_DFF_N_/Q to sym_clk
+   FAIL  clocks       26 of 27 items passed, 394 s
+         fail port_skew/shift/slow_1p08V_125C/clk: 1.4966 ns (at most 1.2),
+         u_core/u_mbist/u_collar_tap0/read_macro$_DFF_PN0_/CLK at 5.074, mean 3.577;
+         5 of 1435 port registers over
+
+The electrical misses repeat at every corner and mode, and the setup miss
+in ``mbist`` mode.
+
+2 The three misses
+==================
+
+Setup. The worst path starts at a working-store capture register whose
+``Q`` net carries 347 fF and reaches the ``wire15061`` buffer with 1.11 ns
+of slew, and an ``o21ai_1`` in the residual unit then drives 100 fF with
+1.51 ns. Both are nets from the column's channels to the residual unit
+east of it, of the kind that the ECO's reroutes lengthen round the macro
+column (run record "Routed ECO on r011", sections 7 to 9). The three ECO rounds
+ended with these paths open. Why the third round did not size their
+drivers was not examined.
+
+Slew. The two ``A_BIST_DIN`` pins of ``u_ws6`` see 0.85 ns against the
+macro's limit of 0.595 ns at the slow corner, from the BIST collar's data
+nets. Their routes were not read.
+
+Port skew in ``shift``. The collar register ``read_macro`` of ``u_tap0``
+ends a scan chain, so it is a port register in ``shift`` mode, and it is
+clocked 1.50 ns after the port registers' mean. It sits in the tap
+channel at the far end of the BIST tree, whose upper net from
+``clkbuf_4_14_0_u_core/clk_bist_regs`` (x = 1,181, y = 1,191 um) runs
+850 um north along the column's east edge to the leaf buffer beside it.
+The register and its branch are the same in r020 and r021, where the
+ring registers' 1.93 ns (r020) came first in the list; the fix of trial
+t21 took those out, and this register is the next. The BIST group's
+routed skew (0.80 ns in r020) is the same fault seen in ``func``.
+
+3 r021
+======
+
+Run r021, ``make signoff`` of c029995 started at 10:25, was set to the
+lowest CPU priority when r022 started, since it still carries the tap1
+clock pin's fault. Its routed ECO's first round inserted 203 antenna
+diodes, and the detailed route after them took 28 iterations to clear
+two shorts (Metal2 and Metal3); it was in the ECO's second round when the
+session ended. Its tree is r022's but for the tap1 copy, so it carries
+the same port-skew register.
+
+4 Not run
+=========
+
+On r022: sign-off's checks after ``exceptions`` (routing, macros,
+gatesim, power, IR, mutants, rtl, LVS, DRC, goals, record), the project's
+own checks, the release run, the hand-off views. The next steps are the
+routed ECO's sizing of long nets' drivers, the BIST tree's far branch (or
+a chain end nearer the port registers' mean), and then a new run.

@@ -12,9 +12,11 @@ The chip has 12 SRAM macros and 66 pads; the design is one flat level,
 
 **Status: signed off, release 1.0.1; release 1.1 (the clock tree of
 specification section 8.4) in progress, not released.** Run r022, the
-`make signoff` of commit 1338c21 meant to become release 1.1, was stopped
-with the working session before its sign-off run (section "Work towards
-release 1.1"). Release 1.0.1 is
+`make signoff` of commit 1338c21 meant to become release 1.1, reached GDS,
+and its sign-off run failed electrical (two BIST data pins of `u_ws6`),
+slack (setup -0.256 ns in func and mbist) and clocks (port skew in
+`shift`, 1.50 ns) before the working session ended (section "Work towards
+release 1.1", `runs/r022_clean_signoff.rst`). Release 1.0.1 is
 run r019, built by `make signoff` in a clean checkout of commit 5ce948e with
 an empty build folder, at that one commit from start to end, and judged by
 the whole sign-off run and the project's own checks: SIGNOFF PASS, and every
@@ -131,7 +133,9 @@ Open:
   macro column, the means' spread, the core clock's insertion, the
   divider's goal) were missed by three different attempts and stand in
   `signoff/pending` under `clock-tree` with their best figures; the
-  standard-cell saving of release 1.1 stands there under `power`.
+  standard-cell saving of release 1.1 stands there under `power`, and
+  run r022's three sign-off misses (electrical, slack, clocks) under
+  their checks.
 
 Closed since release 1.0: the routing check's top-layer item. The locked
 limits no longer set a top layer for ports, since a padded chip's ports are
@@ -264,16 +268,26 @@ release 1.0.1). What is in the flow now, and what it gave:
   with the group-balance fix of trial t21, started at 10:25) repeated t21
   at the tree stage to the last digit; it was set to the lowest CPU
   priority in the routed ECO's first round, since it still carries the
-  tap1 fault, and serves as the fallback database. Run r022 is `make
-  signoff` in a clean clone of 1338c21 with an empty build folder,
-  started at 13:07, to become release 1.1. Both stop with the working
-  session and resume from their last finished stage in their own clones,
-  at their own commits.
+  tap1 fault, and was in the ECO's second round when the session ended.
+- Run r022 (`make signoff` in a clean clone of 1338c21 with an empty build
+  folder, started at 13:07) reached GDS in 2 h 18 min with no router
+  violation and no overflow. Sign-off's run had failed three checks when
+  the session ended, and its later checks and the project's own did not
+  finish (`runs/r022_clean_signoff.rst`):
 
-Open for release 1.1: run r022 to its end, the release run (`--release
---record`) on its database, the run record and the release documents;
-the antenna diodes on the clock trunk (10 loads in r020, review row
-TR-9), after one attempt.
+| Check | r022 |
+|---|---|
+| electrical | `u_ws6` `A_BIST_DIN[61]` and `[63]`: 0.846 ns of slew at slow against 0.595 ns, at every corner and mode |
+| slack | setup -0.256 ns in func and mbist, 19 endpoints (a working-store capture register's 347 fF net into the residual unit); `shift` `sym_clk` output -0.002 ns; hold met |
+| clocks | port skew in `shift` 1.50 ns against 1.2 ns: `u_collar_tap0` `read_macro`, a scan chain's end, at 5.07 ns against a mean of 3.58 ns, at the far end of the BIST tree (the same in r020 and r021) |
+| design, bench, equiv, crossings, placement, antenna, parasitics, corners, coverage, grid, constrained, sdc, exceptions | pass |
+
+Open for release 1.1: the three sign-off misses of r022 (the routed ECO's
+sizing of long nets' drivers, the BIST tree's far branch or a chain end
+nearer the port registers' mean), then a new `make signoff`, the release
+run (`--release --record`) on its database, the run record and the
+release documents; the antenna diodes on the clock trunk (10 loads in
+r020, review row TR-9), after one attempt.
 
 ## Release 1.0.1
 
