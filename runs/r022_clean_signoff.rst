@@ -28,7 +28,8 @@ finish, and the run stops with the session. r022 is therefore no release.
 .. code-block:: text
 
    PASS  design, size, structure, antenna, bench, placement, equiv, crossings,
-         parasitics, corners, coverage, grid, constrained, sdc, exceptions
+         parasitics, corners, coverage, grid, constrained, sdc, exceptions,
+         power, macros, routing, gatesim, ir
    FAIL  electrical   19 of 28 items passed, 201 s
          fail slew/func/slow_1p08V_125C: 2 pins over; worst
          u_core/u_xform/u_port/u_ws6/u_sram/A_BIST_DIN[61] 0.846 ns (at most 0.5952),
@@ -88,8 +89,7 @@ the same port-skew register.
 4 Not run
 =========
 
-On r022: sign-off's checks after ``exceptions`` (routing, macros,
-gatesim, power, IR, mutants, rtl, LVS, DRC, goals, record), the project's
-own checks, the release run, the hand-off views. The next steps are the
+On r022: sign-off's mutants, rtl, LVS, DRC, goals and record checks, the
+project's own checks, the release run and the hand-off views. The next steps are the
 routed ECO's sizing of long nets' drivers, the BIST tree's far branch (or
 a chain end nearer the port registers' mean), and then a new run.

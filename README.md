@@ -280,7 +280,7 @@ release 1.0.1). What is in the flow now, and what it gave:
 | electrical | `u_ws6` `A_BIST_DIN[61]` and `[63]`: 0.846 ns of slew at slow against 0.595 ns, at every corner and mode |
 | slack | setup -0.256 ns in func and mbist, 19 endpoints (a working-store capture register's 347 fF net into the residual unit); `shift` `sym_clk` output -0.002 ns; hold met |
 | clocks | port skew in `shift` 1.50 ns against 1.2 ns: `u_collar_tap0` `read_macro`, a scan chain's end, at 5.07 ns against a mean of 3.58 ns, at the far end of the BIST tree (the same in r020 and r021) |
-| design, bench, equiv, crossings, placement, antenna, parasitics, corners, coverage, grid, constrained, sdc, exceptions | pass |
+| design, bench, equiv, crossings, placement, antenna, parasitics, corners, coverage, grid, constrained, sdc, exceptions, power, macros, routing, gatesim, ir | pass |
 
 Open for release 1.1: the three sign-off misses of r022 (the routed ECO's
 sizing of long nets' drivers, the BIST tree's far branch or a chain end
