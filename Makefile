@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/floorplan.tcl flow/pad.tcl \
                    flow/macro_place.tcl flow/clock_place.tcl flow/pdn.tcl
 PLACE_INPUTS     = flow/place.mk flow/layer_rc.tcl flow/scan_stitch.tcl flow/region_release.tcl \
                    flow/place_repair.tcl flow/channel_buffers.tcl flow/detail_place.tcl
-CTS_INPUTS       = flow/cts.mk flow/clock_channels.tcl flow/clock_branch.tcl flow/clock_group.tcl flow/grt_layers.tcl flow/cts_repair.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/unchain.tcl \
+CTS_INPUTS       = flow/cts.mk flow/clock_channels.tcl flow/clock_branch.tcl flow/clock_group.tcl flow/grt_layers.tcl flow/cts_repair.tcl flow/clock_straighten.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/unchain.tcl \
                    flow/mode_repair.tcl \
                    $(wildcard constraints/*.sdc)
 ROUTE_INPUTS     = flow/route.mk flow/global_route.tcl flow/grt_layers.tcl \
@@ -182,9 +182,11 @@ $(RESULTS)/5_7_eco2.odb: $(STAMPS)/eco2 $(RESULTS)/5_5_eco.odb
 	$(call eco_round,$(RESULTS)/5_6_eco2_unfilled.odb,5_6_eco2,$@)
 
 # A third round, extracted again, sizes up the drivers of pins that the
-# second round's route left near their slew or capacitance limits, and
-# delays the clock of output registers that arrive early in their clock
-# (flow/eco_trim.tcl), at the slow corner, where both checks are decided.
+# second round's route left near their slew or capacitance limits (a
+# macro's input pins among them), puts a buffer beside each slow driver on
+# a setup path that still fails for its far loads, and delays the clock of
+# output registers that arrive early in their clock (flow/eco_trim.tcl),
+# at the slow corner, where these checks are decided.
 # The later clocks take hold slack from the paths into those registers (a
 # trial on r017: -0.16 ns at sym_valid_q at the slow corner), which the
 # hold sessions of each mode then repair, the first at the slow corner

@@ -5,6 +5,8 @@
 # The flow's own repair after the tree is skipped. Here the root-gate trees
 # are balanced, and setup and hold are repaired on propagated clocks with
 # both corners loaded, so that hold buffers go where setup allows them.
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_straighten.tcl]
+straighten_clock_buffers 100
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_split.tcl]
 # A copy adds a load to the buffer above it, which a round may already have
 # passed (r015: one buffer left with 9 loads after three rounds), so rounds

@@ -28,8 +28,14 @@ proc dont_use {name} {
 # 2.507 at fanout12876/A, 301.4 fF against 300 at a port-block register).
 # The resizer keeps each cell's footprint here and leaves them, so the
 # driver of every pin within 5% of its slew or capacitance limit is sized
-# one step up. The board-facing pad pins are judged against their tables'
-# range by sign-off and are left out.
+# one step up, and the driver of a pin over its slew limit until the pin
+# is within the 5% again, up to three steps: r022's ECO route took a BIST
+# data net into the u_ws6 macro from 269 to 2,075 um round the column (270
+# fF, 0.846 ns at the macro pin against 0.5952 ns), and the driver's buf_4
+# was left as it was, since a macro's input pin was skipped with the
+# macro's own outputs. The board-facing pad pins are judged against their
+# tables' range by sign-off and are left out, and so are a macro's outputs,
+# which have no size to change.
 set block [ord::get_db_block]
 set limit_margin 0.05
 set text [report_text {report_check_types -max_slew -max_capacitance -max_count 200 -digits 4}]
@@ -37,7 +43,12 @@ set limits_file [open $::env(REPORTS_DIR)/5_8_eco3_limits.rpt w]
 puts $limits_file $text
 close $limits_file
 set near {}
+set slew_pins [dict create]
+set section ""
 foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} {
+        continue
+    }
     if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin limit value slack]} {
         continue
     }
@@ -49,11 +60,11 @@ foreach line [split $text \n] {
         continue
     }
     set inst [sta::sta_to_db_inst [$sta_pin instance]]
-    if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
-        continue
-    }
     set iterm [$inst findITerm [file tail $pin]]
     if {$iterm eq "NULL"} {
+        continue
+    }
+    if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock] && ![$iterm isInputSignal]} {
         continue
     }
     if {[$iterm isOutputSignal]} {
@@ -72,6 +83,24 @@ foreach line [split $text \n] {
     }
     puts [format "ECO: %-60s %.4f against %.4f, driver %s" $pin $value $limit [$driver getName]]
     dict set near [$driver getName] $driver
+    if {$section eq "slew"} {
+        dict lappend slew_pins [$driver getName] [list $sta_pin $limit]
+    }
+}
+if {$section eq ""} {
+    utl::error FLW 950 "no max slew or max capacitance section in the limits report"
+}
+
+# the worst slew of the pins over their limit that a driver serves, against
+# the limit less the margin
+proc slew_excess {pins margin} {
+    set excess -1e9
+    foreach pair $pins {
+        lassign $pair pin limit
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set excess [expr {max($excess, $slew - (1.0 - $margin) * $limit)}]
+    }
+    return $excess
 }
 
 # A wider cell pushes its neighbours along its row into the gaps beyond
@@ -200,6 +229,20 @@ proc make_room {block inst} {
     return 0
 }
 
+proc stronger_masters {db family strength} {
+    set found {}
+    foreach lib [$db getLibs] {
+        foreach candidate [$lib getMasters] {
+            set candidate_name [$candidate getName]
+            if {[regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $candidate_name -> candidate_strength]
+                    && $candidate_strength > $strength && ![dont_use $candidate_name]} {
+                lappend found $candidate
+            }
+        }
+    }
+    return $found
+}
+
 set db [ord::get_db]
 set sized 0
 dict for {name inst} $near {
@@ -227,16 +270,141 @@ dict for {name inst} $near {
         puts "ECO: $name ($master) is the strongest of its family"
         continue
     }
-    $inst swapMaster [lindex $next 0]
+    set steps [list [lindex $next 0]]
+    if {[dict exists $slew_pins $name]} {
+        set stronger [lsort -integer -index 1 [lmap candidate [stronger_masters $db $family $strength] {
+            list $candidate [regsub {^.*_} [$candidate getName] {}]
+        }]]
+        set steps [lmap pair [lrange $stronger 0 2] {lindex $pair 0}]
+    }
+    set chosen ""
+    foreach step $steps {
+        $inst swapMaster $step
+        set chosen $step
+        if {![dict exists $slew_pins $name] || [slew_excess [dict get $slew_pins $name] $limit_margin] <= 0} {
+            break
+        }
+    }
     if {![make_room $block $inst]} {
-        $inst swapMaster [$db findMaster $master]
-        puts "ECO: $name ($master) finds no room in its row and keeps its size"
-        continue
+        if {![dict exists $slew_pins $name]} {
+            $inst swapMaster [$db findMaster $master]
+            puts "ECO: $name ($master) finds no room in its row and keeps its size"
+            continue
+        }
+        # A pin over its limit fails sign-off: the legaliser places the
+        # wider cell (eco.tcl), as it places this session's new buffers.
+        puts "ECO: $name ($master) finds no room in its row and is left to the legaliser"
     }
     incr sized
-    puts "ECO: $name $master -> [[lindex $next 0] getName]"
+    if {[dict exists $slew_pins $name]} {
+        puts [format "ECO: %s %s -> %s, slew %.4f ns over the limit less the margin" \
+            $name $master [$chosen getName] [slew_excess [dict get $slew_pins $name] $limit_margin]]
+    } else {
+        puts "ECO: $name $master -> [$chosen getName]"
+    }
 }
 puts "ECO: $sized drivers sized up"
+
+proc estimate_net {net} {
+    if {$net ne "NULL"} {
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# slow transitions on failing setup paths
+# ----------------------------------------------------------------------------
+# The setup sessions size gates within their footprint and add no buffers
+# (eco.tcl), so a net that the route took far round the column stays on its
+# driver. In r022 a working-store capture register (sg13g2_sdfrbpq_2, the
+# strongest of its family) drove 347 fF with a slew of 1.11 ns, and an
+# o21ai_1 100 fF to loads 350 um away with 1.51 ns; setup at the residual
+# unit's registers missed by 0.256 ns. On each path that still fails here,
+# a driver whose output slews by more than 0.4 ns gets a buffer beside it
+# for its loads more than 60 um away, or, with none so far, is sized one
+# step up. The route of the ECO's last round routes the new nets.
+set setup_slew   0.4
+set far_loads_um 60.0
+set split_cell   sg13g2_buf_8
+set dbu [$block getDbUnitsPerMicron]
+set split_index 0
+set split_drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set iterm [$inst findITerm [file tail [get_full_name $pin]]]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [[$inst getMaster] isPad]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $split_drivers [$net getName]]} {
+            continue
+        }
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= $setup_slew} {
+            continue
+        }
+        dict set split_drivers [$net getName] 1
+        lassign [$inst getLocation] driver_x driver_y
+        set far {}
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            lassign [$load getAvgXY] found load_x load_y
+            if {!$found} {
+                lassign [[$load getInst] getLocation] load_x load_y
+            }
+            if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $far_loads_um * $dbu} {
+                lappend far $load
+            }
+        }
+        if {[llength $far]} {
+            # built in the database, as the clock trim's cells below are:
+            # insert_buffer here stops the estimator (EST-0104)
+            incr split_index
+            set split [odb::dbInst_create $block [$db findMaster $split_cell] eco_split_$split_index]
+            set split_net [odb::dbNet_create $block eco_split_net_$split_index]
+            $split_net setSigType SIGNAL
+            [$split findITerm A] connect $net
+            [$split findITerm X] connect $split_net
+            foreach load $far {
+                $load disconnect
+                $load connect $split_net
+            }
+            $split setLocation $driver_x $driver_y
+            $split setPlacementStatus PLACED
+            estimate_net $net
+            estimate_net $split_net
+            puts [format "ECO: %s slews %.3f ns on %s, %d of its loads beyond %.0f um behind eco_split_%d" \
+                [get_full_name $pin] $slew [$net getName] [llength $far] $far_loads_um $split_index]
+        } elseif {[dict exists $near [$inst getName]] || [is_clock_cell $inst]} {
+            continue
+        } else {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_([0-9]+)$} $master -> family strength]} {
+                continue
+            }
+            set stronger [lsort -integer -index 1 [lmap candidate [stronger_masters $db $family $strength] {
+                list $candidate [regsub {^.*_} [$candidate getName] {}]
+            }]]
+            if {![llength $stronger]} {
+                continue
+            }
+            set next [lindex $stronger 0 0]
+            $inst swapMaster $next
+            if {![make_room $block $inst]} {
+                $inst swapMaster [$db findMaster $master]
+                continue
+            }
+            puts [format "ECO: %s slews %.3f ns on %s, %s -> %s" [get_full_name $pin] $slew [$net getName] $master [$next getName]]
+        }
+    }
+}
+puts "ECO: $split_index buffers for far loads on failing setup paths"
 
 # ----------------------------------------------------------------------------
 # port registers' clock arrival
@@ -281,11 +449,6 @@ proc clock_arrival {name} {
     return [get_property [sta::find_pin $name/CLK] arrival_max_rise]
 }
 
-proc estimate_net {net} {
-    if {$net ne "NULL"} {
-        est::estimate_parasitic_net [sta::find_net [$net getName]]
-    }
-}
 
 dict for {clock registers} $by_clock {
     if {[llength $registers] < 3} {
