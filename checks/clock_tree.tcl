@@ -376,7 +376,7 @@ if {[info exists ::env(CHECK_OUT)]} {
 # divided clock's port registers within 0.5 ns of each other. Two free
 # registers have targets of their own: the divider stands 0.8 ns short of
 # the latest group (a port register in shift mode), and the forwarded
-# clock's register keeps its latency (section 8.4.1). Macro clock pins keep
+# clock's register is balanced on its own (section 8.4). Macro clock pins keep
 # a lead over their group's registers for their input hold; the lead is
 # reported and is no target. At the typical corner: every clock pin's slew
 # at most 150 ps. At every corner: no clock buffer drives more than 8 loads.
@@ -515,7 +515,7 @@ if {$corner eq "slow" && [dict exists $registers clk]} {
                 continue
             }
             if {[is_exception $name]} {
-                puts [format "target %s at %.3f ns keeps its latency (section 8.4.1), reported only" $name $value]
+                puts [format "target %s at %.3f ns balanced on its own (section 8.4), reported only" $name $value]
                 continue
             }
             lappend free_values $value

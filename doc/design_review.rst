@@ -348,7 +348,8 @@ Clock tree plan
 The tree plan (specification section 8.4.1) was reviewed in the same way,
 against the requirements and the tree trials' record, before it was built;
 TR-1 to TR-7 are that review's findings. TR-8 to TR-10 were found on run
-r020, the first build of the plan from start to end. The last column names
+r020, the first build of the plan from start to end, and TR-11 and TR-12
+on run r022, the first clean run of it through sign-off. The last column names
 the run that covers each; a routed release run has not yet covered any of
 them.
 
@@ -380,9 +381,15 @@ them.
        0.41 ns with OCV, so the output fails by about 0.23 ns.
      - high
      - ``sym_clk_q`` keeps its latency; func setup of the symbol bus is
-       rechecked with it.
+       rechecked with it. On r022 it still took the free tree's delay
+       cells with the free registers (shift output setup -0.002 ns, the
+       symbol bus's func setup +0.665 ns, slow): it is now split off the
+       free tree and takes the free registers' mean delay less 0.33 ns
+       (``flow/clock_group.tcl``); at the tree stage it stands 0.20 ns
+       ahead of r022's place (trial t33), about +0.21 and +0.47 ns by
+       r022's figures.
      - shift setup at the ``sym_clk`` port and func setup of the symbol
-       bus at the slow corner, trial tree and routed
+       bus at the slow corner, trial tree and routed; run r024
    * - TR-3
      - The plan gave no insertion figure, and balancing to the latest
        branch raises the core clock's mean to 3.8 ns, 0.6 ns over the
@@ -450,7 +457,9 @@ them.
        has 10 loads against the kit's fanout limit of 8.
      - medium
      - Open: the tree leaves room on long trunk nets, or their antennas
-       are repaired by layer changes rather than diodes.
+       are repaired by layer changes rather than diodes. On r022 one
+       diode of the global route's antenna repair, which tries layer
+       changes first, gave ``clock_split_68`` 9 loads.
      - ``make clock-tree`` buffer loads on the routed database
    * - TR-10
      - The tree's copies are placed at the centre of their loads, and a
@@ -462,6 +471,39 @@ them.
      - A macro load counts at its clock pin (commit 1338c21).
      - trial t26 at the tree stage (worst clock-pin slew 76 ps at
        typical); ``make clock-tree`` at typical on run r022
+   * - TR-11
+     - The tree builder places a group's branch buffers at the points of
+       its own split of the group's outline. In the BIST group, whose
+       collars stand in the column's channels over 1.7 mm, the branch to
+       the tap collars ran from y 1,425 um down to ``clkbuf_4_14_0`` at
+       1,191 um and back up to its leaves at 2,037 um, round the macros.
+       On r022 the tap0 collar's ``read_macro``, a port register in
+       ``shift`` mode through the test-mode reset from ``rst_n``, came
+       1.50 ns after the port registers' mean at slow (sign-off's limit
+       1.2 ns).
+     - high
+     - A tree buffer far off its loads' box moves onto the way from its
+       driver (specification 8.4, ``flow/clock_straighten.tcl``); on
+       r019's placement 25 buffers move and the tap branch's five
+       buffers stand at the tap channel (trial t29).
+     - trial t29 at the tree stage; sign-off's port skew in ``shift`` on
+       run r024
+   * - TR-12
+     - The routed ECO's setup sessions size gates in their footprint and
+       add no buffers, and its last round's trim skipped a macro's input
+       pins with the macro's outputs. On r022 a BIST data net into
+       ``u_ws6``, rerouted from 269 to 2,075 um round the column in the
+       first round, kept its ``sg13g2_buf_4`` (0.846 ns at the pin against
+       0.5952), and a capture register at the strongest size drove a
+       347 fF net with 1.11 ns of slew (setup -0.256 ns).
+     - high
+     - The trim sizes the driver of a macro input pin over its slew limit
+       up to three steps, and buffers the far loads of each driver that
+       slews by more than 0.4 ns on a setup path still failing
+       (``flow/eco_trim.tcl``).
+     - the trim session on r022's third-round input (estimated: the
+       driver to ``sg13g2_buf_16`` within the limit, 10 buffers, worst
+       setup +0.02 ns); sign-off on run r024
 
 Surviving mutants
 =================

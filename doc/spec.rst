@@ -941,6 +941,16 @@ section).
        upper level (a clock inverter or gate is a sink of its leaf), and a
        macro counts at its clock pin, which lies on the edge that faces
        its channel
+   * - branch buffers off their loads
+     - a tree buffer more than 100 um off the box round its loads' pins
+       moves to the point of that box nearest its driver, where that
+       shortens the way from driver to loads by more than 100 um or the
+       buffer stands more than 300 um off the box; deepest buffers first,
+       ahead of the copies below (``flow/clock_straighten.tcl``). The tree
+       builder places branch buffers at the points of its own split of a
+       group's outline, which beside the macro column can lie far from
+       every load: in r022 the BIST group's branch to the tap collars ran
+       235 um south and 850 um back north (review row TR-11)
    * - root gates
      - each drives its tree through a ``sg13g2_buf_16`` beside it
    * - branch balance
@@ -975,7 +985,13 @@ section).
        registers, since its inputs need about 1 ns of hold at the slow
        corner (review row TR-1); ``make clock-tree`` reports the lead
    * - forwarded clock
-     - ``sym_clk_q`` is left out of the balance (review row TR-2)
+     - ``sym_clk_q`` is split off the free tree and takes the free
+       registers' mean delay less 0.33 ns, which brings it ahead of its
+       place in r022 (0.20 ns at the tree stage, trial t33) and sets its
+       ``shift``-mode output setup and the symbol bus's func setup to
+       ``sym_clk`` nearer each other (review row TR-2;
+       r022, where it took its root's delay with the free registers:
+       -0.002 and +0.665 ns at slow)
    * - clock-pin slew
      - at most 150 ps at the typical corner, also reported at the slow one
        (``make clock-tree``)
@@ -1018,7 +1034,8 @@ and means count registers, not macros.
        an output register that arrives more than 0.3 ns ahead of the others
        of its clock; the run record counts any it adds
    * - ``sym_clk_q``
-     - keeps its latency; reported, no target
+     - the free registers' delay less 0.33 ns, as above; reported, no
+       target
    * - ``smp_clk`` and ``ring_clk``
      - trees of their own from their pads, the sample write gate beside
        the sample clock's entry, balanced from their test clock muxes; in

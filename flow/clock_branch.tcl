@@ -218,8 +218,8 @@ set branch_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
 set branch_step [dict create]
 
 # Macros keep their lead, since their inputs need about 1 ns of hold, and
-# the forwarded clock's register keeps its latency for its shift-mode
-# output setup.
+# the forwarded clock's register is left to the group balance, which gives
+# it a target of its own for its shift-mode output setup (clock_group.tcl).
 proc branch_skip {iterm} {
     set inst [$iterm getInst]
     set name [$inst getName]

@@ -155,6 +155,7 @@ proc free_roots {block pad} {
             set inst [$iterm getInst]
             if {[string match u_core/u_clkrst/u_gate_*/u_gate [$inst getName]]
                 || [string match u_core/u_clkrst/divider* [$inst getName]]
+                || [forwarded_clock_register $inst]
                 || [clock_mux_test_input $iterm]} {
                 continue
             }
@@ -193,6 +194,13 @@ proc passing_output {inst} {
 # passes the clock on like a buffer, so that the sample clock's free tree
 # behind its mux is still balanced (trial t20, which stopped at both inputs:
 # sample clock skew 0.80 ns).
+# The forwarded clock's register sym_clk_q is split off too and balanced
+# on its own, short of the free registers' target (below).
+proc forwarded_clock_register {inst} {
+    return [expr {[string match {u_core/u_out/sym_clk_q*} [$inst getName]]
+                  && [$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
+}
+
 proc clock_mux_test_input {iterm} {
     return [expr {[string match u_core/u_clkrst/*/u_mux [[$iterm getInst] getName]]
                   && [[$iterm getMTerm] getName] ne "A0"}]
@@ -210,6 +218,7 @@ proc cone_has_root_gate {net} {
             set inst [$iterm getInst]
             if {[string match u_core/u_clkrst/u_gate_*/u_gate [$inst getName]]
                 || [string match u_core/u_clkrst/divider* [$inst getName]]
+                || [forwarded_clock_register $inst]
                 || [clock_mux_test_input $iterm]} {
                 return 1
             }
@@ -310,6 +319,19 @@ dict for {root values} $groups {
     }
 }
 
+# The free registers' mean delay, read before any cell is placed, for the
+# forwarded clock's register (below).
+set free_delay 0.0
+if {[dict exists $targets u_pad_clk]} {
+    set free_values {}
+    foreach pin [free_roots $block u_pad_clk] {
+        lappend free_values {*}[cone_latency $pin]
+    }
+    if {[llength $free_values]} {
+        set free_delay [expr {[dict get $targets u_pad_clk] - [mean $free_values]}]
+    }
+}
+
 # Each step is measured before any count is placed, on the first root whose
 # shortfall holds it, with the parasitics up to date on both sides (trial
 # t13: a buffer measured behind two unestimated delay cells read 0.000 ns).
@@ -331,6 +353,35 @@ foreach {cell low} [list $coarse_cell 0.7 $fine_cell 0.15] {
                 }
             }
             break
+        }
+    }
+}
+
+# The forwarded clock's register launches the sym_clk output, whose setup
+# in shift mode falls as its clock arrives later, while the symbol bus's
+# func setup to sym_clk rises with it: in r022, where it took its root's
+# delay cells with the free registers (4.067 ns at the tree stage), they
+# stood at -0.002 and +0.665 ns at the slow corner. With the late derate of
+# 1.05 on the launch and the early one of 0.95 on the capture, a clock
+# 0.33 ns earlier puts both near +0.34 ns. The register is therefore split
+# off the free tree and takes the free registers' mean delay less 0.33 ns.
+# At the tree stage it came 0.20 ns ahead of r022's place, at 3.867 ns
+# (trial t33); with 0.46 ns it came 0.52 ns ahead (trial t34), which would
+# leave the symbol bus about +0.17 ns, so the plain figure stands. Its
+# arrival counts from the falling edge of clk, as the measurement of its
+# own cone before and after does (review row TR-2).
+set forwarded_lead 0.33
+if {[dict exists $targets u_pad_clk]} {
+    clock_estimate
+    foreach inst [$block getInsts] {
+        if {[forwarded_clock_register $inst]} {
+            set pin "[$inst getName]/CLK"
+            set own [cone_latency $pin]
+            if {![llength $own]} {
+                continue
+            }
+            lappend balanced_pins [list $pin [expr {[mean $own] + $free_delay - $forwarded_lead}]]
+            puts [format "Clock: %s takes the free registers' %.3f ns less %.2f ns" $pin $free_delay $forwarded_lead]
         }
     }
 }

@@ -21,15 +21,16 @@ first route and every ECO round ended without a router violation, and
 the global route without overflow.
 
 Sign-off's own run, which ``make signoff`` starts after the GDS, had
-reported these checks when the working session ended; the rest of it,
-DRC and LVS among them, and the project's own checks after it did not
-finish, and the run stops with the session. r022 is therefore no release.
+reported these checks when the working session ended (the rtl and mutants
+lines were read from the log afterwards); the rest of it, DRC and LVS
+among them, and the project's own checks after it did not finish, and the
+run stops with the session. r022 is therefore no release.
 
 .. code-block:: text
 
    PASS  design, size, structure, antenna, bench, placement, equiv, crossings,
          parasitics, corners, coverage, grid, constrained, sdc, exceptions,
-         power, macros, routing, gatesim, ir
+         power, macros, routing, gatesim, ir, rtl, mutants
    FAIL  electrical   19 of 28 items passed, 201 s
          fail slew/func/slow_1p08V_125C: 2 pins over; worst
          u_core/u_xform/u_port/u_ws6/u_sram/A_BIST_DIN[61] 0.846 ns (at most 0.5952),
@@ -57,16 +58,30 @@ of slew, and an ``o21ai_1`` in the residual unit then drives 100 fF with
 1.51 ns. Both are nets from the column's channels to the residual unit
 east of it, of the kind that the ECO's reroutes lengthen round the macro
 column (run record "Routed ECO on r011", sections 7 to 9). The three ECO rounds
-ended with these paths open. Why the third round did not size their
-drivers was not examined.
+ended with these paths open. Read afterwards: the capture register's net
+``ws_rdata[66]`` has 1,614 um of wire for loads within 400 um, 1,261 um of
+it on Metal5 out to x = 1,829 um, already so in the first route; the
+register is an ``sg13g2_sdfrbpq_2``, the strongest of its family, and the
+ECO's setup sessions size within the footprint and add no buffers
+(review row TR-12).
 
 Slew. The two ``A_BIST_DIN`` pins of ``u_ws6`` see 0.85 ns against the
 macro's limit of 0.595 ns at the slow corner, from the BIST collar's data
-nets. Their routes were not read.
+nets. Read afterwards: the net ``u_ws6/net9595`` from ``wire9596``
+(``sg13g2_buf_4``) had 269 um of wire after the first route; the ECO's
+first round moved the buffer by 7 um, and its reroute took 2,075 um round
+the column (270 fF). The third round's trim read the two pins over their
+limit and skipped them, since it passed over every pin of a macro, inputs
+with outputs (review row TR-12).
 
 Port skew in ``shift``. The collar register ``read_macro`` of ``u_tap0``
-ends a scan chain, so it is a port register in ``shift`` mode, and it is
-clocked 1.50 ns after the port registers' mean. It sits in the tap
+is a port register in ``shift`` mode because ``rst_n`` from the pad reaches
+its reset pin there (specification 8.2: while ``test_mode`` is 1, every
+domain reset is replaced by ``rst_n``), as it reaches most of the 1,435
+port registers; it is clocked 1.50 ns after their mean. (An earlier version
+of this record gave a scan chain's end as the reason; a timing run of
+``shift`` at the slow corner on r022's extraction, read afterwards, shows
+the path from ``rst_n`` to its ``RESET_B`` and no path to an output.) It sits in the tap
 channel at the far end of the BIST tree, whose upper net from
 ``clkbuf_4_14_0_u_core/clk_bist_regs`` (x = 1,181, y = 1,191 um) runs
 850 um north along the column's east edge to the leaf buffer beside it.
@@ -89,7 +104,9 @@ the same port-skew register.
 4 Not run
 =========
 
-On r022: sign-off's mutants, rtl, LVS, DRC, goals and record checks, the
-project's own checks, the release run and the hand-off views. The next steps are the
+On r022: sign-off's LVS, DRC, goals and record checks, the project's own
+checks, the release run and the hand-off views. The log shows that the
+rtl check (7 of 7 items) and the mutants check (2 of 2) passed before the
+stop. The next steps are the
 routed ECO's sizing of long nets' drivers, the BIST tree's far branch (or
 a chain end nearer the port registers' mean), and then a new run.
