@@ -3,16 +3,16 @@ leola_mud,bench_interval_cycles,2780
 leola_mud,bench_load_end_ns,1.06616e+07
 leola_mud,bench_load_start_ns,1.05616e+07
 leola_mud,bench_skew_interval_cycles,1522
-leola_mud,cell_area_um2,1.12551e+06
+leola_mud,cell_area_um2,1.08562e+06
 leola_mud,core_area_um2,3.34804e+06
 leola_mud,die_area_um2,6.5237e+06
 leola_mud,excepted_endpoints,1064
 leola_mud,exceptions,37
-leola_mud,hold_slack_ns,0.050196
+leola_mud,hold_slack_ns,0.0327
 leola_mud,max_delays_ns,7.5
 leola_mud,period_ns,7.518
-leola_mud,power_mw,69.4032
-leola_mud,setup_slack_ns,0.048677
+leola_mud,power_mw,63.9069
+leola_mud,setup_slack_ns,0.08329
 leola_mud,synth_cells,59462
 leola_mud,timed_endpoints,49916
-leola_mud,wire_length_um,5.32598e+06
+leola_mud,wire_length_um,5.22706e+06
