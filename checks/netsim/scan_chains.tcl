@@ -50,7 +50,10 @@ proc chain_loads {net inverted} {
 }
 
 # A flop whose clock pin is driven through an odd number of inverters
-# captures on the falling edge of clk in shift.
+# captures on the falling edge of clk in shift. Buffers and the clock
+# balance's delay cells pass the clock on (release 1.1: sym_clk_q's clock
+# passes two delay cells after its inverter, and a trace that stopped at
+# them counted it on the rising edge, one shift cycle too many in chain 0).
 proc falling_edge {inst} {
     set net [[$inst findITerm CLK] getNet]
     set inverted 0
@@ -68,7 +71,7 @@ proc falling_edge {inst} {
         if {[string match sg13g2_inv_* $master]} {
             set inverted [expr {!$inverted}]
             set net [[$driver findITerm A] getNet]
-        } elseif {[string match sg13g2_buf_* $master]} {
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
             set net [[$driver findITerm A] getNet]
         } else {
             break
