@@ -350,8 +350,8 @@ against the requirements and the tree trials' record, before it was built;
 TR-1 to TR-7 are that review's findings. TR-8 to TR-10 were found on run
 r020, the first build of the plan from start to end, and TR-11 and TR-12
 on run r022, the first clean run of it through sign-off. The last column names
-the run that covers each; a routed release run has not yet covered any of
-them.
+the run that covers each; release 1.1 (run r024) is the routed release
+run.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,8 @@ them.
        ahead of r022's place (trial t33), about +0.21 and +0.47 ns by
        r022's figures.
      - shift setup at the ``sym_clk`` port and func setup of the symbol
-       bus at the slow corner, trial tree and routed; run r024
+       bus at the slow corner, trial tree and routed; run r024: +0.135 and
+       +0.709 ns
    * - TR-3
      - The plan gave no insertion figure, and balancing to the latest
        branch raises the core clock's mean to 3.8 ns, 0.6 ns over the
@@ -487,7 +488,7 @@ them.
        r019's placement 25 buffers move and the tap branch's five
        buffers stand at the tap channel (trial t29).
      - trial t29 at the tree stage; sign-off's port skew in ``shift`` on
-       run r024
+       run r024 (clocks passes; BIST group skew 0.72 ns, r022 1.42 ns)
    * - TR-12
      - The routed ECO's setup sessions size gates in their footprint and
        add no buffers, and its last round's trim skipped a macro's input
@@ -503,7 +504,8 @@ them.
        (``flow/eco_trim.tcl``).
      - the trim session on r022's third-round input (estimated: the
        driver to ``sg13g2_buf_16`` within the limit, 10 buffers, worst
-       setup +0.02 ns); sign-off on run r024
+       setup +0.02 ns); sign-off's electrical and slack on run r024
+       (pass; the trim sized one driver and added no buffer there)
 
 Surviving mutants
 =================

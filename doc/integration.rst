@@ -292,29 +292,40 @@ channel with 32 active codes, at most 35%). The record names each figure's
 test, window, netlist, parasitics and commit, and gives the split by unit
 and the clock network's share.
 
-The figures to budget are sign-off's, listed below for release 1.0.1 at
-full load, typical corner. They come from a simulation of the final
-netlist that traces every clock pin, while the project's own power check
-undercounts the clock trees below the second-level gates and the clock
-pins of their registers by about 5 mW at full load (run record, section 4).
+The figures to budget are sign-off's, listed below for release 1.1 (run
+r024) and release 1.0.1 (run r019) at full load, typical corner. They come
+from a simulation of the final netlist that traces every clock pin, while
+the project's own power check undercounts the clock trees below the
+second-level gates and the clock pins of their registers by about 5 mW at
+full load (run record "Power of the full-load, idle and partial runs",
+section 4).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 36 16 16 32
 
    * - Part
-     - Full load (mW)
+     - 1.1 (mW)
+     - 1.0.1 (mW)
      - Supply
    * - standard cells
+     - 35.00
      - 40.50
      - ``VDD``
+   * - of which the clock network
+     - 10.36
+     - 15.99
+     - ``VDD``
    * - SRAM macros (typical-only model, an estimate)
+     - 10.46
      - 10.46
      - ``VDD``
    * - pads, mostly the 10 pF board loads
      - 18.45
+     - 18.45
      - ``IOVDD``
    * - chip
+     - 63.91
      - 69.40
      -
 
@@ -379,7 +390,13 @@ SRAM fast view is characterised at -55 C. The table in section 2 is made
 by ``make pinout`` from the same database.
 
 Every view was read back once on release 1.0.1 (run record "r019 release
-1.0.1, the released database judged", section 5). Two limits were found
+1.0.1, the released database judged", section 5). For release 1.1 ``make
+handoff`` was run on run r024's database in its clone (views written to a
+scratch folder), and only these were read back: the GDS has one top cell,
+``leola_mud``, 2,447.000 x 2,666.000 um at (0, 0), with 436 cells; the
+LEF gives 2,447 x 2,666 um and 54 pins; the typical Liberty has 54 pin
+groups; each SPEF holds 72,880 nets. The timing of the release 1.1 views
+in OpenSTA alone was not repeated. Two limits were found on release 1.0.1
 and are open. The timing model's arcs at ``sym_clk`` refer to that output
 itself, the generated clock of the forwarded symbol clock, so a reader
 drops them and the model carries no delay from ``clk`` to ``sym_clk``; the

@@ -1068,6 +1068,21 @@ branch of their own 0.65 ns early, took two delay cells each in the ECO's
 last round. Setup and hold are met with this tree in every mode at every
 corner after the routed ECO.
 
+As built in release 1.1 (run r024; slow corner, sign-off's extraction,
+``make clock-tree``), the core clock's registers arrive at 3.683 ns on
+average, against the target of 3.27 ns; the group means lie between 3.53
+and 3.90 ns (spread 0.37 ns, target 0.3 ns); the register skew inside a
+group lies between 0.09 ns (residual) and 0.72 ns (BIST), and two groups,
+BIST and the port block (0.575 ns), are over 0.5 ns. The free registers
+lie within 0.5 ns of the root groups' mean, the divider at 2.503 ns stands
+0.59 ns ahead of its goal, and the 20 port registers of the divided clock
+arrive within 0.10 ns of each other without a delay cell of the ECO.
+``sym_clk_q`` arrives at 3.895 ns. No clock pin is over 150 ps at the
+typical corner (worst 115 ps); two clock nets have more than 8 loads
+because of antenna diodes, the core clock's trunk (10) and one leaf net
+(9) (review row TR-9). Setup and hold are met in every mode at every
+corner; the missed targets stand in ``signoff/pending``.
+
 8.4.1 How the tree of release 1.1 was reached
 ---------------------------------------------
 
@@ -1114,6 +1129,17 @@ divider's goal are therefore open in release 1.1 with their best
 figures. They follow from the channels of the macro column and the root
 gates' place, which the release keeps. Both settings stay in the flow,
 off.
+
+The first clean run of this tree through sign-off (run r022) failed three
+checks, and their causes were fixed before the release run r024: a BIST
+branch that the tree builder had placed 235 um south of its driver and
+850 um south of its loads (tree buffers now move onto the way to their
+loads, review row TR-11), the forwarded clock's register delayed with the
+free registers into its ``shift``-mode output (review row TR-2), and the
+routed ECO's last round leaving a macro pin over its slew limit and slow
+long nets on failing setup paths (review row TR-12). The BIST group's
+routed skew fell from 1.42 ns (r022) to 0.72 ns and the means' spread
+from 0.64 to 0.37 ns (run record "r024 release 1.1", section 3).
 
 9 Modes and test
 ================

@@ -9,13 +9,14 @@ Power of the full-load, idle and partial runs
 1 Result
 ========
 
-The three power figures of the requirements on release 1.0.1 (run r019,
-commit 5ce948e, the database of r018 rebuilt) come from ``make power``
-(``checks/power.tcl``) in the chain of ``make signoff``, each from its own
-testbench run's activity on the final routed netlist. Idle standard-cell
-power is 10.7% of full load against a limit of 15%, and one channel with
-32 active codes is 32.0% against 35%. Full-load standard-cell power is
-35.082 mW, of which the clock network takes 12.80 mW.
+The three power figures of the requirements on release 1.1 (run r024,
+``make signoff`` of commit 9866482) come from ``make power``
+(``checks/power.tcl``), each from its own testbench run's activity on the
+final routed netlist. Idle standard-cell power is 10.4% of full load
+against a limit of 15%, and one channel with 32 active codes is 31.2%
+against 35%. Full-load standard-cell power is 30.974 mW, of which the
+clock network takes 8.54 mW; release 1.0.1 (run r019) had 35.082 mW and
+12.80 mW (section 7).
 
 2 Basis
 =======
@@ -29,7 +30,7 @@ Each figure rests on the items listed below.
    * - Item
      - Source
    * - layout
-     - run r019, ``make signoff`` in a clean checkout of commit 5ce948e
+     - run r024, ``make signoff`` in a clean checkout of commit 9866482
        (``6_final.odb`` and ``6_final.v``)
    * - activity
      - netlist simulation of ``6_final.v`` under the top-level testbench
@@ -38,7 +39,7 @@ Each figure rests on the items listed below.
        gives its pins the activity of their clocks through the clock
        gates. Glitches are not counted
    * - parasitics
-     - sign-off's extraction of r019 at the typical corner
+     - sign-off's extraction of r024 at the typical corner
        (``typ_1p20V_25C.spef``), with every driver that has a load
        annotated
    * - corner
@@ -50,10 +51,10 @@ Each figure rests on the items listed below.
      - the kit's SRAM Liberty, typical view, so the macro figures are
        estimates from a typical-only model
    * - annotation
-     - every pin that the dump is meant to hold: 209,367 pins from the dump
-       and 7 without (the divider's path into the symbol clock mux); the
-       11,725 clock-network pins and 212 diode and bond-pad pins count on
-       neither side
+     - every pin that the dump is meant to hold: 209,921 pins from the dump
+       and 9 without activity (r019: 209,367 and 7, the divider's path into
+       the symbol clock mux); the clock-network pins and the diode and
+       bond-pad pins count on neither side
 
 The runs and their windows are listed below. Each window covers whole
 intervals after the first, as the testbench prints them
@@ -100,23 +101,23 @@ standard-cell power.
      - Pads
      - Cells against full load
    * - full load
-     - 35.082
-     - 12.80 (36.5%)
+     - 30.974
+     - 8.54 (27.6%)
      - 10.321
-     - 18.450
+     - 18.446
      - 100.0%
    * - idle
-     - 3.757
-     - 2.93 (77.9%)
+     - 3.226
+     - 2.37 (73.5%)
      - 0.001
-     - 8.285
-     - 10.7% (limit 15%)
+     - 8.280
+     - 10.4% (limit 15%)
    * - partial
-     - 11.225
-     - 6.03 (53.7%)
+     - 9.663
+     - 4.42 (45.8%)
      - 0.531
-     - 8.944
-     - 32.0% (limit 35%)
+     - 8.939
+     - 31.2% (limit 35%)
 
 The standard-cell power of each unit is listed below in mW. A cell
 belongs to the unit named second in its instance path (``u_core/u_dec``
@@ -134,65 +135,67 @@ of the fill, decap and antenna cells.
      - Idle
      - Partial
    * - ``u_smp_in``
-     - 0.575
+     - 0.576
      - 0.347
-     - 0.515
+     - 0.516
    * - ``u_xform``
-     - 10.194
+     - 10.357
      - 0.004
-     - 2.183
+     - 2.222
    * - ``u_dec``
-     - 6.434
+     - 6.415
      - 0.005
-     - 0.704
+     - 0.701
    * - ``u_resid``
-     - 0.711
+     - 0.709
      - 0.001
-     - 0.259
+     - 0.258
    * - ``u_out``
-     - 0.719
-     - 0.076
-     - 0.144
+     - 0.727
+     - 0.090
+     - 0.158
    * - ``u_seq``
-     - 0.486
+     - 0.483
      - 0.061
-     - 0.474
+     - 0.472
    * - ``u_ring``
      - 0.132
      - 0.132
      - 0.132
    * - ``u_mbist``
-     - 0.180
+     - 0.176
      - 0.052
      - 0.076
    * - ``u_clkrst``
-     - 0.165
-     - 0.145
-     - 0.156
+     - 0.162
+     - 0.142
+     - 0.153
    * - clock tree
-     - 9.902
-     - 2.040
-     - 4.465
+     - 6.248
+     - 1.386
+     - 2.945
    * - rest
-     - 5.583
-     - 0.895
-     - 2.117
+     - 4.990
+     - 1.006
+     - 2.031
    * - total
-     - 35.082
-     - 3.757
-     - 11.225
+     - 30.974
+     - 3.226
+     - 9.663
 
 The check's verdict line was:
 
 .. code-block:: text
 
-   CHECK power PASS workload_mw=35.082 idle_mw=3.757 partial_mw=11.225 idle=10.7% partial=32.0%
+   CHECK power PASS workload_mw=30.974 idle_mw=3.226 partial_mw=9.663 idle=10.4% partial=31.2%
 
 4 Two figures of full-load power
 ================================
 
-Sign-off's power check reads 69.40 mW for the whole chip at full load on
-this database, and ``make power`` 63.85 mW for cells, macros and pads. Both
+On release 1.1 (r024) sign-off's power check reads 63.91 mW for the whole
+chip at full load and ``make power`` 59.74 mW for cells, macros and pads,
+4.17 mW less; the split below was made on release 1.0.1 (r019), where
+sign-off read 69.40 mW and ``make power`` 63.85 mW. Both
 use the typical corner, sign-off's typical SPEF, the 10 pF board loads and
 the same window of the workload run (10,561,565 to 10,661,638 ns), and
 neither counts glitches. They differ in where a clock pin's activity comes
@@ -255,8 +258,9 @@ The registers behind those gates take the rest of the difference through
 their clock pins' internal power. Trees above the second-level gates and
 the ungated units agree within 1%.
 
-Integration should budget sign-off's figure, 69.40 mW at full load
-(40.50 mW standard cells, 10.46 mW macros, 18.45 mW pads), since it counts
+Integration should budget sign-off's figure, 63.91 mW at full load in
+release 1.1 (35.00 mW standard cells, 10.46 mW macros, 18.45 mW pads;
+release 1.0.1: 69.40 mW with 40.50 mW of standard cells), since it counts
 every clock pulse that the simulation gives. The project's check
 undercounts the trees below the second-level gates by about 3 mW and
 their registers by about 2 mW at full load. At idle every gate is shut and
@@ -272,7 +276,7 @@ In the idle run four fifths of what is left is the clock network: the
 trunk and root drive buffers ahead of the unit root gates keep running
 with every unit gated off, and the ring, the clock unit and the sample
 side's bus registers run from their free clocks. The transform engine and
-the decision unit, which take 17 of the 35 mW at full load, fall to a few
+the decision unit, which take 17 of the 31 mW at full load, fall to a few
 microwatts. The clock network's own breakdown is in the run record "Clock
 network power and tree trials".
 
@@ -332,3 +336,14 @@ power`` at the typical corner with that run's own extraction and activity.
      - 32.0%
      - release 1.0; the ECO's third round moved the figures by 0.013 mW
        at most
+   * - r019
+     - 35.082
+     - 10.7%
+     - 32.0%
+     - release 1.0.1, the database of r018 rebuilt; clock network 12.80 mW
+   * - r022
+     - 30.969
+     - 10.2%
+     - 31.0%
+     - the release 1.1 tree before the fixes of r024; clock network
+       8.49 mW; the project's check run apart, on its sign-off extraction

@@ -258,3 +258,34 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - 0
      - 0 (router); deck not run
      - not recorded
+   * - t27 to t34
+     - the flow of 3712015 and of 9866482 before their commits, r019's placement
+     - tree stage; tree buffers moved onto the way to their loads (t27 to
+       t29) and the forwarded clock's register balanced on its own (t30 to
+       t34) (run record "r024 release 1.1", section 3)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not recorded
+   * - r023
+     - 3712015, start to end, stopped in sign-off's DRC
+     - GDS; sign-off passes electrical and clocks, slack misses the
+       ``sym_clk`` output in ``shift`` by 0.043 ns
+     - -0.043 (sign-off, shift)
+     - -0.043
+     - met (sign-off)
+     - 0
+     - 0 (router); deck not finished
+     - not recorded
+   * - r024
+     - 9866482, start to end; release run at de1102b
+     - release 1.1: SIGNOFF PASS in the release run (run record "r024
+       release 1.1")
+     - +0.083 (sign-off, slow)
+     - 0
+     - +0.033 (sign-off, fast)
+     - 0
+     - 0 (router); 0 markers
+     - 1,085,619

@@ -8,28 +8,29 @@ codes twice, and sends 8-bit I/Q soft symbols on a source-synchronous bus.
 The chip has 12 SRAM macros and 66 pads; the design is one flat level,
 `leola_mud`.
 
-<img src="runs/r018_route.png" width="320" alt="Routed design of release 1.0.1 (runs r018 and r019)">
+<img src="runs/r024_route.png" width="320" alt="Routed design of release 1.1 (run r024)"> <img src="runs/r024_clock.png" width="320" alt="Clock tree of release 1.1 (run r024), one colour a group">
 
-**Status: signed off, release 1.0.1; release 1.1 (the clock tree of
-specification section 8.4) in progress, not released.** Run r022, the
-`make signoff` of commit 1338c21 meant to become release 1.1, reached GDS,
-and its sign-off run failed electrical (two BIST data pins of `u_ws6`),
-slack (setup -0.256 ns in func and mbist) and clocks (port skew in
-`shift`, 1.50 ns) before the working session ended (section "Work towards
-release 1.1", `runs/r022_clean_signoff.rst`). Release 1.0.1 is
-run r019, built by `make signoff` in a clean checkout of commit 5ce948e with
-an empty build folder, at that one commit from start to end, and judged by
-the whole sign-off run and the project's own checks: SIGNOFF PASS, and every
-project check passes. The release run (`signoff run
-signoff/leola_mud.toml --release`, from the project's root with the lock
-beside it) on the same database also gave SIGNOFF PASS. Setup, hold,
-electrical limits, clocks and port skew are met in every mode at every
-corner, DRC has no marker and LVS passes. The targets table below gives
-r019's figures unless a row names another run (`runs/r019_release.rst`).
-The commits after 5ce948e change the clock tree's flow and checks; `make
-signoff` at 5ce948e still rebuilds release 1.0.1, while `make signoff` at
-the newest commit builds the tree that is still being brought to its
-targets (section "Work towards release 1.1").
+**Status: release 1.1 signed off (run r024, SIGNOFF PASS in the release
+run); release 1.0.1 stays buildable at its commit.** Release 1.1 is the
+clock tree of specification section 8.4 with a third less clock power
+(8.54 against 12.80 mW at full load). Its database is run r024, built by
+`make signoff` in a clean checkout of commit 9866482 with an empty build
+folder, at that one commit from start to end. The release run (`signoff
+run signoff/leola_mud.toml -D variant=r024 --release`, from the project's
+root with the lock beside it) on that database gave SIGNOFF PASS at
+commit de1102b: 30 checks passed, LVS 26 of 26, DRC without a marker,
+setup and hold met in every mode at every corner. `make signoff`'s own
+sign-off run at 9866482 ended SIGNOFF FAIL on the commit's files, not on
+the design: electrical, slack and clocks passed every item but the pending
+rows of r022's misses, which that commit still held and which sign-off
+asks to remove, and its record check compared r024 with release 1.0.1's
+figures; its DRC with the kit's extra rules had no marker.
+The targets of section 8.4 that three attempts missed, and the
+standard-cell saving, stand in `signoff/pending` and in section "Release
+1.1" below with their figures and causes. The targets table gives r024's
+figures unless a row names another run (`runs/r024_release.rst`).
+Release 1.0.1 is run r019, `make signoff` of commit 5ce948e (section
+"Release 1.0.1"); `make signoff` at 5ce948e still rebuilds it.
 
 ## Targets and results
 
@@ -39,32 +40,33 @@ The targets of the requirements are listed below against what was measured.
 |---|---|---|---|
 | Interval latency, last chip in to last symbol out (workload) | 3,325 cycles | 2,780 cycles | testbench run `workload` |
 | Worst latency over channel phase offsets | 3,325 cycles | 3,213 cycles | model sweep (`make model`) |
-| Testbench runs on the RTL and netlists | all pass | 12 of 12 on the RTL, 24 of 24 gate-level items | sign-off `bench`, `gatesim`, r019 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 14 of 20 (90%, 70%) | sign-off `mutants`, r019 |
-| Line and branch coverage | 90% | 98.9% and 98.7% | sign-off `coverage`, r019, also in CI |
-| Setup, every mode, slow, extracted, 5% OCV, 0.23 ns uncertainty | >= 0 | +0.049 ns (func and mbist), +0.184 ns (shift) | sign-off `slack`, r019 |
-| Hold, every mode, slow, typical and fast | >= 0 | +0.071 ns slow, +0.108 ns typical, +0.050 ns fast | sign-off `slack`, r019 |
-| Slew, capacitance, fanout | Liberty and kit limits | no pin over at any corner (r017: 1 slew and 1 capacitance pin about 0.5% over) | sign-off `electrical`, r019 |
-| Clock-pin slew at typical | 150 ps | no pin over (worst 136 ps) | sign-off `clocks`, r019 |
-| Port registers' clock skew | 0.5 ns for `sym_clk_div`, 1.2 ns for `clk` in shift | `sym_clk_div` registers 5.777 to 5.900 ns at slow, 0.062 ns from their mean (r017: 0.648 ns); `clk` in shift within | sign-off `clocks`, r019 |
-| Static IR drop | 2% a rail at 1.25 x full load | VDD 8.03 mV (0.67%), VSS 4.29 mV (0.36%) | `make ir-drop`, r019 |
-| Idle power against full load (standard cells) | at most 15% | 10.7% (3.76 of 35.08 mW); every pin that the activity dump holds is annotated | `make power`, r019 |
-| One channel, 32 codes, against full load | at most 35% | 32.0% (11.23 mW) | `make power`, r019 |
-| Macro enables on idle cycles | none | none in the idle window | `make idle-macros`, r019 |
-| Core utilisation | 56% | 57.0% after routing | `make utilisation`, r019 |
-| Flops behind clock gates, two levels | 90%, a root gate per unit | 95.2%, 88.0% behind a root gate | `make gate-coverage`, r019 |
-| Scan chains | four, nearly equal | 1,608 flops each, 1,607, 1,608, 1,608, 1,608 shift cycles, shift passes | `make scan-shift`, r019 |
-| Control outputs after reset (Icarus) | none unknown | 104 of 104 known | `make reset-x`, r019 |
-| BIST on the final netlist, stuck bit in one macro of each type | named in BIST_RESULT | fb0 0x001, ws5 0x080, tap1 0x800, clean 0x000 | `make bist-fault`, r019 |
-| Pad sides | as specified | pass (50 signal, 16 supply) | `make pad-sides`, r019 |
-| TopMetal2 spacing (TM2.bR) | no marker | 0 markers | `make tm2-spacing`, r019 |
-| Signal routing on Metal1 to Metal5 (the layer plan) | no signal wire or via above Metal5 | none above (1,105,812 segments) | `make signal-layers` on the final DEF, and sign-off `routing`, r019 |
-| Router violations, opens, shorts, antennas | 0 | 0, 0, 0, 0 | sign-off `routing`, `antenna`, r019 |
-| LVS | pass | 26 of 26 items | sign-off `lvs`, r019 |
-| DRC (kit deck with the extra rules) | no marker | 0 markers (r014 and r015: 1, NW.b1 above the tap store) | sign-off `drc`, r019 |
-| Die area | at most 6,563,692 um2 | 6,523,702 um2 (2,447.0 x 2,666.0 um) | sign-off `goals`, r019 |
+| Testbench runs on the RTL and netlists | all pass | 12 of 12 on the RTL, 24 of 24 gate-level items | sign-off `bench`, `gatesim`, r024 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 14 of 20 (90%, 70%) | sign-off `mutants`, r024 |
+| Line and branch coverage | 90% | 98.9% and 98.7% | sign-off `coverage`, r024, also in CI |
+| Setup, every mode, slow, extracted, 5% OCV, 0.23 ns uncertainty | >= 0 | +0.083 ns (func and mbist), +0.135 ns (shift) | sign-off `slack`, r024 |
+| Hold, every mode, slow, typical and fast | >= 0 | +0.161 ns slow, +0.099 ns typical, +0.033 ns fast (release 1.0.1: +0.050 ns) | sign-off `slack`, r024 |
+| Slew, capacitance, fanout | Liberty and kit limits | no pin over at any corner | sign-off `electrical`, r024 |
+| Clock-pin slew at typical | 150 ps | no pin over (worst 115 ps) | sign-off `clocks` and `make clock-tree`, r024 |
+| Port registers' clock skew | 0.5 ns for `sym_clk_div`, 1.2 ns for `clk` in shift | `sym_clk_div` registers 6.325 to 6.423 ns at slow, by the tree alone; `clk` in shift within | sign-off `clocks`, `make clock-tree`, r024 |
+| Static IR drop | 2% a rail at 1.25 x full load | VDD 7.40 mV (0.62%), VSS 4.68 mV (0.39%) | `make ir-drop`, r024 |
+| Idle power against full load (standard cells) | at most 15% | 10.4% (3.23 of 30.97 mW); every pin that the activity dump holds is annotated | `make power`, r024 |
+| One channel, 32 codes, against full load | at most 35% | 31.2% (9.66 mW) | `make power`, r024 |
+| Clock network power at full load (release 1.1) | at most 10.2 mW | 8.54 mW (release 1.0.1: 12.80 mW); idle 2.37 mW | `make power`, `make clock-power`, r024 |
+| Macro enables on idle cycles | none | none in the idle window | `make idle-macros`, r024 |
+| Core utilisation | 56% | 55.8% after routing | `make utilisation`, r024 |
+| Flops behind clock gates, two levels | 90%, a root gate per unit | 95.2%, 88.0% behind a root gate | `make gate-coverage`, r024 |
+| Scan chains | four, nearly equal | 1,608 flops each, 1,607, 1,608, 1,608, 1,608 shift cycles, shift passes | `make scan-shift` at the commit that fixes its clock trace (section "Release 1.1"), r024 |
+| Control outputs after reset (Icarus) | none unknown | 104 of 104 known | `make reset-x`, r024 |
+| BIST on the final netlist, stuck bit in one macro of each type | named in BIST_RESULT | fb0 0x001, ws5 0x080, tap1 0x800, clean 0x000 | `make bist-fault`, r024 |
+| Pad sides | as specified | pass (50 signal, 16 supply) | `make pad-sides`, r024 |
+| TopMetal2 spacing (TM2.bR) | no marker | 0 markers | `make tm2-spacing`, r024 |
+| Signal routing on Metal1 to Metal5 (the layer plan) | no signal wire or via above Metal5 | none above (1,101,059 segments) | `make signal-layers` on the final DEF, and sign-off `routing`, r024 |
+| Router violations, opens, shorts, antennas | 0 | 0, 0, 0, 0 | sign-off `routing`, `antenna`, r024 |
+| LVS | pass | 26 of 26 items | sign-off `lvs`, r024 |
+| DRC (kit deck with the extra rules) | no marker | 0 markers (`make signoff`'s run; the release run, without the extra rules: 0) | sign-off `drc`, r024 |
+| Die area | at most 6,563,692 um2 | 6,523,702 um2 (2,447.0 x 2,666.0 um) | sign-off `goals`, r024 |
 | Flow's routed timing against sign-off's | 0.1 ns on the worst 20 endpoints | 0.000 ns in all six sessions | `make timing-compare`, r013 |
-| Clock insertion and skew by group, slow | specification 8.4: register skew 0.5 ns a group, means within 0.3 ns, core clock mean below 3.27 ns | core clock mean 3.268 ns, group means 2.96 to 3.60 ns, register skew 0.23 to 1.25 ns; `make clock-tree`, which now judges those targets, fails with seven misses | `make clock-tree` of the newest commit, r019 |
+| Clock insertion and skew by group, slow | specification 8.4: register skew 0.5 ns a group, means within 0.3 ns, core clock mean below 3.27 ns | core clock mean 3.683 ns, group means 3.53 to 3.90 ns, register skew 0.09 to 0.72 ns (release 1.0.1: 3.268, 2.96 to 3.60, 0.23 to 1.25 ns); `make clock-tree` fails with six misses at slow and the buffer loads at each corner | `make clock-tree`, r024 |
 
 ## What is closed and what is open
 
@@ -87,17 +89,21 @@ Closed:
   does (`runs/r013_signoff_timing.rst`);
 - synthesis that carries constants across module ports, which removed the
   constant logic behind the 789 slew misses of r011;
-- the clock tree of specification section 8.4: root gates at the centre of
-  their sinks, one trunk, clock buffers cloned for fanout and span in rounds
-  until none is left over, the divider delayed to within the shift-mode port
-  skew (r019: no clock pin over 150 ps, no clock buffer over 8 loads);
+- the clock tree of specification section 8.4 in release 1.1: root gates
+  at the centre of their sinks, one trunk, small buffers with
+  `sg13g2_buf_16` on long upper nets, tree buffers moved onto the way to
+  their loads, copies for fanout and span in rounds until none is left
+  over, every branch and group balanced, the forwarded clock's register
+  and the divider on targets of their own (r024: clock network 8.54 mW at
+  full load, no clock pin over 150 ps at typical);
 - the routed ECO in the chain that `make signoff` runs, in three rounds,
   each extracting as sign-off does (`runs/eco.rst`): two rounds repair one
   mode a session, and the third sizes up the drivers of pins within 5% of
-  their slew or capacitance limits, delays the clocks of output registers
-  that arrive early in their clock, and repairs the hold that this costs;
-  setup, hold, electrical limits and port skew met in every mode at every
-  corner in r019;
+  their slew or capacitance limits (a macro's input pins among them),
+  buffers the far loads of slow drivers on setup paths that still fail,
+  delays the clocks of output registers that arrive early in their clock,
+  and repairs the hold that this costs; setup, hold, electrical limits and
+  port skew met in every mode at every corner in r024;
 - scan chains stitched after global placement, ordered by clock-gate group
   (`runs/scan_order.rst`);
 - the density fill on every layer (`runs/fill.rst`), and rows that keep the
@@ -124,18 +130,15 @@ DR-28):
 
 Open:
 
-- release 1.1, the clock tree of specification section 8.4 with a fifth
-  less clock power, is not released (section "Work towards release 1.1");
-  release 1.0.1's tree misses the section's group targets in six of the
-  nine `clk` groups, and `make clock-tree`, which now judges every target
-  of section 8.4, fails on its database with seven misses;
-- four of section 8.4's targets for the routed tree (group skew beside the
-  macro column, the means' spread, the core clock's insertion, the
-  divider's goal) were missed by three different attempts and stand in
-  `signoff/pending` under `clock-tree` with their best figures; the
-  standard-cell saving of release 1.1 stands there under `power`, and
-  run r022's three sign-off misses (electrical, slack, clocks) under
-  their checks.
+- the targets of specification section 8.4 for the routed tree that three
+  attempts and release 1.1 missed (group skew beside the macro column,
+  the means' spread, the core clock's insertion, the divider's goal, and
+  two clock nets over 8 loads by antenna diodes) stand in
+  `signoff/pending` under `clock-tree` with their figures, and the
+  standard-cell saving of release 1.1 under `power`; `make clock-tree`
+  fails on release 1.1 with six misses at the slow corner;
+- release 1.1's hold, +0.033 ns, is below release 1.0.1's +0.050 ns
+  (section "Release 1.1").
 
 Closed since release 1.0: the routing check's top-layer item. The locked
 limits no longer set a top layer for ports, since a padded chip's ports are
@@ -156,9 +159,14 @@ Known weaknesses, not covered:
   reroutes with a 30% allowance at the slow corner and then judges them
   extracted in its second and third rounds;
 - the third ECO round reads the pins near their limits from the timer's
-  report text; a report that it cannot parse leaves every driver at its
-  size without an error, and only sign-off's electrical check would then
+  report text; a report without its max slew or max capacitance heading
+  stops the round with an error, but a line of another form within it is
+  passed over without one, and only sign-off's electrical check would then
   show a pin over;
+- the third round's route can lengthen the nets that it reroutes (r022:
+  a BIST data net from 269 to 2,075 um in the first round's route), and
+  no session of the ECO reads the nets after that last route; sign-off
+  does;
 - the third round's clock trim measures each delay cell at the register
   before legalisation; a cell placed away from its register (up to 35 um in
   r018) arrives a few picoseconds off the measured figure;
@@ -177,117 +185,120 @@ Known weaknesses, not covered:
   judges the IOVDD and IOVSS rails (review row DR-32).
 - `make power` gives the trees below the second-level gates about 0.56
   of the clock pulses that a simulation of every clock pin counts, so its
-  full-load figure is about 5 mW under sign-off's (63.85 against 69.40 mW
-  for the chip, `runs/power.rst` section 4); integration budgets
-  sign-off's figure, and the ratios of idle and partial load rest on the
-  check's own figures;
-- the hand-off views timed alone in OpenSTA read -0.07 ns of setup and
-  -0.03 ns of hold where sign-off reads +0.049 and +0.050 ns, and the
-  timing model carries no delay from `clk` to `sym_clk`
-  (`doc/integration.rst` section 11).
+  full-load figure is under sign-off's (release 1.1: 59.74 against
+  63.91 mW for the chip; release 1.0.1: 63.85 against 69.40 mW,
+  `runs/power.rst` section 4); integration budgets sign-off's figure, and
+  the ratios of idle and partial load rest on the check's own figures;
+- the hand-off views of release 1.0.1 timed alone in OpenSTA read
+  -0.07 ns of setup and -0.03 ns of hold where sign-off reads +0.049 and
+  +0.050 ns, and the timing model carries no delay from `clk` to
+  `sym_clk` (`doc/integration.rst` section 11); release 1.1's views were
+  written by `make handoff` on r024 and read back only for their outline,
+  pins and net counts, not timed.
 
-## Work towards release 1.1
+## Release 1.1
 
-Release 1.1 rebuilds the clock tree to specification section 8.4 with at
-most 10.2 mW of clock power (`make power`, typical, against 12.80 mW in
-release 1.0.1). What is in the flow now, and what it gave:
+Release 1.1 is the database of run r024: `make signoff` in a clean
+checkout of commit 9866482 with an empty build folder, at that one commit
+from start to end (GDS in 1 h 51 min, no router violation, no global-route
+overflow), with the documents and pending rows of the commit that carries
+this section (`runs/r024_release.rst`).
 
-- The tree builder is given `sg13g2_buf_8` and `sg13g2_buf_4` (it took
-  `sg13g2_buf_16` for all 2,487 buffers when given no list) and no dummy
-  loads; upper buffers on nets over 200 um are sized to `sg13g2_buf_16`;
-  every branch below each root gate, the clock pad and the ring, sample and
-  divided clocks' muxes is balanced to its latest branch, then each group
-  to its clock's latest group (`flow/clock_balance.tcl`,
-  `flow/clock_branch.tcl`, `flow/clock_group.tcl`, commit 79c4271 and
-  the commit that carries this section).
-- `make clock-tree` judges every target of section 8.4 (group skew over
-  registers, group means, free registers, divider, core clock insertion,
-  `sym_clk_div` port registers at slow; clock-pin slew at typical; buffer
-  loads at every corner) and fails on a miss; it fails on release 1.0.1's
-  database (seven misses) and on two bad inputs (`make clock-tree-bad`).
-- Run r020 (`make signoff` in a clean clone of 79c4271): sign-off passed
-  every check but clocks, LVS (26 of 26) and the function and logic checks
-  among them; its DRC was still running when the working session ended and is not judged. The project's own checks were run on its
-  database separately. It is a development run, not a release:
+Verdicts:
 
-| Figure | release 1.0.1 (r019) | r020 |
+- The release run (`signoff run signoff/leola_mud.toml -D variant=r024
+  --release`, at commit de1102b): **SIGNOFF PASS**, 30 checks passed, not
+  applicable: frozen, rebuilt, levels, faults. A release run does not run
+  the kit's extra DRC rules on a design of over 10,000 cells.
+- `make signoff`'s own sign-off run (commit 9866482): SIGNOFF FAIL, 25
+  passed; electrical, slack and clocks failed only their pending rows of
+  r022's misses ("nothing fails under the pending row ...: remove the
+  row"), and record failed cell area and power against release 1.0.1's
+  figures. DRC with the kit's extra rules passed with no marker. Commit
+  b1f9f6b removed the three rows.
+- Before the release run, `signoff run ... --record` (a run of its own,
+  `--only` the checks with figures) renewed `runs/signoff.csv` (commit
+  de1102b): sign-off refuses to record in a release run, and release
+  1.0.1's figures, which power and cell area leave by more than 2%, would
+  have failed its record check.
+
+Release 1.0.1 against release 1.1 (power at the typical corner, `make
+power` and `make clock-power` on sign-off's typical extraction; tree
+figures at the slow corner, `make clock-tree` on sign-off's slow
+extraction; the rest sign-off's figures):
+
+| Figure | release 1.0.1 (r019) | release 1.1 (r024) |
 |---|---|---|
-| `make power`, full load: standard cells, clock network | 35.08 mW, 12.80 mW | 31.32 mW, 8.77 mW |
-| `make power`, idle (clock), one channel of 32 codes | 3.76 mW (2.93), 11.23 mW: 10.7%, 32.0% | 3.22 mW (2.36), 9.75 mW: 10.3%, 31.1% |
-| sign-off chip power, clock group | 69.40 mW, 15.99 mW | 64.26 mW, 10.59 mW |
-| `clk` group skew over registers, slow | 0.23 to 1.25 ns | 0.09 to 0.81 ns (three groups over 0.5) |
-| group means, slow | 2.96 to 3.60 ns | 3.43 to 3.87 ns |
-| core clock mean insertion, slow | 3.268 ns | 3.613 ns |
-| setup / hold WNS, sign-off | +0.049 / +0.050 ns | +0.015 / +0.036 ns |
-| sign-off clocks | pass | fail: port skew in `shift` 1.93 ns (limit 1.2) |
-| cell area, wire length | 1,125,510 um2, 5.326 m | 1,087,461 um2, 5.310 m |
+| standard cells at full load, clock network | 35.08 mW, 12.80 mW | 30.97 mW, 8.54 mW |
+| idle (its clock), one channel of 32 codes | 3.76 mW (2.93), 11.23 mW: 10.7%, 32.0% | 3.23 mW (2.37), 9.66 mW: 10.4%, 31.2% |
+| sign-off chip power, its clock group | 69.40 mW, 15.99 mW | 63.91 mW, 10.36 mW |
+| `clk` group register skew | 0.23 to 1.25 ns | 0.09 to 0.72 ns (BIST 0.721, port block 0.575 over 0.5) |
+| group means (spread) | 2.96 to 3.60 ns (0.64) | 3.53 to 3.90 ns (0.37) |
+| core clock mean insertion | 3.268 ns | 3.683 ns |
+| worst clock-pin slew, typical | 136 ps | 115 ps |
+| setup WNS, all modes, slow | +0.049 ns | +0.083 ns |
+| hold WNS | +0.050 ns | +0.033 ns (shift, fast; func and mbist +0.051) |
+| placed cells, cell area | 71,743, 1,125,510 um2 | 72,278, 1,085,619 um2 |
+| wire length | 5.326 m | 5.227 m |
 
-  The clock power targets are met (8.77 mW; idle clock 2.36 mW); the
-  standard cells fell by 3.76 mW, 0.26 mW less than the clock saving, so
-  that target is missed. The tree met every group target at the tree
-  stage and missed five once routed: the working-store and BIST trees'
-  nets detour round the macro column at 2 to 2.5 times their bounding
-  box, which the placement parasitics that the balance read cannot see
-  (`runs/r020_tree.rst`). The port-skew failure came from the group
-  balance delaying the free-tree root that also feeds the ring clock
-  mux's test input; the balance now leaves that input out (trial t21).
-- Balancing on a global route instead (`CLOCK_BALANCE_ON = global_route`
-  in `flow/cts.mk`, trial t19, routed) meets the group means (0.15 ns)
-  and the divider but raises every group to the working-store tree: core
-  clock insertion 3.93 ns, which the `shift` mode's output paths cannot
-  afford.
-- A clock buffer for each clock net's sinks in each macro channel, placed
-  at the channel's open end ahead of the tree (`CLOCK_CHANNEL_BUFFERS` in
-  `flow/cts.mk`, trials t23 to t25, tree stage and global route), left the
-  detours in: on the global route the working-store group's skew rose to
-  1.46 ns and the insertion to 3.91 ns (`runs/clock_channels.rst`).
-- These three attempts each missed the core clock's insertion, and the
-  routed group targets beside the macro column follow from the column's
-  channels and the root gates' place, which the release keeps. The
-  targets are listed in `signoff/pending` with their best figures
-  (`runs/clock_channels.rst`, section 3), and release 1.1 goes on with the
-  placement balance.
-- r020's worst setup, +0.015 ns against +0.049 ns in release 1.0.1, is
-  the `sym_clk` output in `shift` mode (+0.184 ns in release 1.0.1),
-  whose paths start at `sym_clk_q` and the core clock's registers, which
-  are clocked 0.35 ns later on average with the raised insertion (review
-  row TR-2). Its worst hold, +0.036 ns against
-  +0.050 ns, is the divider into `slot_shown[0]` at the fast corner, the
-  divider arriving 0.58 ns ahead of its goal once routed.
-- The standard cells' saving fell 0.26 mW short of the clock's in r020:
-  its 2,357 hold buffers draw 0.72 mW against 0.34 mW for release 1.0.1's
-  1,530, the hold repair that the routed groups' skew costs.
-- r020's tap1 macro clock pin (175 ps at typical) had its leaf buffer on
-  the far side of the macro: the tree's copies were placed at the centre
-  of their loads, a macro counting at its centre, and the legaliser put
-  the copy north of `u_tap1` while its pin faces the channel to the
-  south. A copy now counts a macro at its clock pin (commit 1338c21; trial
-  t26 at the tree stage: worst clock-pin slew 76 ps at typical, every
-  other figure within 0.01 ns).
-- Run r021 (`make signoff` in a clean clone of c029995, the flow of r020
-  with the group-balance fix of trial t21, started at 10:25) repeated t21
-  at the tree stage to the last digit; it was set to the lowest CPU
-  priority in the routed ECO's first round, since it still carries the
-  tap1 fault, and was in the ECO's second round when the session ended.
-- Run r022 (`make signoff` in a clean clone of 1338c21 with an empty build
-  folder, started at 13:07) reached GDS in 2 h 18 min with no router
-  violation and no overflow. Sign-off's run had failed three checks when
-  the session ended, and its later checks and the project's own did not
-  finish (`runs/r022_clean_signoff.rst`):
+Against the targets of release 1.1:
 
-| Check | r022 |
-|---|---|
-| electrical | `u_ws6` `A_BIST_DIN[61]` and `[63]`: 0.846 ns of slew at slow against 0.595 ns, at every corner and mode |
-| slack | setup -0.256 ns in func and mbist, 19 endpoints (a working-store capture register's 347 fF net into the residual unit); `shift` `sym_clk` output -0.002 ns; hold met |
-| clocks | port skew in `shift` 1.50 ns against 1.2 ns: `u_collar_tap0` `read_macro`, a scan chain's end, at 5.07 ns against a mean of 3.58 ns, at the far end of the BIST tree (the same in r020 and r021) |
-| design, bench, equiv, crossings, placement, antenna, parasitics, corners, coverage, grid, constrained, sdc, exceptions, power, macros, routing, gatesim, ir | pass |
+- met: clock network at full load 8.54 mW (at most 10.2), idle 10.4% and
+  one channel 31.2% (at most 15% and 35%), idle clock 2.37 mW (below
+  2.93), clock-pin slew 115 ps at typical (at most 150), free `clk`
+  registers within 0.5 ns of the root groups' mean, the divided clock's
+  port registers within 0.10 ns by the tree alone, setup +0.083 ns (not
+  below +0.049), SIGNOFF PASS under the lock;
+- missed, in `signoff/pending` with their best figures: the standard
+  cells fell by 4.11 mW against a clock saving of 4.26 mW (the logic
+  outside the clock network draws 0.16 mW more, its 2,250 hold buffers
+  against 1,530); register skew in the BIST (0.721 ns) and port-block
+  (0.575 ns) groups, the means' spread (0.368 ns), the core clock's
+  insertion (3.683 ns against 3.27), the divider's goal (2.503 against
+  3.097 ns), and two clock nets over 8 loads by antenna diodes (review row
+  TR-9); these follow from the macro column's channels round which the
+  clock nets route, and three attempts at them are recorded
+  (`runs/clock_channels.rst`);
+- missed, listed here: hold +0.033 ns against release 1.0.1's +0.050 ns,
+  a scan shift link at the fast corner (`u_out/sym_ch_q[0]` to
+  `slot_chan[4]`), repaired by the routed ECO to its margin of 0.05 ns on
+  estimated parasitics and left 0.017 ns short of it by the last route; it
+  passes sign-off;
+- own checks, in `make signoff`'s chain on r024: every one passed but
+  two. `make clock-tree` fails on the tree targets above (six misses at
+  slow, the buffer loads at each corner). `make scan-shift` failed at
+  9866482 on a fault of the check itself: its trace of a falling-edge
+  flop's clock stopped at the two delay cells that the forwarded clock's
+  balance now puts after its inverter, so it expected 1,608 shift cycles
+  in chain 0 where the netlist shifts 1,607, as release 1.0.1 did. Commit
+  4f9617d lets the trace pass delay cells; rerun on r024 at that commit the
+  check passes (1,607, 1,608, 1,608, 1,608 cycles, no mismatch), and it
+  still fails on its bad input.
 
-Open for release 1.1: the three sign-off misses of r022 (the routed ECO's
-sizing of long nets' drivers, the BIST tree's far branch or a chain end
-nearer the port registers' mean), then a new `make signoff`, the release
-run (`--release --record`) on its database, the run record and the
-release documents; the antenna diodes on the clock trunk (10 loads in
-r020, review row TR-9), after one attempt.
+What changed from the first clean run of this tree (r022, which failed
+electrical, slack and clocks; `runs/r022_clean_signoff.rst`): tree buffers
+far off their loads move onto the way from their driver, which took the
+BIST branch to the tap collars off its 850 um detour (review row TR-11;
+BIST skew 1.42 to 0.72 ns); the routed ECO's last round sizes a macro
+input pin's driver over its slew limit and buffers far loads of slow
+drivers on failing setup paths (TR-12); the forwarded clock's register
+is balanced on its own, 0.33 ns short of the free registers' delay, for
+its `shift`-mode output (TR-2; +0.135 ns there, the symbol bus's func
+output setup +0.709 ns). Run r023 (commit 3712015, the first two fixes)
+passed electrical and clocks and missed only that output (-0.043 ns).
+
+How release 1.1 was reached, in short (the records hold the rest):
+
+- the tree builder takes `sg13g2_buf_8` and `sg13g2_buf_4` and no dummy
+  loads, upper buffers on long nets become `sg13g2_buf_16`, and every
+  branch and group is balanced to its latest (`runs/clock_power.rst`,
+  trials t10 to t16);
+- run r020 built it end to end and missed five routed targets beside the
+  macro column (`runs/r020_tree.rst`); balancing on global routes (t19)
+  and channel buffers ahead of the tree (t23 to t25) missed them too
+  (`runs/clock_channels.rst`); those settings stay in `flow/cts.mk`, off;
+- a macro load counts at its clock pin (1338c21, TR-10), and the group
+  balance leaves the ring mux's test input out (t21).
 
 ## Release 1.0.1
 
