@@ -142,9 +142,10 @@ corner on sign-off's slow extraction; the rest are sign-off's figures.
 The clock network's power at full load fell from 12.80 to 8.54 mW
 (-4.26 mW, a third), and at idle from 2.93 to 2.37 mW. The standard cells
 fell by 4.11 mW, 0.16 mW less than the clock: the logic outside the clock
-network draws 22.44 mW against 22.28 mW, and the 720 more hold buffers are
-the difference (review row TR-8: the routed groups' skew beside the macro
-column costs hold repair).
+network draws 22.44 mW against 22.28 mW, and its 2,250 hold buffers draw
+0.61 mW (``make power``'s instance list, names ``hold*``) against 0.34 mW
+for release 1.0.1's 1,530, more than the difference (review row TR-8: the
+routed groups' skew beside the macro column costs hold repair).
 
 3 What r024 changed from r022
 =============================

@@ -251,8 +251,8 @@ Against the targets of release 1.1:
   below +0.049), SIGNOFF PASS under the lock;
 - missed, in `signoff/pending` with their best figures: the standard
   cells fell by 4.11 mW against a clock saving of 4.26 mW (the logic
-  outside the clock network draws 0.16 mW more, its 2,250 hold buffers
-  against 1,530); register skew in the BIST (0.721 ns) and port-block
+  outside the clock network draws 0.16 mW more; its 2,250 hold buffers
+  draw 0.61 mW against 0.34 mW for release 1.0.1's 1,530); register skew in the BIST (0.721 ns) and port-block
   (0.575 ns) groups, the means' spread (0.368 ns), the core clock's
   insertion (3.683 ns against 3.27), the divider's goal (2.503 against
   3.097 ns), and two clock nets over 8 loads by antenna diodes (review row
