@@ -64,18 +64,21 @@ $(HANDOFF)/leola_mud.lef $(HANDOFF)/leola_mud.v $(HANDOFF)/leola_mud_pg.v &: \
 	    $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_netlist.tcl RUN_LOG_NAME_STEM=handoff_netlist
 	test -s $(HANDOFF)/leola_mud.lef -a -s $(HANDOFF)/leola_mud.v -a -s $(HANDOFF)/leola_mud_pg.v
 
-# Each corner gets a session of its own.
+# Each corner gets a session of its own. The model is written from its own
+# functional constraints, in which the forwarded clock is an ordinary output.
 $(HANDOFF)/leola_mud_%.lib $(HANDOFF)/leola_mud_%.spef: \
-        $(RESULTS)/6_final.odb constraints/leola_mud_func.sdc flow/handoff_corner.tcl
+        $(RESULTS)/6_final.odb flow/handoff_model.sdc flow/handoff_corner.tcl flow/signoff_rc.tcl
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	rm -f $(HANDOFF)/leola_mud_$*.lib $(HANDOFF)/leola_mud_$*.spef
-	HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_CORNER=$* HANDOFF_SDC=$(CURDIR)/constraints/leola_mud_func.sdc \
+	HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_CORNER=$* HANDOFF_SDC=$(CURDIR)/flow/handoff_model.sdc \
 	    $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_corner.tcl RUN_LOG_NAME_STEM=handoff_$*
 	test -s $(HANDOFF)/leola_mud_$*.lib -a -s $(HANDOFF)/leola_mud_$*.spef
 
-$(HANDOFF)/leola_mud_%.sdc: constraints/leola_mud_%.sdc
+# Each mode's constraints, followed by the routed views' section of
+# flow/handoff_views.sdc without its banner.
+$(HANDOFF)/leola_mud_%.sdc: constraints/leola_mud_%.sdc flow/handoff_views.sdc
 	mkdir -p $(HANDOFF)
-	cp $< $@
+	{ cat $<; sed 1,3d flow/handoff_views.sdc; } > $@
 
 $(HANDOFF)/leola_mud_pinout.rst: $(RESULTS)/6_final.odb flow/pinout.tcl
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)

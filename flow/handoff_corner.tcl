@@ -37,10 +37,20 @@ read_sdc $::env(HANDOFF_SDC)
 # ----------------------------------------------------------------------------
 # parasitics
 # ----------------------------------------------------------------------------
-# The extraction rules hold a single model, so every corner's SPEF carries
-# the same parasitics.
+# The extraction rules hold a single nominal model. Sign-off scales the
+# capacitance, ground and coupling alike, by corner and keeps the
+# resistance. Its SPEF carries the scale in the capacitance unit, and these
+# carry it in the values, so that every reader times each corner as
+# sign-off does.
+source [file dirname [info script]]/signoff_rc.tcl
+foreach {layer ohms} $signoff_via_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set capacitance_scale [dict get $signoff_cap_unit $corner]
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -res_factor 1.0 -cc_factor $capacitance_scale -gndc_factor $capacitance_scale
 write_spef $folder/${design}_$corner.spef
 read_spef $folder/${design}_$corner.spef
 
@@ -51,5 +61,6 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
 
 puts "handoff: corner $corner, Liberty [join [lmap lib $::env($libraries) {file tail $lib}] {, }]"
-puts "handoff: mode [file tail $::env(HANDOFF_SDC)], database $::env(RESULTS_DIR)/6_final.odb"
+puts "handoff: capacitance scaled by $capacitance_scale"
+puts "handoff: model constraints [file tail $::env(HANDOFF_SDC)], database $::env(RESULTS_DIR)/6_final.odb"
 puts "handoff: wrote ${design}_$corner.spef and ${design}_$corner.lib in $folder"
