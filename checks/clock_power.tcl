@@ -27,8 +27,9 @@ file mkdir $out_dir
 # design, libraries, constraints and parasitics
 # ----------------------------------------------------------------------------
 source [file join $checks kit_liberty.tcl]
+source [file join $checks gated_clocks.tcl]
 read_db $design
-set libraries [read_kit_liberty $corner]
+set libraries [read_kit_liberty $corner $out_dir/$run/liberty]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 puts "run         $run"
@@ -143,6 +144,16 @@ if {[info exists ::env(ACTIVITY_DIR)] && $::env(ACTIVITY_DIR) ne ""} {
     if {$annotated_pct < $min_annotated} {
         fail "[format %.1f $annotated_pct]% of pins annotated, below $min_annotated%"
     }
+
+    # gated clocks as in the power check
+    if {$kind ne "vcd"} {
+        fail "the clock gates' pulses are counted from a VCD, and this run has $kind"
+    }
+    file mkdir $out_dir/$run
+    if {[catch {gated_clock_activity $file $scope $start $end $out_dir/$run} gated]} {
+        fail "clock gate activity: $gated"
+    }
+    puts "gated       [dict size $gated] clock gates, pulses from the dump"
 } else {
     # Without a dump every input toggles once in ten core cycles and every
     # clock gate is open half the time, so the gated trees run at half rate.

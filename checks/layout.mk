@@ -144,6 +144,18 @@ power-bad:
 	    ACTIVITY_DIR=$(LAYOUT_BAD)/activity_thin CHECK_OUT=$(LAYOUT_BAD)/power_thin \
 	    $(OPENROAD_RUN) checks/power.tcl, \
 	    POWER idle FAIL .* of pins annotated)
+	@$(PYTHON_EXE) tests/cases/layout/lost_enable.py $(ACTIVITY_DIR) \
+	    $(LAYOUT_CHECK_OUT)/power/idle/gated_clocks_graph.txt $(LAYOUT_BAD)/activity_lost
+	$(call layout_bad,power,$(LAYOUT_BAD)/power_lost.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(SPEF_TYP) POWER_SDC=$(FUNC_SDC) \
+	    ACTIVITY_DIR=$(LAYOUT_BAD)/activity_lost CHECK_OUT=$(LAYOUT_BAD)/power_lost \
+	    $(OPENROAD_RUN) checks/power.tcl, \
+	    POWER idle FAIL clock gate activity: .*not in the dump)
+	$(call layout_bad,power,$(LAYOUT_BAD)/power_shipped.log, \
+	    LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(SPEF_TYP) POWER_SDC=$(FUNC_SDC) POWER_SRAM_AS_SHIPPED=1 \
+	    ACTIVITY_DIR=$(ACTIVITY_DIR) CHECK_OUT=$(LAYOUT_BAD)/power_shipped \
+	    $(OPENROAD_RUN) checks/power.tcl, \
+	    POWER workload FAIL .* pins of unknown activity)
 
 gate-coverage-bad:
 	$(call layout_bad,gate_coverage,$(LAYOUT_BAD)/gate_coverage.log, \

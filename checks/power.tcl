@@ -26,8 +26,12 @@ if {[info exists ::env(POWER_RUN)]} {
         }
     }
     source [file join [file dirname [info script]] kit_liberty.tcl]
+    source [file join [file dirname [info script]] gated_clocks.tcl]
     read_db $design
-    set libraries [read_kit_liberty $corner]
+    # POWER_SRAM_AS_SHIPPED reads the kit's SRAM views unchanged, a bad input
+    # of the check.
+    set power_views [expr {[info exists ::env(POWER_SRAM_AS_SHIPPED)] ? "" : "$out_dir/$run/liberty"}]
+    set libraries [read_kit_liberty $corner $power_views]
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     puts "corner      $corner"
@@ -91,8 +95,8 @@ if {[info exists ::env(POWER_RUN)]} {
 
     # Few annotated pins would leave the figure to default activities. The
     # clock network is left out of the dump by design (netlist_prep.py), and
-    # the timer gives its pins the activity of their clocks through the
-    # clock gates, so they take no default and count on neither side. So do
+    # its pins take the pulses of their clock gates (gated_clocks.tcl), so
+    # they take no default and count on neither side. So do
     # the pins of antenna diodes and bond pads, which have no power of their
     # own. Every other pin without activity counts against the floor.
     set min_annotated [expr {[info exists ::env(POWER_MIN_ANNOTATED_PCT)] ? $::env(POWER_MIN_ANNOTATED_PCT) : 95.0}]
@@ -143,12 +147,56 @@ if {[info exists ::env(POWER_RUN)]} {
           (first: [lrange $missing_pins 0 4]); $clock_pins clock-network pins take their clocks'\
           activity, $passive_pins diode and bond-pad pins have no power"
 
+    # ------------------------------------------------------------------------
+    # gated clocks
+    # ------------------------------------------------------------------------
+    if {$kind ne "vcd"} {
+        puts "POWER $run FAIL the clock gates' pulses are counted from a VCD, and this run has $kind"
+        exit 1
+    }
+    file mkdir $out_dir/$run
+    if {[catch {gated_clock_activity $file $scope $start $end $out_dir/$run} gated]} {
+        puts "POWER $run FAIL clock gate activity: $gated"
+        exit 1
+    }
+    set window [expr {double($end - $start)}]
+    set shown ""
+    set shown_gap 0.0
+    dict for {gate row} $gated {
+        lassign $row parent source_edges count before after
+        if {$parent ne "-" && $count > 0 && $after - $before > $shown_gap} {
+            set shown $gate
+            set shown_gap [expr {$after - $before}]
+        }
+    }
+    puts [format "gated       %d clock gates, pulses from the dump, table %s" [dict size $gated] $out_dir/$run/gated_clocks.txt]
+
+    # One second-level gate is shown beside its unit's gate, and a register
+    # clock pin below it must take the counted pulses through the tree.
+    if {$shown ne ""} {
+        lassign [dict get $gated $shown] parent source_edges count before after
+        set parent_count [lindex [dict get $gated $parent] 2]
+        set leaf [gated_leaf_pin $shown]
+        if {$leaf eq ""} {
+            puts "POWER $run FAIL no register clock pin found below clock gate $shown"
+            exit 1
+        }
+        set leaf_pulses [expr {0.5e-9 * [lindex [get_property [get_pins $leaf] activity] 0] * $window}]
+        puts [format "GATE %s %s parent=%s cycles=%d parent_pulses=%d pulses=%d timer_product=%.0f leaf=%s leaf_pulses=%.0f" \
+            $run $shown $parent $source_edges $parent_count $count [expr {0.5 * $before * $window}] $leaf $leaf_pulses]
+        if {abs($leaf_pulses - $count) > 0.005 * $count + 1.0} {
+            puts "POWER $run FAIL register clock pin $leaf takes [format %.0f $leaf_pulses] pulses, its gate $shown $count"
+            exit 1
+        }
+    }
+
     # The groups are total, sequential, combinational, clock, macro and pad,
     # each as internal, switching, leakage and total power in watts. The
     # clock group holds the cells whose outputs are all on the clock
     # network: tree buffers, clock gates and the test clock muxes.
     report_power -digits 4
     set groups [sta::design_power [sta::cmd_scene]]
+
     if {[llength $groups] != 24} {
         puts "POWER $run FAIL design power has [llength $groups] figures, not 24"
         exit 1
@@ -219,6 +267,19 @@ if {[info exists ::env(POWER_RUN)]} {
         puts "POWER $run FAIL [format %.1f $annotated_pct]% of pins annotated, below $min_annotated%"
         exit 1
     }
+
+    # Every pin must have taken its activity from the dump, a clock or a
+    # counted clock gate. A pin of unknown origin is left at no activity.
+    set unknown {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[lindex [get_property $pin activity] 2] eq "unknown"} {
+            lappend unknown [get_full_name $pin]
+        }
+    }
+    if {[llength $unknown] > 0} {
+        puts "POWER $run FAIL [llength $unknown] pins of unknown activity, first [lindex $unknown 0]"
+        exit 1
+    }
     puts $line
     exit 0
 }
@@ -242,7 +303,7 @@ foreach run $runs {
     set found [regexp -line {^POWER (\S+) cells_mw=(\S+) clock_mw=(\S+) macro_mw=(\S+) pad_mw=(\S+) total_mw=(\S+) annotated=(\S+) window_ns=(\S+)$} \
         $log -> name cells($run) clock($run) macro($run) pad($run) total($run) annotated($run) window($run)]
     foreach line [split $log \n] {
-        if {[regexp {^(POWER|corner|database|liberty|parasitics|activity|UNIT) } $line]} {
+        if {[regexp {^(POWER|corner|database|liberty|parasitics|activity|gated|GATE|UNIT) } $line]} {
             puts $line
         }
         if {[regexp {^UNIT \S+ (\S+) (\S+)$} $line -> unit figure]} {
