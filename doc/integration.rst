@@ -869,3 +869,12 @@ The limits that were open on release 1.0.1 are closed for release 1.1. The
 models carry the delays from ``clk`` to ``sym_clk`` and to the symbol bus,
 and the views alone time as sign-off does. The figures of release 1.0.1's
 views were not timed again.
+
+The views of release 1.1.1 (run r025, the same layout as r024) were
+written by ``make handoff`` at the release commit and read back once:
+the GDS's top cell, size, layers, seal ring and fill, the LEF against the
+final DEF, each Liberty with its arcs, each SDC with no unmatched object,
+each SPEF annotating every routed net, both netlists and the pinout. The
+results are in the run record "r025 release 1.1.1, the hand-off of release
+1.1", section 4. Timed alone, they agree with that run's release sign-off
+within 0.013 ps, as r024's did.

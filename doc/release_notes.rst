@@ -6,7 +6,62 @@
 Leola-MUD release notes
 ==========================
 
-1 Release 1.1
+1 Release 1.1.1
+===============
+
+Release 1.1.1 is release 1.1 handed over as it stands: the same RTL,
+constraints, floorplan, clock tree and ECO, with hand-off views that time
+as sign-off does and power figures that count every gated clock's pulses
+from the simulation. Its database is run r025, ``make signoff`` in a clean
+checkout of commit 2f15a7e with an empty build folder, at that one commit
+from start to end (GDS in 2 h 01 min). Its DEF, netlist and SDC equal
+run r024's, and its GDS equals r024's but for the time stamps. The record
+is the run record "r025 release 1.1.1, the hand-off of release 1.1".
+
+1.1 Verdicts
+------------
+
+The release has two sign-off runs on the database, both at commit
+2f15a7e, listed below.
+
+- The release run (``signoff run signoff/leola_mud.toml --release``, in
+  the run's checkout with the lock beside it) gave **SIGNOFF PASS**. It
+  passed 30 checks, the lock compared, and frozen, rebuilt, levels and
+  faults were not applicable. The figures moved by less than the record's
+  2%, so ``runs/signoff.csv`` was not renewed.
+- ``make signoff``'s own sign-off run gave SIGNOFF PASS with the same 30
+  checks, the kit's extra DRC rules included (no marker). Every project
+  check in its chain passed but ``make clock-tree``, whose misses are
+  release 1.1's listed tree targets.
+
+1.2 Changes from release 1.1
+----------------------------
+
+The changes are listed below.
+
+- The Liberty models are written from their own functional constraints,
+  so each corner's model carries ``clk`` to ``sym_clk`` and to every
+  symbol-bus output (integration notes, sections 8.1 and 11.1).
+- Each mode's hand-off SDC propagates the clocks with on-chip variation,
+  and each corner's SPEF carries sign-off's capacitance scale. The views
+  timed alone in OpenSTA agree with sign-off within 0.013 ps in every mode
+  and corner, where release 1.1's views read up to 4.1 ns off (section
+  11.3).
+- ``make power`` counts each gated clock's pulses from the dump and reads
+  the SRAM outputs' activity. Full-load standard-cell power reads 35.50 mW
+  where release 1.1's figure was 30.97 mW, and the chip 64.40 mW against
+  sign-off's 63.91 mW. Idle is 9.1% and one channel 31.1% (run record
+  "Power of the full-load, idle and partial runs").
+- Under the counted pulses release 1.1's clock network draws 10.53 mW at
+  full load, against its target of 10.2 mW, which it met under the earlier
+  count (8.54 mW). Release 1.0.1 draws 16.23 mW under the counted pulses,
+  so the saving is 35.1% (33.3% under the earlier count). The miss stands
+  in ``signoff/pending``.
+- The 794 Pad.fR markers inside the pad cells were found to be the kit
+  cells' own, with the bond pad where the kit places it (run record, section
+  5). The I/O supply's load is given in the integration notes, section 3.1.
+
+2 Release 1.1
 =============
 
 Release 1.1 is the clock tree of specification section 8.4, with a third
@@ -22,7 +77,7 @@ one colour a group.
 .. image:: ../runs/r024_clock.png
    :width: 320
 
-1.1 Verdicts
+2.1 Verdicts
 ------------
 
 The release has three sign-off runs, listed below.
@@ -44,7 +99,7 @@ The release has three sign-off runs, listed below.
   1.0.1's figures, which power and cell area leave by more than 2%, would
   have failed its record check.
 
-1.2 Release 1.0.1 against release 1.1
+2.2 Release 1.0.1 against release 1.1
 -------------------------------------
 
 Power is taken at the typical corner (``make power`` and ``make
@@ -93,12 +148,13 @@ other figures are sign-off's. Both releases are listed below.
      - 5.326 m
      - 5.227 m
 
-1.3 Targets of release 1.1
+2.3 Targets of release 1.1
 --------------------------
 
 These targets of release 1.1 were met:
 
-- clock network at full load 8.54 mW (at most 10.2),
+- clock network at full load 8.54 mW (at most 10.2), under the count of
+  that release (10.53 mW with the gated clocks counted, section 1.2),
 - idle 10.4% and one channel 31.2% (at most 15% and 35%), and the idle
   clock 2.37 mW (below 2.93),
 - clock-pin slew 115 ps at typical (at most 150),
@@ -140,7 +196,7 @@ forwarded clock's balance now puts after its inverter, so it expected
 at that commit, the check passes (1,607, 1,608, 1,608 and 1,608 cycles,
 no mismatch), and it still fails on its bad input.
 
-1.4 Changes from run r022
+2.4 Changes from run r022
 -------------------------
 
 Run r022 was the first clean run of this tree and failed electrical, slack
@@ -161,7 +217,7 @@ misses"). Three changes followed.
 Run r023 (commit 3712015, the first two fixes) passed electrical and
 clocks and missed only that output (-0.043 ns).
 
-1.5 How release 1.1 was reached
+2.5 How release 1.1 was reached
 -------------------------------
 
 The steps are listed below in short, and the run records hold the rest.
@@ -179,7 +235,7 @@ The steps are listed below in short, and the run records hold the rest.
 - A macro load counts at its clock pin (commit 1338c21, review row TR-10),
   and the group balance leaves the ring mux's test input out (t21).
 
-2 Release 1.0.1
+3 Release 1.0.1
 ===============
 
 Release 1.0.1 is the database of run r019, built by ``make signoff`` in a
@@ -210,7 +266,7 @@ and without supplies, SPEF per corner, SDC per mode, pinout) into
 ``build/handoff``. The integration notes list them with their commands and
 the two limits found when they were read back.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 (commit 30fe52d, run r018) was the same database as release
@@ -234,7 +290,7 @@ covers it (review rows DR-26 to DR-28).
   edges. No register at a macro pin has an asynchronous reset now, and the
   ``mbist`` run resets the chip at seven points of a march.
 
-4 Closed work
+5 Closed work
 =============
 
 The work below is closed as of release 1.1.

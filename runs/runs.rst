@@ -289,3 +289,13 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - 0
      - 0 (router); 0 markers
      - 1,085,619
+   * - r025
+     - 2f15a7e, start to end; release run at the same commit
+     - release 1.1.1: SIGNOFF PASS in its own sign-off and in the release
+       run; the same layout as r024 (run record "r025 release 1.1.1")
+     - +0.083 (sign-off, slow)
+     - 0
+     - +0.033 (sign-off, fast)
+     - 0
+     - 0 (router); 0 markers
+     - 1,085,619

@@ -8,16 +8,18 @@ codes twice, and sends 8-bit I/Q soft symbols on a source-synchronous bus.
 The chip has 12 SRAM macros and 66 pads; the design is one flat level,
 `leola_mud`.
 
-<img src="runs/r024_route.png" width="320" alt="Routed design of release 1.1 (run r024)">
+<img src="runs/r024_route.png" width="320" alt="Routed design of releases 1.1 and 1.1.1 (runs r024 and r025)">
 
-**Status: release 1.1, signed off (run r024, commit 9866482).** Run r024
-is `make signoff` in a clean checkout of commit 9866482. Sign-off's release
-run gave SIGNOFF PASS on it at commit de1102b, with 30 checks passed, LVS
-26 of 26, no DRC marker, and setup and hold met in every mode at every
-corner. Release 1.0.1 (run r019) is still rebuilt by `make signoff` at
-commit 5ce948e. The run record is `runs/r024_release.rst`, and the
-releases and their verdicts are in `doc/release_notes.rst`. The table gives
-r024's figures unless a row names another run.
+**Status: release 1.1.1, signed off (run r025, commit 2f15a7e).** Run
+r025 is `make signoff` in a clean checkout of commit 2f15a7e. Its own
+sign-off run and the release run (`--release`, with the lock) at that
+commit both gave SIGNOFF PASS, 30 checks; every project check passed but
+`make clock-tree`, whose misses are listed. It is release 1.1's layout
+(run r024, commit 9866482) with hand-off views that time as sign-off does
+and power counted from every gated clock's pulses. Release 1.0.1 (run
+r019, commit 5ce948e) is still buildable. The record is
+`runs/r025_release.rst`, the releases are in `doc/release_notes.rst`, and
+the table gives r025's figures unless a row names another run.
 
 ## Targets and results
 
@@ -27,42 +29,43 @@ The targets of the requirements are listed below against what was measured.
 |---|---|---|---|
 | Interval latency, last chip in to last symbol out (workload) | 3,325 cycles | 2,780 cycles | testbench run `workload` |
 | Worst latency over channel phase offsets | 3,325 cycles | 3,213 cycles | model sweep (`make model`) |
-| Testbench runs on the RTL and netlists | all pass | 12 of 12 on the RTL, 24 of 24 gate-level items | sign-off `bench`, `gatesim`, r024 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 14 of 20 (90%, 70%) | sign-off `mutants`, r024 |
-| Line and branch coverage | 90% | 98.9% and 98.7% | sign-off `coverage`, r024, also in CI |
-| Setup, every mode, slow, extracted, 5% OCV, 0.23 ns uncertainty | >= 0 | +0.083 ns (func and mbist), +0.135 ns (shift) | sign-off `slack`, r024 |
-| Hold, every mode, slow, typical and fast | >= 0 | +0.161 ns slow, +0.099 ns typical, +0.033 ns fast | sign-off `slack`, r024 |
-| Slew, capacitance, fanout | Liberty and kit limits | no pin over at any corner | sign-off `electrical`, r024 |
-| Clock-pin slew at typical | 150 ps | no pin over (worst 115 ps) | sign-off `clocks` and `make clock-tree`, r024 |
-| Port registers' clock skew | 0.5 ns for `sym_clk_div`, 1.2 ns for `clk` in shift | `sym_clk_div` registers 6.325 to 6.423 ns at slow, by the tree alone, `clk` in shift within | sign-off `clocks`, `make clock-tree`, r024 |
-| Static IR drop | 2% a rail at 1.25 x full load | VDD 7.40 mV (0.62%), VSS 4.68 mV (0.39%) | `make ir-drop`, r024 |
-| Idle power against full load (standard cells) | at most 15% | 9.1% (3.23 of 35.50 mW), every dumped pin annotated, gated clocks counted from the dump | `make power`, r024 |
-| One channel, 32 codes, against full load | at most 35% | 31.1% (11.03 mW) | `make power`, r024 |
-| Clock network power at full load (release 1.1) | at most 10.2 mW | 10.53 mW with the gated clocks counted from the dump (release 1.0.1: 16.23 mW), 8.54 mW under the earlier count (12.80); idle 2.37 mW | `make power`, `make clock-power`, r024 |
-| Macro enables on idle cycles | none | none in the idle window | `make idle-macros`, r024 |
-| Core utilisation | 56% | 55.8% after routing | `make utilisation`, r024 |
-| Flops behind clock gates, two levels | 90%, a root gate per unit | 95.2%, 88.0% behind a root gate | `make gate-coverage`, r024 |
-| Scan chains | four, nearly equal | 1,608 flops each, 1,607, 1,608, 1,608, 1,608 shift cycles, shift passes | `make scan-shift` at 4f9617d (`doc/release_notes.rst` section 1.3), r024 |
-| Control outputs after reset (Icarus) | none unknown | 104 of 104 known | `make reset-x`, r024 |
-| BIST on the final netlist, stuck bit in one macro of each type | named in BIST_RESULT | fb0 0x001, ws5 0x080, tap1 0x800, clean 0x000 | `make bist-fault`, r024 |
-| Pad sides | as specified | pass (50 signal, 16 supply) | `make pad-sides`, r024 |
-| TopMetal2 spacing (TM2.bR) | no marker | 0 markers | `make tm2-spacing`, r024 |
-| Signal routing on Metal1 to Metal5 | no signal wire or via above Metal5 | none above (1,101,059 segments) | `make signal-layers`, sign-off `routing`, r024 |
-| Router violations, opens, shorts, antennas | 0 | 0, 0, 0, 0 | sign-off `routing`, `antenna`, r024 |
-| LVS | pass | 26 of 26 items | sign-off `lvs`, r024 |
-| DRC (kit deck with the extra rules) | no marker | 0 markers (`make signoff`), 0 without them (release run) | sign-off `drc`, r024 |
-| Size, standard cells | 32,000 planned, corrected to 53,555 at the first synthesis (r001, buffers aside) | 72,148, and 57,173 without the 14,975 buffers, delay cells and inverters that the flow added (repair 9,932, clock tree 2,793, hold 2,250). Fill, decap, antenna diodes, macros and pads are not counted | query of the r024 database against its synthesized netlist, `doc/spec.rst` section 13 |
-| Die area | at most 6,563,692 um2 | 6,523,702 um2 (2,447.0 x 2,666.0 um) | sign-off `goals`, r024 |
-| Flow's routed timing against sign-off's | 0.1 ns on the worst 20 endpoints | 0.000 ns in all six sessions | `make timing-compare`, r024 |
-| Hand-off views timed alone against sign-off | 10 ps on the worst 20 endpoints | within 0.013 ps in every mode and corner | OpenSTA on `make handoff`'s views, r024 |
-| Clock insertion and skew by group, slow | specification 8.4: register skew 0.5 ns a group, means within 0.3 ns, core clock mean below 3.27 ns | core clock mean 3.683 ns, group means 3.53 to 3.90 ns, register skew 0.09 to 0.72 ns, six misses at slow | `make clock-tree`, r024 |
+| Testbench runs on the RTL and netlists | all pass | 12 of 12 on the RTL, 24 of 24 gate-level items | sign-off `bench`, `gatesim`, r025 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 14 of 20 (90%, 70%) | sign-off `mutants`, r025 |
+| Line and branch coverage | 90% | 98.9% and 98.7% | sign-off `coverage`, r025, also in CI |
+| Setup, every mode, slow, extracted, 5% OCV, 0.23 ns uncertainty | >= 0 | +0.083 ns (func and mbist), +0.135 ns (shift) | sign-off `slack`, r025 |
+| Hold, every mode, slow, typical and fast | >= 0 | +0.161 ns slow, +0.099 ns typical, +0.033 ns fast | sign-off `slack`, r025 |
+| Slew, capacitance, fanout | Liberty and kit limits | no pin over at any corner | sign-off `electrical`, r025 |
+| Clock-pin slew at typical | 150 ps | no pin over (worst 115 ps) | sign-off `clocks` and `make clock-tree`, r025 |
+| Port registers' clock skew | 0.5 ns for `sym_clk_div`, 1.2 ns for `clk` in shift | `sym_clk_div` registers 6.325 to 6.423 ns at slow, by the tree alone, `clk` in shift within | sign-off `clocks`, `make clock-tree`, r025 |
+| Static IR drop | 2% a rail at 1.25 x full load | VDD 7.70 mV (0.64%), VSS 4.85 mV (0.40%) | `make ir-drop`, r025 |
+| Idle power against full load (standard cells) | at most 15% | 9.1% (3.23 of 35.50 mW), every dumped pin annotated, gated clocks counted from the dump | `make power`, r025 |
+| One channel, 32 codes, against full load | at most 35% | 31.1% (11.03 mW) | `make power`, r025 |
+| Clock network power at full load (release 1.1) | at most 10.2 mW | 10.53 mW with the gated clocks counted from the dump (release 1.0.1: 16.23 mW), 8.54 mW under the earlier count (12.80); idle 2.37 mW | `make power`, `make clock-power`, r025 |
+| Macro enables on idle cycles | none | none in the idle window | `make idle-macros`, r025 |
+| Core utilisation | 56% | 55.8% after routing | `make utilisation`, r025 |
+| Flops behind clock gates, two levels | 90%, a root gate per unit | 95.2%, 88.0% behind a root gate | `make gate-coverage`, r025 |
+| Scan chains | four, nearly equal | 1,608 flops each, 1,607, 1,608, 1,608, 1,608 shift cycles, shift passes | `make scan-shift`, r025 |
+| Control outputs after reset (Icarus) | none unknown | 104 of 104 known | `make reset-x`, r025 |
+| BIST on the final netlist, stuck bit in one macro of each type | named in BIST_RESULT | fb0 0x001, ws5 0x080, tap1 0x800, clean 0x000 | `make bist-fault`, r025 |
+| Pad sides | as specified | pass (50 signal, 16 supply) | `make pad-sides`, r025 |
+| TopMetal2 spacing (TM2.bR) | no marker | 0 markers | `make tm2-spacing`, r025 |
+| Signal routing on Metal1 to Metal5 | no signal wire or via above Metal5 | none above (1,101,059 segments) | `make signal-layers`, sign-off `routing`, r025 |
+| Router violations, opens, shorts, antennas | 0 | 0, 0, 0, 0 | sign-off `routing`, `antenna`, r025 |
+| LVS | pass | 26 of 26 items | sign-off `lvs`, r025 |
+| DRC (kit deck with the extra rules) | no marker | 0 markers (`make signoff`), 0 without them (release run) | sign-off `drc`, r025 |
+| Size, standard cells | 32,000 planned, corrected to 53,555 at the first synthesis (r001, buffers aside) | 72,148, and 57,173 without the 14,975 buffers, delay cells and inverters that the flow added (repair 9,932, clock tree 2,793, hold 2,250). Fill, decap, antenna diodes, macros and pads are not counted | query of the r025 database against its synthesized netlist, `doc/spec.rst` section 13 |
+| Die area | at most 6,563,692 um2 | 6,523,702 um2 (2,447.0 x 2,666.0 um) | sign-off `goals`, r025 |
+| Flow's routed timing against sign-off's | 0.1 ns on the worst 20 endpoints | 0.000 ns in all six sessions | `make timing-compare`, r025 |
+| Hand-off views timed alone against sign-off | 10 ps on the worst 20 endpoints | within 0.013 ps in every mode and corner | OpenSTA on `make handoff`'s views, r025 |
+| Clock insertion and skew by group, slow | specification 8.4: register skew 0.5 ns a group, means within 0.3 ns, core clock mean below 3.27 ns | core clock mean 3.683 ns, group means 3.53 to 3.90 ns, register skew 0.09 to 0.72 ns, six misses at slow | `make clock-tree`, r025 |
 
 ## Open items and weaknesses
 
 Open:
 
-- The tree targets of specification section 8.4 that three attempts missed (group skew, means' spread, core insertion, divider, two nets over 8 loads) and release 1.1's standard-cell saving (`signoff/pending`, `runs/clock_channels.rst`).
-- Hold +0.033 ns on a scan shift link at fast, below release 1.0.1's +0.050 ns (`doc/release_notes.rst` section 1.3).
+- The tree targets of specification section 8.4 that three attempts missed (group skew, means' spread, core insertion, divider, two nets over 8 loads) (`signoff/pending`, `runs/clock_channels.rst`).
+- Release 1.1's power targets under the counted clock pulses: clock network 10.53 mW against at most 10.2 mW, and a standard-cell saving of 5.56 mW against the clock's 5.70 mW (`signoff/pending`, `runs/power.rst` section 6).
+- Hold +0.033 ns on a scan shift link at fast, below release 1.0.1's +0.050 ns (`doc/release_notes.rst` section 2.3).
 
 Known weaknesses, not covered:
 
@@ -72,7 +75,7 @@ Known weaknesses, not covered:
 - The third round's route can lengthen nets (from 269 to 2,075 um in r022), and only sign-off reads them after it (`runs/r022_clean_signoff.rst`).
 - The clock trim measures each delay cell before legalisation, so a moved cell arrives a few ps off (`runs/r018_clean_signoff.rst`).
 - The own netlist simulations start from all-zero flops, give the divider a 10 ps clock-to-output delay and trace no clock network (`checks/netsim/netlist_prep.py`).
-- The kit's pad cells carry 794 markers of the recommended rule Pad.fR where the bond pad meets the cell, the kit's own with the bond pad where the kit places it; sign-off does not count them (`doc/integration.rst` section 3).
+- The kit's pad cells carry 794 markers of the recommended rule Pad.fR where the bond pad meets the cell, the kit's own with the bond pad where the kit places it; sign-off does not count them (`runs/r025_release.rst` section 5).
 - The core ring is strapped to supply pads on the west and east sides only (`runs/ir_drop.rst` section 4).
 - The decision lanes' `power_s6` is not proved equal between RTL and netlist, and its top bits never leave 0 (review row DR-30).
 - Pad current is left out of both IR-drop checks, and IOVDD and IOVSS are not judged; their load is given, the rails are not (review row DR-32, `doc/integration.rst` section 3.1).
