@@ -109,17 +109,17 @@ and one the documents.
        full-load, idle and partial runs", section 4); pending power row
        restated under both counts
    * - a6c4341
-     - documents: a short README, the release notes, the power record, and
-       the integration notes' I/O supply, symbol bus, power and view
-       sections
+     - documents only, after the run's commit: a short README, the release
+       notes, the power record, and the integration notes' I/O supply,
+       symbol bus, power and view sections
 
 No input of a flow stage changed, so the database is release 1.1's
-rebuilt. The run's DEF, Verilog netlist and SDC equal run r024's once the clone's
-folder name is taken out of their paths, and its GDS equals r024's but for
-the time stamps of its 437 library and structure records. The layout
-picture of ``runs/r024_route.png`` is therefore r025's too (a picture made
-from r025's database is the same file, byte for byte). Sign-off's timing
-facts of the two release runs match line for line, apart from the
+rebuilt. The run's DEF, Verilog netlist and SDC equal run r024's once the
+clone's folder name is taken out of their paths, and its GDS equals r024's
+but for the time stamps of its 437 library and structure records. The
+layout picture ``runs/r024_route.png`` is therefore r025's too (a picture
+made from r025's database is the same file, byte for byte). Sign-off's
+timing facts of the two release runs match line for line, apart from the
 constraint files' paths.
 
 3 Power
