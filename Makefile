@@ -272,20 +272,23 @@ early: $(RESULTS)/3_place.odb
 OWN_CHECKS = scan-shift reset-x idle-macros bist-fault activity power clock-power ir-drop gate-coverage \
              utilisation clock-tree pad-sides tm2-spacing signal-layers
 
+# Release 1.2 is an ECO on release 1.1.1's final database, so make signoff
+# builds and judges release 1.1.1 first and the ECO after it (flow/scale.mk).
 signoff: gds
 	failed=0; \
 	signoff run signoff/leola_mud.toml -j 8 --out build/signoff/leola_mud || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
+	$(MAKE) --no-print-directory scale-signoff || failed=1; \
 	exit $$failed
 
--include checks/sim.mk checks/layout.mk flow/handoff.mk
+-include checks/sim.mk checks/layout.mk flow/handoff.mk flow/scale.mk
 
 # ----------------------------------------------------------------------------
 # continuous integration
 # ----------------------------------------------------------------------------
-ci: model bench check check-bad early
+ci: model bench scale-model scale-bench check check-bad early
 
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/leola_mud/$(FLOW_VARIANT) \

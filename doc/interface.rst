@@ -230,7 +230,8 @@ registers and unused addresses are ignored.
      - ``CH_CFG0`` - ``CH_CFG3``
      - RW
      - 0 ``enable``; 2:1 ``mod`` (0 QPSK, 1 16-QAM, 2 64-QAM); 14:8
-       ``first``; 22:16 ``last``
+       ``first``; 22:16 ``last``; 26:24 ``scale``, signed, -4 to +3
+       (release 1.2)
    * - 0x08 - 0x0A
      - ``TAP_H0`` - ``TAP_H2``
      - RW
@@ -249,10 +250,13 @@ registers and unused addresses are ignored.
      - 11:0 failing macros: fb0, fb1, ws0 to ws7, tap0, tap1 from bit 0
 
 The active codes of a channel are ``first`` to ``last``; with ``first``
-above ``last`` no code is active. Every register resets to zero with
-``rst_n``. ``core_reset``, ``smp_reset`` and BIST leave ``CTRL``,
-``ERRORS``, ``CH_CFG0`` to ``CH_CFG3``, ``TAP_H0`` to ``TAP_H2`` and
-``TAP_CMD`` as they are.
+above ``last`` no code is active. ``scale`` sets the rounding of the
+channel's soft symbols (specification, section 2.3) and reads back as
+written. Its reset value 0 gives release 1.1's symbols exactly. Release 1.2
+adds ``scale``, and in release 1.1 bits 26:24 are unused and read 0.
+Every register resets to zero with ``rst_n``. ``core_reset``,
+``smp_reset`` and BIST leave ``CTRL``, ``ERRORS``, ``CH_CFG0`` to
+``CH_CFG3``, ``TAP_H0`` to ``TAP_H2`` and ``TAP_CMD`` as they are.
 
 4.3 Error flags
 ---------------
@@ -300,12 +304,14 @@ is kept; only ``rst_n`` clears the errors, including those still crossing.
 -----------------
 
 A write to ``CH_CFGn`` reaches the core within 16 ``ring_clk`` cycles of the
-end of its frame. The enable is sampled at each chip 0, and the modulation
-and code range are captured for an interval when its chip 0 is accepted and
-kept with it until its symbols are sent. A write therefore applies from the
-first interval whose chip 0 follows it, and an interval in flight keeps its
-settings. Where the chip 0 comes within 16 core cycles of the write reaching
-the core, the order is free.
+end of its frame. The enable is sampled at each chip 0, and the modulation,
+code range and scale are captured for an interval when its chip 0 is
+accepted and kept with it until its symbols are sent. A write therefore
+applies from the first interval whose chip 0 follows it, and an interval in
+flight keeps its settings, its scale included. Where the chip 0 comes within
+16 core cycles of the write reaching the core, the order is free, and the
+interval takes all three fields from the same write. Release 1.2 adds the
+scale to the captured fields.
 
 5.2 Taps
 --------

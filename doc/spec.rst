@@ -149,13 +149,77 @@ complex value of 16-bit I and 16-bit Q, with I in bits 15:0 and Q in bits
      - ``x - r`` saturated to -128 .. 127
    * - soft symbol
      - 8 + 8
-     - ``(w + 1024) >>> 11`` saturated to -128 .. 127
+     - ``(w + 2^(10+s)) >>> (11+s)`` saturated to -128 .. 127, with s the
+       channel's scale from -4 to +3 (release 1.2)
 
 A product ``h * L`` is the complex product
 ``(hI LI - hQ LQ, hI LQ + hQ LI)``. The shift ``>>>`` is arithmetic and
-rounds toward minus infinity. A soft symbol is ``P L / 4096``, which is 16
-a level at a main-tap magnitude of 256; the outer 64-QAM levels saturate
-above a magnitude of 272.
+rounds toward minus infinity.
+
+Release 1.2 adds the scale s, the signed field ``scale`` of each channel's
+``CH_CFGn`` register (interface specification, section 4.2). The reset
+value s = 0 gives release 1.1's symbols exactly. The scale changes only the
+rounding of the soft symbols and none of the decisions. A soft symbol is
+``P L / 2^(12+s)``, so that adjacent levels, which differ by 2 in L, are
+``2 P / 2^(12+s)`` apart. At s = 0 and a main-tap magnitude of 256 a symbol
+is 16 L, and adjacent levels are 32 apart. Each step up in s halves the
+symbols.
+
+The level spacing and the main-tap magnitudes above which the levels
+saturate are listed below for each scale. A level saturates where
+``|P L| / 2^(12+s)`` exceeds 127. The largest main-tap magnitude is 724.1,
+with both components of h0 at -512, so a level whose limit lies above it
+never saturates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 22 21 21
+
+   * - Scale s
+     - Soft symbol
+     - Level spacing at magnitude 256
+     - Levels +-1 saturate above
+     - Levels +-7 saturate above
+   * - -4
+     - ``(w + 64) >>> 7``
+     - 512
+     - 180.3
+     - 68.2
+   * - -3
+     - ``(w + 128) >>> 8``
+     - 256
+     - 255.0
+     - 96.4
+   * - -2
+     - ``(w + 256) >>> 9``
+     - 128
+     - 360.6
+     - 136.3
+   * - -1
+     - ``(w + 512) >>> 10``
+     - 64
+     - 510.0
+     - 192.8
+   * - 0
+     - ``(w + 1024) >>> 11``
+     - 32
+     - 721.2
+     - 272.6
+   * - +1
+     - ``(w + 2048) >>> 12``
+     - 16
+     - never
+     - 385.5
+   * - +2
+     - ``(w + 4096) >>> 13``
+     - 8
+     - never
+     - 545.2
+   * - +3
+     - ``(w + 8192) >>> 14``
+     - 4
+     - never
+     - never
 
 2.4 Slicing
 -----------
@@ -638,6 +702,9 @@ whole job, and sends one-cycle pass commands. Its outputs are listed below.
    * - ``job_first``, ``job_last``
      - 2 x 7
      - active code range of each member's interval
+   * - ``job_scale``
+     - 2 x 3
+     - soft-symbol scale of each member's interval, signed (release 1.2)
    * - ``job_end``
      - 1
      - pulse after the last OUT read of the job
@@ -658,10 +725,13 @@ decision or output pass is in flight or due within 22 cycles and the channel
 is not locked, and the decision unit completes it within 21 cycles, so no
 interval mixes old and new taps.
 
-The modulation and code range are captured at an interval's first chip
-(``ival_start``) and travel with its frame-buffer slot until its job ends, so
-a configuration written while an interval is in flight applies from the next
-interval whose first chip follows the write.
+The modulation, code range and soft-symbol scale are captured at an
+interval's first chip (``ival_start``) and travel with its frame-buffer slot
+until its job ends, so a configuration written while an interval is in
+flight applies from the next interval whose first chip follows the write.
+The three fields reach the sequencer in the same ``clk`` cycle, so an
+interval never takes its scale from a different write than its modulation
+and code range. Release 1.2 adds the scale to this capture.
 
 6.3 Port block interface
 ------------------------
@@ -692,6 +762,13 @@ values a cycle, with a valid bit for each code and a last flag. The output
 unit rounds them, packs symbol words, writes them to the S region of the
 member, and counts the symbols of each member. The output queue reads
 symbol words in job order, member 0 first, into a flop FIFO of 16 symbols.
+
+Release 1.2 rounds at the scale of each member's interval. The S region of
+a member takes that member's ``job_scale`` at its OUT command, and the four
+rounding units use the scale of the member whose values arrive. Each unit
+computes ``((w >>> (10+s)) + 1) >>> 1``, which equals
+``(w + 2^(10+s)) >>> (11+s)`` for every s, and saturates the result to
+-128 .. 127 (section 2.3).
 
 7 Memories
 ==========
@@ -1454,3 +1531,107 @@ area) and 782,807 um2 of macros at 56%, the core was derived at 1,681 x
 was raised to 25% (section 11.1), and the die was 2,462.0 x 2,666.0 um at
 RTL freeze and is 2,447.0 x 2,666.0 um since run r014. The die height exceeds the 2,640 um of section 11.1 by the
 1 um I/O fillers between the east pads.
+
+14 Release 1.2 change
+=====================
+
+14.1 Scope
+----------
+
+Release 1.2 adds the soft-symbol scale of section 2.3 to release 1.1.1. The
+change was asked for after sign-off, so it is made as an ECO on release
+1.1.1's final database. The frozen design's RTL, testbench, model, vector
+sets and scripts stay as they are, and ``make`` still rebuilds release 1.1.1.
+The RTL, model and testbench changes are the patches ``eco/rtl.patch``,
+``eco/model.patch`` and ``eco/tb.patch``, which ``make eco-source`` applies
+to a copy in ``build/eco/source``. The vector sets of the change are in
+``tests/cases/scale``.
+
+The registers whose next state the patch alters are found by
+``flow/eco_registers.py``. It maps both RTL sets to Yosys's own gates
+without optimisation and compares each register's fan-in cone gate by gate.
+The registers that it finds are listed below by unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 14 36
+
+   * - Unit
+     - Registers
+     - Count
+     - Kind
+   * - ``mud_ring``
+     - ``ch_scale``, ``scale_hold``, ``scale_core``
+     - 36
+     - new, three bits a channel in each domain step
+   * - ``mud_ring``
+     - ``frame_data[26:24]``
+     - 3
+     - changed, the readback of bits 26:24
+   * - ``mud_seq_ival``
+     - ``g_snapshot[e].scale``
+     - 24
+     - new, three bits an interval entry
+   * - ``mud_seq``
+     - ``job_scale``
+     - 6
+     - new, three bits a member
+   * - ``mud_out``
+     - ``region_scale``
+     - 6
+     - new, three bits a member's S region
+   * - ``mud_out``
+     - ``round_sym``
+     - 32
+     - changed, the rounding of the four axes
+
+No macro input and no output port changes its logic.
+
+14.2 Estimate
+-------------
+
+The patched RTL is synthesised with release 1.1.1's script (flow variant
+``scale``). ``flow/eco_plan.py`` takes each changed register's fan-in cone
+from that netlist back to registers, macros and pads. Synthesis buffers
+are not copied, since their loads join the buffer's source and the routed
+repair rounds buffer the nets again. The figures below were taken from the
+netlists before the ECO ran on the database. The removed cells are those of
+release 1.1.1's netlist that drive only the changed registers' old cones
+(228 of them in the four rounding units and 68 lane buffers that fed them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Change
+     - Estimate
+     - Goal in the ECO's configuration
+   * - flops added
+     - 72
+     - all behind their unit's gates, each in a scan chain
+   * - cone cells added
+     - 944
+     -
+   * - tie cells added
+     - 36
+     -
+   * - cells added, with repair buffers
+     - 1,052 and up to 250 buffers
+     - ``cells_added`` at most 1,400
+   * - cells removed
+     - 300 and their repair buffers, with the decaps that give way
+     - ``cells_removed`` at most 1,000
+   * - nets routed again
+     - 1,052 new and about 1,500 whose pins change
+     - ``nets_rerouted`` at most 3,500
+   * - cells moved
+     - none outside the new cells
+     - ``cells_moved`` at most 0
+
+The rounding units grow from 57 to 200 cells an axis, since the shift now
+selects one of eight windows. Of the new flops, 60 join the gates of the
+registers that they sit beside (``ch_cfg``, ``cfg_hold``, ``cfg_core``,
+``g_snapshot[e].value``). The 12 of ``job_scale`` and ``region_scale`` sit on
+their unit's root-gated clock with a hold multiplexer, since the gate that
+synthesis built for them and their neighbours has no counterpart in release
+1.1.1's database.

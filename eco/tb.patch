@@ -1,0 +1,280 @@
+diff --git a/tb/leola_mud_tb.sv b/tb/leola_mud_tb.sv
+index 053f2c7..f742e12 100644
+--- a/tb/leola_mud_tb.sv
++++ b/tb/leola_mud_tb.sv
+@@ -343,6 +343,7 @@ module leola_mud_tb;
+ 
+   `include "mud_tb_runs.svh"
+   `include "mud_tb_cross.svh"
++  `include "mud_tb_scale.svh"
+ 
+   // ==========================================================================
+   // Run selection
+@@ -368,6 +369,7 @@ module leola_mud_tb;
+       "mbist"        : run_mbist();
+       "errors"       : run_errors();
+       "reset_launch" : run_reset_launch();
++      "scale"        : run_scale();
+       default        : fail({"unknown run ", test_name});
+     endcase
+     finish_run();
+diff --git a/tb/mud_tb_runs.svh b/tb/mud_tb_runs.svh
+index 27124cf..44ac8d6 100644
+--- a/tb/mud_tb_runs.svh
++++ b/tb/mud_tb_runs.svh
+@@ -200,7 +200,7 @@
+     // read-write fields, enables kept at 0
+     for (int c = 0; c < 4; c++) begin
+       u_ring.write(CH_CFG0 + 7'(c), 32'hFFFFFFFE);
+-      u_ring.expect_reg(CH_CFG0 + 7'(c), 32'h007F7F06, ALL, $sformatf("CH_CFG%0d fields", c));
++      u_ring.expect_reg(CH_CFG0 + 7'(c), 32'h077F7F06, ALL, $sformatf("CH_CFG%0d fields", c));
+       u_ring.write(CH_CFG0 + 7'(c), 32'h00350A04);
+       u_ring.expect_reg(CH_CFG0 + 7'(c), 32'h00350A04, ALL, $sformatf("CH_CFG%0d pattern", c));
+       u_ring.write(CH_CFG0 + 7'(c), 32'h0);
+diff --git a/tb/mud_tb_scale.svh b/tb/mud_tb_scale.svh
+new file mode 100644
+index 0000000..95b47d2
+--- /dev/null
++++ b/tb/mud_tb_scale.svh
+@@ -0,0 +1,241 @@
++// ============================================================================
++// mud_tb_scale.svh  Soft-symbol scale run
++// ============================================================================
++
++  // ==========================================================================
++  // Scale: CH_CFG bits 26:24 on the cases of tests/cases/scale
++  // ==========================================================================
++  localparam logic [31:0] SCALE_CFG_MASK = 32'h077F7F07;
++  localparam logic [31:0] RANGE_MASK     = 32'h007F7F01;
++
++  // Taps already in the tap memory, bit 60 set where none is known
++  logic [60:0] taps_loaded [0:511];
++
++  // CH_CFG values and first interval of cfg_b.hex
++  logic [32:0] cfg_change [0:4];
++
++  function automatic int scale_of(logic [31:0] cfg);
++    return int'($signed(cfg[26:24]));
++  endfunction
++
++  task automatic write_cfg_checked(input int chan, input logic [31:0] value, input string what);
++    write_cfg(chan, value);
++    u_ring.expect_reg(CH_CFG0 + 7'(chan), value & SCALE_CFG_MASK, ALL, $sformatf("CH_CFG%0d %s", chan, what));
++  endtask
++
++  // Every scale, the other fields alternating between a pattern and its
++  // inverse with every unused bit written as 1
++  task automatic scale_registers();
++    localparam logic [31:0] PATTERN = 32'h00350A04;
++    localparam logic [31:0] INVERSE = 32'hF8CAF5FB;
++    logic [31:0] value;
++
++    for (int c = 0; c < 4; c++) begin
++      for (int s = 0; s < 8; s++) begin
++        value = (s % 2 == 0) ? PATTERN : INVERSE;
++        value[26:24] = 3'(s);
++        write_cfg_checked(c, value, $sformatf("scale %0d", scale_of(value)));
++      end
++      value = PATTERN;
++      value[26:24] = 3'd7;
++      write_cfg_checked(c, value, "scale -1, other fields changed");
++      write_cfg_checked(c, ALL, "all ones");
++    end
++
++    // each register keeps its own value
++    for (int c = 0; c < 4; c++)
++      write_cfg(c, {5'h0, 3'(2 * c + 1), PATTERN[23:0]});
++    for (int c = 0; c < 4; c++)
++      u_ring.expect_reg(CH_CFG0 + 7'(c), {5'h0, 3'(2 * c + 1), PATTERN[23:0]}, ALL,
++                        $sformatf("CH_CFG%0d beside the others", c));
++  endtask
++
++  // Only taps that differ from those already loaded are written.
++  task automatic write_new_taps();
++    logic [31:0] status;
++    int          line;
++    int          count;
++    count = 0;
++    for (int c = 0; c < 4; c++) begin
++      if (!active(c))
++        continue;
++      for (int code = int'(case_cfg[c][14:8]); code <= int'(case_cfg[c][22:16]); code++) begin
++        line = c * 128 + code;
++        if (taps_loaded[line] === {1'b0, taps_old[line][59:0]})
++          continue;
++        write_tap(c, code, taps_old[line][59:0]);
++        taps_loaded[line] = {1'b0, taps_old[line][59:0]};
++        count++;
++      end
++    end
++    u_ring.poll_status(TAP_BUSY, 32'h0, 40, "tap_busy to fall", status);
++    $display("%0d tap writes", count);
++  endtask
++
++  task automatic configure_scaled();
++    write_new_taps();
++    for (int c = 0; c < 4; c++)
++      write_cfg_checked(c, case_cfg[c][31:0], "of the case");
++    #(CFG_ACT_NS);
++    for (int c = 0; c < 4; c++)
++      accept[c] = active(c) ? OUT_REQUIRED : OUT_NONE;
++  endtask
++
++  task automatic check_delivered(input string name, input int first_rec [0:3]);
++    logic [15:0] symbol;
++    int          high;
++    int          low;
++    for (int c = 0; c < 4; c++) begin
++      if (!active(c))
++        continue;
++      if (matched_count(c, first_rec[c]) != intervals)
++        fail($sformatf("case %s: channel %0d delivers %0d of %0d intervals", name, c,
++                       matched_count(c, first_rec[c]), intervals));
++      high = 0;
++      low  = 0;
++      for (int n = 0; n < intervals; n++)
++        for (int i = 0; i < expect_codes(0, c, n); i++) begin
++          symbol = expect_symbol(0, c, n, i);
++          high += (symbol[15:8] == 8'h7F) + (symbol[7:0] == 8'h7F);
++          low  += (symbol[15:8] == 8'h80) + (symbol[7:0] == 8'h80);
++        end
++      $display("case %s channel %0d: scale %0d, %0d symbols, %0d components at 127 and %0d at -128", name, c,
++               scale_of(case_cfg[c][31:0]), matched_count(c, first_rec[c]) * active_codes(case_cfg[c][31:0]),
++               high, low);
++    end
++  endtask
++
++  // One case, its intervals back to back on every channel
++  task automatic scale_case(input string name);
++    longint base;
++    int     first_rec [0:3];
++
++    load_case({"scale/", name});
++    if (intervals == 0)
++      return;
++    configure_scaled();
++    for (int c = 0; c < 4; c++)
++      first_rec[c] = ivals[c].size();
++    base = u_smp.cycle + 16;
++    stream(base, aligned, 0, intervals, 4'hF);
++    drain();
++    check_delivered(name, first_rec);
++  endtask
++
++  // The values of cfg_b.hex are written while interval k-1 is in flight,
++  // every frame ending CFG_ACT_NS or more ahead of the chip 0 of interval k.
++  // Interval k-1 keeps the old scale and interval k on take the new one,
++  // as expect.hex gives them.
++  task automatic scale_change();
++    string  dir;
++    longint base;
++    int     first_rec [0:3];
++    int     k;
++    int     changed;
++    int     order [$];
++    real    t_start;
++    real    t_next;
++
++    dir = "tests/cases/scale/change/";
++    load_case("scale/change");
++    if (intervals == 0)
++      return;
++    foreach (cfg_change[i])
++      cfg_change[i] = {1'b1, 32'h0};
++    if (!file_exists({dir, "cfg_b.hex"})) begin
++      fail({"case files missing in ", dir, ": cfg_b.hex"});
++      return;
++    end
++    $readmemh({dir, "cfg_b.hex"}, cfg_change);
++    foreach (cfg_change[i])
++      if (cfg_change[i][32]) begin
++        fail($sformatf("%scfg_b.hex: line %0d missing", dir, i));
++        return;
++      end
++    k = int'(cfg_change[4][31:0]);
++    if (k < 1 || k >= intervals) begin
++      fail($sformatf("%scfg_b.hex: first interval %0d outside 1 to %0d", dir, k, intervals - 1));
++      return;
++    end
++
++    // changed channels first, the others written again unchanged
++    changed = 0;
++    for (int c = 0; c < 4; c++) begin
++      if ((cfg_change[c][31:0] & RANGE_MASK) != (case_cfg[c][31:0] & RANGE_MASK))
++        fail($sformatf("%scfg_b.hex: CH_CFG%0d changes the enable or the code range", dir, c));
++      if (cfg_change[c][26:24] != case_cfg[c][26:24]) begin
++        order.push_front(c);
++        changed++;
++      end else begin
++        order.push_back(c);
++      end
++    end
++    if (changed == 0) begin
++      fail($sformatf("%scfg_b.hex changes no scale", dir));
++      return;
++    end
++
++    configure_scaled();
++    for (int c = 0; c < 4; c++)
++      first_rec[c] = ivals[c].size();
++    base = u_smp.cycle + 16;
++    stream(base, aligned, 0, intervals, 4'hF);
++
++    // after the last chip 0 of interval k-1, ahead of the first of interval k
++    t_start = smp_edge_time(base + 1024 * (k - 1) + 128);
++    t_next  = smp_edge_time(base + 1024 * k);
++    wait_until(t_start);
++    foreach (order[j]) begin
++      int c;
++      c = order[j];
++      write_cfg(c, cfg_change[c][31:0]);
++      if ($realtime + CFG_ACT_NS > t_next)
++        fail($sformatf("CH_CFG%0d write ends %0.3f us before chip 0 of interval %0d, less than the %0.3f us allowed",
++                       c, (t_next - $realtime) / 1000.0, k, CFG_ACT_NS / 1000.0));
++    end
++    $display("CH_CFG writes end %0.3f us after chip 0 of interval %0d and %0.3f us before chip 0 of interval %0d",
++             ($realtime - smp_edge_time(base + 1024 * (k - 1))) / 1000.0, k - 1, (t_next - $realtime) / 1000.0, k);
++    for (int c = 0; c < 4; c++) begin
++      int i;
++      i = first_rec[c] + k - 1;
++      if (!active(c))
++        continue;
++      if (i >= ivals[c].size() || ivals[c][i].t_chip0 == 0.0 || ivals[c][i].t_chip0 > t_start)
++        fail($sformatf("channel %0d interval %0d has no chip 0 before the CH_CFG writes", c, k - 1));
++      else if (ivals[c][i].matched || ivals[c][i].t_done != 0.0)
++        fail($sformatf("channel %0d interval %0d is no longer in flight at the end of the CH_CFG writes", c, k - 1));
++      if (ivals[c].size() > first_rec[c] + k)
++        fail($sformatf("channel %0d interval %0d starts before the end of the CH_CFG writes", c, k));
++    end
++    for (int c = 0; c < 4; c++)
++      u_ring.expect_reg(CH_CFG0 + 7'(c), cfg_change[c][31:0] & SCALE_CFG_MASK, ALL,
++                        $sformatf("CH_CFG%0d of cfg_b.hex", c));
++
++    drain();
++    check_delivered("change", first_rec);
++    foreach (order[j])
++      if (j < changed)
++        $display("case change channel %0d: scale %0d on intervals 0 to %0d, %0d from %0d on", order[j],
++                 scale_of(case_cfg[order[j]][31:0]), k - 1, scale_of(cfg_change[order[j]][31:0]), k);
++  endtask
++
++  task automatic run_scale();
++    watchdog_ns = 60.0e6;
++    power_up(1000.0);
++    foreach (taps_loaded[i])
++      taps_loaded[i] = {1'b1, 60'h0};
++
++    $display("phase registers");
++    scale_registers();
++
++    $display("phase scale_low");
++    scale_case("scale_low");
++    $display("phase scale_high");
++    scale_case("scale_high");
++    $display("phase qam64");
++    scale_case("qam64");
++    $display("phase change");
++    scale_change();
++
++    final_registers(32'h0);
++  endtask
