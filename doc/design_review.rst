@@ -507,6 +507,69 @@ run.
        setup +0.02 ns); sign-off's electrical and slack on run r024
        (pass; the trim sized one driver and added no buffer there)
 
+Release 1.2 soft-symbol scale
+=============================
+
+The release 1.2 change was worked through in the same way, against the
+request and the documents of the change: the scale field, its capture and
+its path through the sequencer, the output unit's rounding, the model and
+the scale cases. A SAT proof showed the rounding unit equal to the
+requested formula for every 27-bit value and every scale. The faults found
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SC-1
+     - The scale cases stream the four channels aligned, so every job of
+       the scale run is a pair and channels 2 and 3 are always member 1.
+       A single job of channel 2 or 3 reads its scale from snapshot
+       entries 4 to 7 as member 0, and no run compares that path at a
+       scale other than 0. A sequencer that gives such a job the scale of
+       channel 0 or 1 (``read_scale0`` indexed by ``read_entry0[1:0]``)
+       passes the scale run. With the channels offset by 0, 901, 1,702 and
+       2,503 sample cycles, the same RTL sends ``8080`` for code 66 of
+       channel 2 in ``scale_low``, where ``a2a4`` is expected.
+     - medium
+     - The scale run also replays a case with the channels offset, so
+       that channels 2 and 3 run alone as member 0.
+     - scale run, skewed phase
+   * - SC-2
+     - ``make scale-model`` ran the patched model without ``--spec`` and
+       ``--cases``, so it looked for both under ``build/eco/source`` and
+       three checks failed.
+     - low
+     - The target passes ``--spec doc/spec.rst --cases tests/cases``.
+     - ``make scale-model`` in CI
+   * - SC-3
+     - The locked idle run writes ``0xFFFFFFFE`` to each ``CH_CFGn`` and
+       expects ``0x007F7F06``. On the ECO's RTL it reads ``0x077F7F06``,
+       since bits 26:24 now read back as written, and fails these four
+       checks and no others. The request asks for the readback and also
+       for every run of the locked testbench to pass, so both cannot hold.
+     - low
+     - None in the RTL, since the readback is requested and the run
+       writes scale -1, not 0. The patched idle run expects the new
+       field, the locked idle run is left out of the ECO's extra bench,
+       and the release notes say so.
+     - locked testbench on the ECO's RTL (the other 11 runs); patched
+       idle run
+   * - SC-4
+     - The ECO's configuration allowed 1,500 cells added and 2,000
+       removed where specification section 14 estimates at most 1,400
+       and 1,000, and its frozen exceptions named only the output unit,
+       the ring and decaps.
+     - medium
+     - The goals take section 14's bounds. The exceptions are the cells
+       that the ECO's report lists as removed.
+     - sign-off ``goals`` and ``frozen`` of the ECO's configuration
+
 Surviving mutants
 =================
 

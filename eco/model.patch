@@ -203,7 +203,7 @@ index 007c407..8606bf4 100755
      table_path = None
      if args.table:
 diff --git a/model/vectors.py b/model/vectors.py
-index 960fc2b..f842091 100644
+index 960fc2b..29743ff 100644
 --- a/model/vectors.py
 +++ b/model/vectors.py
 @@ -2,13 +2,14 @@
@@ -267,16 +267,16 @@ index 960fc2b..f842091 100644
 +        Channel(1, 2, 64, 87, main=(160, 511), scale=2, strong=2, strong_main=(640, 723)),
 +        Channel(1, 2, 104, 127, main=(160, 511), scale=3, strong=2, strong_main=(680, 723),
 +                gain=1.4)]),
-+    'change': dict(seed=703, intervals=3, change=dict(start=2, channel=0, scale=2), channels=[
-+        Channel(1, 2, 8, 23, main=(120, 511), scale=0, strong=2, strong_main=(640, 723)),
-+        Channel(1, 1, 32, 47, main=(40, 320), scale=-2, strong=2),
-+        Channel(1, 2, 64, 79, main=(120, 511), scale=1, strong=2, strong_main=(420, 511)),
-+        Channel(1, 0, 96, 111, main=(20, 200), scale=-4, strong=2)]),
++    'change': dict(seed=703, intervals=3, change=dict(start=1, channel=0, scale=2), channels=[
++        Channel(1, 2, 9, 29, main=(120, 511), scale=0, strong=2, strong_main=(640, 723)),
++        Channel(1, 1, 107, 127, main=(40, 320), scale=-2, strong=2),
++        Channel(1, 2, 123, 127, main=(120, 511), scale=1, strong=2, strong_main=(420, 511)),
++        Channel(1, 0, 123, 127, main=(20, 200), scale=-4, strong=2)]),
 +    'qam64': dict(seed=704, intervals=2, channels=[
-+        Channel(1, 2, 0, 39, main=(128, 511), scale=0, fixed=((-512, -512), (400, -340))),
-+        Channel(1, 2, 44, 83, main=(128, 511), scale=1, fixed=((-512, -512), (-380, 360))),
-+        Channel(1, 2, 88, 127, main=(128, 511), scale=2, fixed=((-512, -512), (330, 420))),
-+        Channel(1, 2, 20, 59, main=(128, 511), scale=3, fixed=((-512, -512), (-470, -300)))]),
++        Channel(1, 2, 0, 23, main=(128, 511), scale=0, fixed=((-512, -512), (400, -340))),
++        Channel(1, 2, 44, 67, main=(128, 511), scale=1, fixed=((-512, -512), (-380, 360))),
++        Channel(1, 2, 88, 111, main=(128, 511), scale=2, fixed=((-512, -512), (330, 420))),
++        Channel(1, 2, 20, 43, main=(128, 511), scale=3, fixed=((-512, -512), (-470, -300)))]),
 +}
 +CORNERS = ((1, 1), (-1, -1), (1, -1), (-1, 1))
 +
@@ -459,7 +459,7 @@ index 960fc2b..f842091 100644
      return {path: '\n'.join(lines) + '\n' for path, lines in files.items()}, stats
  
  
-@@ -295,6 +436,136 @@ case        symbols  correct  clipped  residual  soft
+@@ -295,6 +436,140 @@ case        symbols  correct  clipped  residual  soft
      return lines
  
  
@@ -509,6 +509,10 @@ index 960fc2b..f842091 100644
 +scale_high  channels 0 to 3 at s = 0, +1, +2 and +3, N = 2.
 +change      channel %d changes from s = %s to s = %s from interval %d on
 +            (cfg_b.hex), while the other channels keep their scales, N = %d.
++            The code ranges of channels 1 to 3 end at code 127 and hold
++            4m + 1 codes. The last cycle of an output pass carries codes 126
++            and 127, so it brings two symbols to a word that already holds
++            three.
 +qam64       64-QAM on every channel with main taps of magnitude 128 to 511,
 +            except the first two active codes of each channel, which hold the
 +            fixed main taps listed below to reach bits 19 and 18 of the

@@ -99,10 +99,10 @@ index 8044735..af1e35d 100644
                      region_written[6*e +: 6] <= 6'd0;
                  end else begin
 diff --git a/rtl/mud_out_round.v b/rtl/mud_out_round.v
-index 7ca85cd..3ff0b90 100644
+index 7ca85cd..e3cc6cb 100644
 --- a/rtl/mud_out_round.v
 +++ b/rtl/mud_out_round.v
-@@ -3,20 +3,30 @@
+@@ -3,23 +3,60 @@
  // ============================================================================
  
  module mud_out_round (
@@ -115,30 +115,63 @@ index 7ca85cd..3ff0b90 100644
  
 -    wire [16:0] shifted;
 -    wire [10:0] fraction_unused;
-+    // (w + 2^(10+s)) >>> (11+s) is taken as ((w >>> (10+s)) + 1) >>> 1,
-+    // which is equal for every s. The scale plus four is its sign bit flipped.
-+    wire [3:0]  extra_shift;
-+    wire [20:0] coarse;
-+    wire [21:0] rounded;
-+    wire [20:0] shifted;
-     wire        above;
-     wire        below;
+-    wire        above;
+-    wire        below;
++    // For a shift k = 11 + s the symbol is a + b, with a = w >>> k and
++    // b = w[k-1]. Only the eight bits of a that form the symbol and b are
++    // shifted and incremented, since whether a + b leaves -128 .. 127 is
++    // decided by the bits of w above that window, which the prefix chains
++    // give for every k.
++    genvar i;
  
 -    assign {shifted, fraction_unused} = {w[26], w} + 28'd1024;
-+    assign extra_shift = {1'b0, ~scale[2], scale[1:0]};
-+    assign coarse      = $signed(w[26:6]) >>> extra_shift;
-+    assign rounded     = {coarse[20], coarse} + 22'd1;
-+    assign shifted     = rounded[21:1];
++    // bits 26 down to m all clear, or all set
++    wire [26:0] clear_above;
++    wire [26:0] set_above;
  
 -    // range -128 .. 127 when bits 16:7 all agree
 -    assign above = ~shifted[16] & (|shifted[15:7]);
 -    assign below = shifted[16] & ~(&shifted[15:7]);
-+    // range -128 .. 127 when bits 20:7 all agree
-+    assign above = ~shifted[20] & (|shifted[19:7]);
-+    assign below = shifted[20] & ~(&shifted[19:7]);
++    assign clear_above[26] = ~w[26];
++    assign set_above[26]   = w[26];
++
++    generate
++        for (i = 25; i >= 0; i = i - 1) begin : g_above
++            assign clear_above[i] = clear_above[i+1] & ~w[i];
++            assign set_above[i]   = set_above[i+1] & w[i];
++        end
++    endgenerate
++
++    // window of the scale: the scale plus four is its sign bit flipped
++    wire [2:0] index;
++    wire [4:0] shift;
++    wire [7:0] low;
++    wire       round_bit;
++    wire       clear_high;
++    wire       set_high;
++
++    assign index      = {~scale[2], scale[1:0]};
++    assign shift      = {2'b00, index} + 5'd7;
++    assign low        = w[shift +: 8];
++    assign round_bit  = w[shift - 5'd1];
++    assign clear_high = clear_above[shift + 5'd7];
++    assign set_high   = set_above[shift + 5'd7];
++
++    // rounding and saturation
++    wire [7:0] sum;
++    wire       above;
++    wire       below;
++
++    assign sum   = low + {7'd0, round_bit};
++    assign above = ~w[26] & (~clear_high | ((&low[6:0]) & round_bit));
++    assign below = w[26] & ~set_high;
  
      assign symbol = above ? 8'h7f
                    : below ? 8'h80
+-                  : shifted[7:0];
++                  : sum;
+ 
+ endmodule
 diff --git a/rtl/mud_ring.v b/rtl/mud_ring.v
 index 70e1050..c1d9d05 100644
 --- a/rtl/mud_ring.v

@@ -33,10 +33,10 @@ index 27124cf..44ac8d6 100644
        u_ring.write(CH_CFG0 + 7'(c), 32'h0);
 diff --git a/tb/mud_tb_scale.svh b/tb/mud_tb_scale.svh
 new file mode 100644
-index 0000000..95b47d2
+index 0000000..5bdd491
 --- /dev/null
 +++ b/tb/mud_tb_scale.svh
-@@ -0,0 +1,241 @@
+@@ -0,0 +1,297 @@
 +// ============================================================================
 +// mud_tb_scale.svh  Soft-symbol scale run
 +// ============================================================================
@@ -145,7 +145,7 @@ index 0000000..95b47d2
 +  endtask
 +
 +  // One case, its intervals back to back on every channel
-+  task automatic scale_case(input string name);
++  task automatic scale_case(input string name, input longint offset [0:3]);
 +    longint base;
 +    int     first_rec [0:3];
 +
@@ -156,7 +156,7 @@ index 0000000..95b47d2
 +    for (int c = 0; c < 4; c++)
 +      first_rec[c] = ivals[c].size();
 +    base = u_smp.cycle + 16;
-+    stream(base, aligned, 0, intervals, 4'hF);
++    stream(base, offset, 0, intervals, 4'hF);
 +    drain();
 +    check_delivered(name, first_rec);
 +  endtask
@@ -165,7 +165,12 @@ index 0000000..95b47d2
 +  // every frame ending CFG_ACT_NS or more ahead of the chip 0 of interval k.
 +  // Interval k-1 keeps the old scale and interval k on take the new one,
 +  // as expect.hex gives them.
++  //
++  // Channels 2 and 3 complete 18 sample cycles after channels 0 and 1, so
++  // the job of interval k-1 waits for its partner until after the chip 0 of
++  // interval k, which must not touch the settings already captured.
 +  task automatic scale_change();
++    longint late_pair [0:3] = '{0, 1, 18, 19};
 +    string  dir;
 +    longint base;
 +    int     first_rec [0:3];
@@ -174,6 +179,7 @@ index 0000000..95b47d2
 +    int     order [$];
 +    real    t_start;
 +    real    t_next;
++    real    t_last;
 +
 +    dir = "tests/cases/scale/change/";
 +    load_case("scale/change");
@@ -218,7 +224,7 @@ index 0000000..95b47d2
 +    for (int c = 0; c < 4; c++)
 +      first_rec[c] = ivals[c].size();
 +    base = u_smp.cycle + 16;
-+    stream(base, aligned, 0, intervals, 4'hF);
++    stream(base, late_pair, 0, intervals, 4'hF);
 +
 +    // after the last chip 0 of interval k-1, ahead of the first of interval k
 +    t_start = smp_edge_time(base + 1024 * (k - 1) + 128);
@@ -250,15 +256,56 @@ index 0000000..95b47d2
 +      u_ring.expect_reg(CH_CFG0 + 7'(c), cfg_change[c][31:0] & SCALE_CFG_MASK, ALL,
 +                        $sformatf("CH_CFG%0d of cfg_b.hex", c));
 +
++    // Every channel disabled after the last chip 0. The enable is sampled
++    // only at a chip 0, so the last intervals must still come out whole.
++    t_start = smp_edge_time(base + late_pair[3] + 1024 * (intervals - 1) + 8);
++    t_last  = smp_edge_time(base + late_pair[0] + 1024 * (intervals - 1) + 8 * 127);
++    wait_until(t_start);
++    for (int c = 0; c < 4; c++) begin
++      accept[c] = OUT_NONE;
++      write_cfg(c, cfg_change[c][31:0] & ~32'h1);
++    end
++    if ($realtime + CFG_ACT_NS > t_last)
++      fail($sformatf("channel disable ends %0.3f us before the last chip of interval %0d, less than the %0.3f us needed",
++                     (t_last - $realtime) / 1000.0, intervals - 1, CFG_ACT_NS / 1000.0));
++    $display("every channel disabled %0.3f us before the last chip of interval %0d",
++             (t_last - $realtime) / 1000.0, intervals - 1);
++
 +    drain();
 +    check_delivered("change", first_rec);
 +    foreach (order[j])
 +      if (j < changed)
 +        $display("case change channel %0d: scale %0d on intervals 0 to %0d, %0d from %0d on", order[j],
 +                 scale_of(case_cfg[order[j]][31:0]), k - 1, scale_of(cfg_change[order[j]][31:0]), k);
++
++    // Channel 0 alone sends intervals k-1 and k once more, each pair from
++    // empty slots, with the new value written between their chips 0. The
++    // chip 0 of interval k comes 190 to 208 sample cycles after the last
++    // chip of interval k-1. About 620 cycles after the launch the job of
++    // interval k-1 releases its slot, which interval k then takes, and about
++    // 60 cycles later it sends its symbols, still at the old scale.
++    for (int gap = 190; gap <= 208; gap += 6) begin
++      int first;
++      write_cfg(0, case_cfg[0][31:0]);
++      #(CFG_ACT_NS);
++      accept[0] = OUT_REQUIRED;
++      first     = ivals[0].size();
++      base      = u_smp.cycle + 16;
++      u_smp.add(0, base, k - 1);
++      u_smp.add(0, base + 8 * 127 + gap, k);
++      wait_until(smp_edge_time(base + 8));
++      write_cfg(0, cfg_change[0][31:0]);
++      drain();
++      if (matched_count(0, first) != 2)
++        fail($sformatf("channel 0 alone, chip 0 of interval %0d %0d sample cycles after the last chip: %0d of 2 intervals",
++                       k, gap, matched_count(0, first)));
++    end
++    accept[0] = OUT_NONE;
++    write_cfg(0, cfg_change[0][31:0] & ~32'h1);
 +  endtask
 +
 +  task automatic run_scale();
++    longint skewed [0:3] = '{0, 901, 1702, 2503};
 +    watchdog_ns = 60.0e6;
 +    power_up(1000.0);
 +    foreach (taps_loaded[i])
@@ -268,11 +315,20 @@ index 0000000..95b47d2
 +    scale_registers();
 +
 +    $display("phase scale_low");
-+    scale_case("scale_low");
++    scale_case("scale_low", aligned);
++
++    // Aligned channels always run as pairs, with channels 2 and 3 as
++    // member 1. With these offsets no two intervals on different frame
++    // buffers are ready at once or within PAIR_WINDOW, so every job is a
++    // single and channels 2 and 3 take their scales as member 0. The taps
++    // stay loaded.
++    $display("phase scale_low skewed");
++    scale_case("scale_low", skewed);
++
 +    $display("phase scale_high");
-+    scale_case("scale_high");
++    scale_case("scale_high", aligned);
 +    $display("phase qam64");
-+    scale_case("qam64");
++    scale_case("qam64", aligned);
 +    $display("phase change");
 +    scale_change();
 +

@@ -76,6 +76,7 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 }
 global_route -start_incremental
 
+set new_leaves [dict create]
 set touched [dict create]
 proc touch {net} {
     global touched
@@ -94,7 +95,7 @@ foreach entry $eco_cells {
     set leaf [file tail $name]
     set path [file dirname $name]
     if {[string match *_eco_hold $leaf]} {
-        set inst_name [escaped $name]
+        set inst_name [escaped "$path/eco_hold_[llength [dict keys $new_cells]]"]
     } else {
         set inst_name [escaped "$path/eco_$leaf"]
     }
@@ -126,6 +127,67 @@ foreach entry $eco_registers {
     dict set added_registers $base $inst
 }
 
+# A new or moved register joins its neighbour's leaf net of the clock tree
+# while that net has fewer than eight sinks, the kit's fanout limit, else
+# the leaf of the same parent with the fewest, else a new leaf buffer of
+# the same cell on that parent.
+set leaf_buffers 0
+proc sinks {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc clock_leaf {neighbour} {
+    global block leaf_buffers new_leaves
+    set net [pin_net $neighbour CLK]
+    if {[sinks $net] < 8} {
+        return $net
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [[$driver getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+        return $net
+    }
+    set parent [pin_net $driver A]
+    set best $net
+    foreach iterm [$parent getITerms] {
+        set leaf [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$leaf getMaster] getName] ne [[$driver getMaster] getName]} {
+            continue
+        }
+        set leaf_net [[$leaf findITerm X] getNet]
+        if {$leaf_net ne "NULL" && [sinks $leaf_net] < [sinks $best]} {
+            set best $leaf_net
+        }
+    }
+    if {[sinks $best] < 8 || [sinks $parent] >= 8} {
+        return $best
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] "eco_clock_buffer_$leaf_buffers"]
+    set leaf_net [odb::dbNet_create $block "eco_clock_net_$leaf_buffers"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $leaf_net
+    lassign [$driver getLocation] x y
+    dict set new_leaves [$buffer getName] [list $buffer $x $y]
+    touch $parent
+    incr leaf_buffers
+    return $leaf_net
+}
+
 # A constant gets a tie cell of its own beside the pin, as the flow gives
 # every register's reset.
 set ties 0
@@ -135,7 +197,7 @@ proc source_net {source load_name} {
     switch $kind {
         new   { return [new_net $first] }
         flop  { return [pin_net [register $first] Q] }
-        clock { return [pin_net [register $first] CLK] }
+        clock { return [clock_leaf [register $first]] }
         reset { return [pin_net [register $first] RESET_B] }
         pin   {
             if {![dict exists $instances $first]} {
@@ -145,8 +207,9 @@ proc source_net {source load_name} {
         }
         const {
             set master [$db findMaster [expr {$first ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
-            set tie [odb::dbInst_create $block $master "${load_name}_eco_tie$ties"]
-            set net [odb::dbNet_create $block "${load_name}_eco_tie$ties"]
+            set path [file dirname [plain $load_name]]
+            set tie [odb::dbInst_create $block $master "$path/eco_tie_$ties"]
+            set net [odb::dbNet_create $block "$path/eco_tie_net_$ties"]
             [$tie findITerm [expr {$first ? "L_HI" : "L_LO"}]] connect $net
             incr ties
             return $net
@@ -312,16 +375,22 @@ dict for {base inst} $added_registers {
     dict set placed_cells [$inst getName] $inst
 }
 foreach inst [$block getInsts] {
-    if {[string match *_eco_tie* [$inst getName]]} {
+    if {[string match */eco_tie_* [$inst getName]]} {
         dict set placed_cells [$inst getName] $inst
     }
 }
+dict for {name entry} $new_leaves {
+    dict set placed_cells $name [lindex $entry 0]
+}
 
 set targets [dict create]
+dict for {name entry} $new_leaves {
+    dict set targets $name [lrange $entry 1 2]
+}
 for {set pass 0} {$pass < 8} {incr pass} {
     set limit [expr {$pass < 6 ? 16 : 1000000}]
     dict for {name inst} $placed_cells {
-        if {$pass >= 6 && [dict exists $targets $name]} {
+        if {($pass >= 6 && [dict exists $targets $name]) || [dict exists $new_leaves $name]} {
             continue
         }
         set xs {}
@@ -459,7 +528,7 @@ foreach pair $order {
     set inst [dict get $placed_cells $name]
     lassign [dict get $targets $name] x y
     # a tie cell goes beside the pin that it holds, placed before it
-    if {[string match *_eco_tie* $name]} {
+    if {[string match */eco_tie_* $name]} {
         set pin [expr {[$inst findITerm L_HI] ne "NULL" ? "L_HI" : "L_LO"}]
         foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
             if {[$iterm getInst] ne $inst} {
@@ -543,8 +612,8 @@ dict for {id net} $new_nets {
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 
 set units [$block getDbUnitsPerMicron]
-set summary [format "ECO cones: %d registers (%d new, %d chained), %d cone cells, %d ties, %d cells removed, %d decaps cleared, %d fillers taken away, %d nets to route, largest move from start %.1f um" \
-    [llength $eco_registers] [dict size $added_registers] $chained [llength $eco_cells] $ties \
+set summary [format "ECO cones: %d registers (%d new, %d chained), %d cone cells, %d ties, %d leaf buffers, %d cells removed, %d decaps cleared, %d fillers taken away, %d nets to route, largest move from start %.1f um" \
+    [llength $eco_registers] [dict size $added_registers] $chained [llength $eco_cells] $ties $leaf_buffers \
     [expr {[llength $removed] - $cleared}] $cleared $fillers $rerouted [expr {double($moved) / $units}]]
 puts $summary
 puts $report $summary

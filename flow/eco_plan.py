@@ -315,10 +315,14 @@ def main():
             raise SystemExit(f'eco_plan: a data cone reaches clock gate {cell}')
         if cell_type.startswith('sg13g2_IOPad') or not cell_type.startswith('sg13g2_'):
             return f'pin {cell} {pin}'
-        # Synthesis buffers are not copied: their loads join the buffer's
-        # source, and the routed repair rounds buffer the nets again.
+        # A synthesis buffer on a register's output is not copied: its loads
+        # join the register, which already drives the database's own
+        # buffers, and the routed repair rounds buffer the net again.
+        # Buffers inside a cone keep the fanout trees of its new nets.
         if cell_type.startswith('sg13g2_buf_'):
-            return net_reference(new.net_of(cell, 'A'))
+            source = new.drivers.get(new.net_of(cell, 'A'))
+            if source and not source[0].startswith('port:') and REGISTER.match(new.cells[source[0]][0]):
+                return net_reference(new.net_of(cell, 'A'))
         copy_cone(cell)
         return f'new {net_ids.setdefault(net, len(net_ids))}'
 

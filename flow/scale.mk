@@ -92,31 +92,57 @@ $(SCALE_RESULTS)/5_route.odb: $(ECO_DIR)/plan.tcl $(BASE_RESULTS)/6_final.odb fl
 # routed repair rounds and the final steps
 # ----------------------------------------------------------------------------
 # The release flow's three rounds, in a make of the variant, so that its
-# macros name the variant's files.
+# macros name the variant's files. The ECO route joins its fillers to the
+# supplies, so each round starts from a copy without them, as the release
+# flow's second and third rounds do.
 scale: $(SCALE_RESULTS)/6_final.gds
 
-$(SCALE_RESULTS)/6_final.gds: $(SCALE_RESULTS)/5_route.odb flow/eco.tcl flow/eco_extract.tcl \
+$(SCALE_RESULTS)/6_final.gds: $(SCALE_RESULTS)/5_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_extract.tcl \
         flow/eco_route.tcl flow/eco_unfill.tcl flow/eco_trim.tcl flow/gds_finish.py
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) scale-rounds
 
 ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
+# the release flow's macros with the repair session that holds every start cell
+define scale_repair
+	ECO_MODE=$(1) ECO_KIND=$(2) ECO_INPUT=$(4) ECO_OUTPUT=$(5) ECO_SPEF=$(6) \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl CORNERS="$(3)" RUN_LOG_NAME_STEM=$(basename $(notdir $(5)))
+endef
+
+define scale_round
+	ECO_INPUT=$(1) ECO_SPEF=$(RESULTS)/$(2) \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract
+	$(call scale_repair,func,slow,slow,$(1),$(RESULTS)/$(2)_func_slow.odb,$(RESULTS)/$(2))
+	$(call scale_repair,func,hold,slow fast,$(RESULTS)/$(2)_func_slow.odb,$(RESULTS)/$(2)_func_hold.odb,$(RESULTS)/$(2))
+	$(call scale_repair,func,hold,fast,$(RESULTS)/$(2)_func_hold.odb,$(RESULTS)/$(2)_func_fast.odb,$(RESULTS)/$(2))
+	$(call scale_repair,shift,slow,slow,$(RESULTS)/$(2)_func_fast.odb,$(RESULTS)/$(2)_shift_slow.odb,$(RESULTS)/$(2))
+	$(call scale_repair,shift,hold,slow fast,$(RESULTS)/$(2)_shift_slow.odb,$(RESULTS)/$(2)_shift_hold.odb,$(RESULTS)/$(2))
+	$(call scale_repair,shift,hold,fast,$(RESULTS)/$(2)_shift_hold.odb,$(RESULTS)/$(2)_shift_fast.odb,$(RESULTS)/$(2))
+	$(call scale_repair,mbist,slow,slow,$(RESULTS)/$(2)_shift_fast.odb,$(RESULTS)/$(2)_mbist_slow.odb,$(RESULTS)/$(2))
+	$(call scale_repair,mbist,hold,slow fast,$(RESULTS)/$(2)_mbist_slow.odb,$(RESULTS)/$(2)_mbist_hold.odb,$(RESULTS)/$(2))
+	$(call scale_repair,mbist,hold,fast,$(RESULTS)/$(2)_mbist_hold.odb,$(RESULTS)/$(2)_mbist_fast.odb,$(RESULTS)/$(2))
+	ECO_INPUT=$(RESULTS)/$(2)_mbist_fast.odb ECO_OUTPUT=$(3) \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(basename $(notdir $(3)))
+endef
+
 .PHONY: scale-rounds
 scale-rounds:
-	$(call eco_round,$(RESULTS)/5_route.odb,7_1_round,$(RESULTS)/7_1_round.odb)
+	ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(RESULTS)/7_1_round_unfilled.odb \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_unfill.tcl RUN_LOG_NAME_STEM=7_1_round_unfill
+	$(call scale_round,$(RESULTS)/7_1_round_unfilled.odb,7_1_round,$(RESULTS)/7_1_round.odb)
 	ECO_INPUT=$(RESULTS)/7_1_round.odb ECO_OUTPUT=$(RESULTS)/7_2_round_unfilled.odb \
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_unfill.tcl RUN_LOG_NAME_STEM=7_2_round_unfill
-	$(call eco_round,$(RESULTS)/7_2_round_unfilled.odb,7_2_round,$(RESULTS)/7_2_round.odb)
+	$(call scale_round,$(RESULTS)/7_2_round_unfilled.odb,7_2_round,$(RESULTS)/7_2_round.odb)
 	ECO_INPUT=$(RESULTS)/7_2_round.odb ECO_OUTPUT=$(RESULTS)/7_3_round_unfilled.odb \
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_unfill.tcl RUN_LOG_NAME_STEM=7_3_round_unfill
 	ECO_INPUT=$(RESULTS)/7_3_round_unfilled.odb ECO_SPEF=$(RESULTS)/7_3_round \
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=7_3_round_extract
-	$(call eco_repair,func,trim,slow,$(RESULTS)/7_3_round_unfilled.odb,$(RESULTS)/7_3_round_func_trim.odb,$(RESULTS)/7_3_round)
-	$(call eco_repair,func,hold,slow,$(RESULTS)/7_3_round_func_trim.odb,$(RESULTS)/7_3_round_func_hold.odb,$(RESULTS)/7_3_round)
-	$(call eco_repair,func,hold,fast,$(RESULTS)/7_3_round_func_hold.odb,$(RESULTS)/7_3_round_func_fast.odb,$(RESULTS)/7_3_round)
-	$(call eco_repair,shift,hold,slow fast,$(RESULTS)/7_3_round_func_fast.odb,$(RESULTS)/7_3_round_shift_hold.odb,$(RESULTS)/7_3_round)
-	$(call eco_repair,shift,hold,fast,$(RESULTS)/7_3_round_shift_hold.odb,$(RESULTS)/7_3_round_shift_fast.odb,$(RESULTS)/7_3_round)
-	$(call eco_repair,mbist,hold,slow fast,$(RESULTS)/7_3_round_shift_fast.odb,$(RESULTS)/7_3_round_mbist_hold.odb,$(RESULTS)/7_3_round)
-	$(call eco_repair,mbist,hold,fast,$(RESULTS)/7_3_round_mbist_hold.odb,$(RESULTS)/7_3_round_mbist_fast.odb,$(RESULTS)/7_3_round)
+	$(call scale_repair,func,trim,slow,$(RESULTS)/7_3_round_unfilled.odb,$(RESULTS)/7_3_round_func_trim.odb,$(RESULTS)/7_3_round)
+	$(call scale_repair,func,hold,slow,$(RESULTS)/7_3_round_func_trim.odb,$(RESULTS)/7_3_round_func_hold.odb,$(RESULTS)/7_3_round)
+	$(call scale_repair,func,hold,fast,$(RESULTS)/7_3_round_func_hold.odb,$(RESULTS)/7_3_round_func_fast.odb,$(RESULTS)/7_3_round)
+	$(call scale_repair,shift,hold,slow fast,$(RESULTS)/7_3_round_func_fast.odb,$(RESULTS)/7_3_round_shift_hold.odb,$(RESULTS)/7_3_round)
+	$(call scale_repair,shift,hold,fast,$(RESULTS)/7_3_round_shift_hold.odb,$(RESULTS)/7_3_round_shift_fast.odb,$(RESULTS)/7_3_round)
+	$(call scale_repair,mbist,hold,slow fast,$(RESULTS)/7_3_round_shift_fast.odb,$(RESULTS)/7_3_round_mbist_hold.odb,$(RESULTS)/7_3_round)
+	$(call scale_repair,mbist,hold,fast,$(RESULTS)/7_3_round_mbist_hold.odb,$(RESULTS)/7_3_round_mbist_fast.odb,$(RESULTS)/7_3_round)
 	ECO_INPUT=$(RESULTS)/7_3_round_mbist_fast.odb ECO_OUTPUT=$(RESULTS)/7_3_round.odb \
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_3_round
 	cp $(RESULTS)/7_3_round.odb $(RESULTS)/6_1_fill.odb
