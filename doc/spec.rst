@@ -1592,12 +1592,13 @@ No macro input and no output port changes its logic.
 
 The patched RTL is synthesised with release 1.1.1's script (flow variant
 ``scale``). ``flow/eco_plan.py`` takes each changed register's fan-in cone
-from that netlist back to registers, macros and pads. Synthesis buffers
-are not copied, since their loads join the buffer's source and the routed
-repair rounds buffer the nets again. The figures below were taken from the
-netlists before the ECO ran on the database. The removed cells are those of
-release 1.1.1's netlist that drive only the changed registers' old cones
-(228 of them in the four rounding units and 68 lane buffers that fed them).
+from that netlist back to registers, macros and pads. A synthesis buffer on
+a register's output is not copied, since its loads can join the register,
+which already drives the database's own buffers; the buffers inside a cone
+are copied with it. The figures below were taken from the netlists before
+the ECO ran on the database. The removed cells are those of release
+1.1.1's netlist that drive only the changed registers' old cones (228 in the
+four rounding units, 68 lane buffers that fed them and 4 in the ring).
 
 .. list-table::
    :header-rows: 1
@@ -1610,28 +1611,38 @@ release 1.1.1's netlist that drive only the changed registers' old cones
      - 72
      - all behind their unit's gates, each in a scan chain
    * - cone cells added
-     - 944
+     - 827
      -
    * - tie cells added
      - 36
      -
    * - cells added, with repair buffers
-     - 1,052 and up to 250 buffers
+     - 935 and up to 250 buffers
      - ``cells_added`` at most 1,400
    * - cells removed
-     - 300 and their repair buffers, with the decaps that give way
+     - 300 and their repair buffers
      - ``cells_removed`` at most 1,000
    * - nets routed again
-     - 1,052 new and about 1,500 whose pins change
+     - 935 new and about 1,000 whose pins change
      - ``nets_rerouted`` at most 3,500
    * - cells moved
      - none outside the new cells
      - ``cells_moved`` at most 0
 
-The rounding units grow from 57 to 200 cells an axis, since the shift now
-selects one of eight windows. Of the new flops, 60 join the gates of the
-registers that they sit beside (``ch_cfg``, ``cfg_hold``, ``cfg_core``,
-``g_snapshot[e].value``). The 12 of ``job_scale`` and ``region_scale`` sit on
-their unit's root-gated clock with a hold multiplexer, since the gate that
-synthesis built for them and their neighbours has no counterpart in release
-1.1.1's database.
+The rounding units grow from 57 to 164 cells an axis. Each shift selects
+the eight bits of the symbol and the rounding bit from one of eight windows
+of w, and only those are incremented, since saturation is decided by the
+bits above the window, which two prefix chains give for every scale. The
+first form of release 1.2, which shifted 21 bits and incremented all of
+them, took 200 cells an axis, and its paths from the scale select were the
+worst of run r026 (-0.32 ns after the second repair round, closed by the
+third round's trim).
+
+Of the new flops, 60 join the gates of the registers that they sit beside
+(``ch_cfg``, ``cfg_hold``, ``cfg_core``, ``g_snapshot[e].value``). The 12
+of ``job_scale`` and ``region_scale`` sit on their unit's root-gated clock
+with a hold multiplexer, since the gate that synthesis built for them and
+their neighbours has no counterpart in release 1.1.1's database. A new
+register joins a leaf net of its neighbour's clock tree that has fewer than
+eight sinks, the kit's fanout limit, or a new leaf buffer on the same
+parent.

@@ -10,16 +10,17 @@ The chip has 12 SRAM macros and 66 pads; the design is one flat level,
 
 <img src="runs/r024_route.png" width="320" alt="Routed design of releases 1.1 and 1.1.1 (runs r024 and r025)">
 
-**Status: release 1.1.1, signed off (run r025, commit 2f15a7e).** Run
-r025 is `make signoff` in a clean checkout of commit 2f15a7e. Its own
-sign-off run and the release run (`--release`, with the lock) at that
-commit both gave SIGNOFF PASS, 30 checks; every project check passed but
-`make clock-tree`, whose misses are listed. It is release 1.1's layout
-(run r024, commit 9866482) with hand-off views that time as sign-off does
-and power counted from every gated clock's pulses. Release 1.0.1 (run
-r019, commit 5ce948e) is still buildable. The record is
-`runs/r025_release.rst`, the releases are in `doc/release_notes.rst`, and
-the table gives r025's figures unless a row names another run.
+**Status: release 1.1.1, signed off (run r025, commit 2f15a7e); release
+1.2 in progress, not signed off.** Run r025 is `make signoff` in a clean
+checkout of commit 2f15a7e. Its own sign-off run and the release run
+(`--release`, with the lock) both gave SIGNOFF PASS, 30 checks; every
+project check passed but `make clock-tree`, whose misses are listed.
+Release 1.2 adds a signed soft-symbol scale per channel (`CH_CFGn` bits
+26:24) as an ECO on r025's database: patches in `eco/`, the ECO in
+`flow/scale.mk`, its sign-off in `signoff/leola_mud_scale.toml`
+(specification section 14). The targets table gives r025's figures; the
+ECO's state is in the section after it. Release 1.0.1 (run r019, commit
+5ce948e) is still buildable. The releases are in `doc/release_notes.rst`.
 
 ## Targets and results
 
@@ -59,10 +60,27 @@ The targets of the requirements are listed below against what was measured.
 | Hand-off views timed alone against sign-off | 10 ps on the worst 20 endpoints | within 0.013 ps in every mode and corner | OpenSTA on `make handoff`'s views, r025 |
 | Clock insertion and skew by group, slow | specification 8.4: register skew 0.5 ns a group, means within 0.3 ns, core clock mean below 3.27 ns | core clock mean 3.683 ns, group means 3.53 to 3.90 ns, register skew 0.09 to 0.72 ns, six misses at slow | `make clock-tree`, r025 |
 
+## Release 1.2 ECO
+
+The ECO's state is listed below. Run r026 applied the first form of the
+change to r025's database; the ECO's scripts and rounding unit were
+changed after it (`runs/r026_scale_eco.rst`), and no run of the current
+form has finished.
+
+| Item | State | Source |
+|---|---|---|
+| Changed and new registers | 35 changed, 72 new (specification section 14.1) | `flow/eco_registers.py` |
+| ECO testbench on the ECO's RTL | 12 of 12 runs; the locked bench's other 11 runs as an extra bench | sign-off `bench`, `make scale-bench` |
+| ECO mutants over the changed modules, coverage | 27 of 30 and 15 of 20; 98.9% lines, 98.7% branches | `make scale-bench` at commit 844b389 |
+| Sign-off of r026 | 24 checks pass, among them equiv, rtl, gatesim, slack, routing, power and ir; electrical (four clock leaves over 8 loads) and frozen (25 cells moved by the repair rounds) fail, both fixed in the scripts since | `runs/r026_scale_eco.rst` |
+| Setup and hold, r026 against r025 | +0.080 against +0.083 ns, hold +0.033 ns equal | sign-off `slack` |
+| Clean `make signoff` of both releases, release run, hand-off views | not run | |
+
 ## Open items and weaknesses
 
 Open:
 
+- Release 1.2: a clean `make signoff` that rebuilds release 1.1.1 and the ECO, the release run of the ECO's configuration and its hand-off views (`signoff/pending`).
 - The tree targets of specification section 8.4 that three attempts missed (group skew, means' spread, core insertion, divider, two nets over 8 loads) (`signoff/pending`, `runs/clock_channels.rst`).
 - Release 1.1's power targets under the counted clock pulses: clock network 10.53 mW against at most 10.2 mW, and a standard-cell saving of 5.56 mW against the clock's 5.70 mW (`signoff/pending`, `runs/power.rst` section 6).
 - Hold +0.033 ns on a scan shift link at fast, below release 1.0.1's +0.050 ns (`doc/release_notes.rst` section 2.3).
@@ -93,12 +111,13 @@ Verilog, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the CI test command: installs what is missing and runs `make ci` |
-| `make ci` | model checks, `signoff --only lock,design,bench,mutants,coverage`, the flow through placement, the placed checks with a bad input, and `signoff --early` |
+| `make ci` | model checks, `signoff --only lock,design,bench,mutants,coverage` for both releases, the flow through placement, the placed checks with a bad input, and `signoff --early` |
 | `make model` | the reference model's code-set, layout, request-table, schedule and vector checks |
 | `make place`, `cts`, `grt`, `route`, `final`, `gds` | the flow in `build/flow` (never committed), a stage rerun when its inputs change |
 | `make eco` | the routed ECO's three rounds, part of `make final` |
+| `make eco-source`, `scale`, `scale-bench`, `scale-signoff` | release 1.2: the patched copy in `build/eco/source`, the ECO on release 1.1.1's final database (variant `scale`), its RTL checks as CI runs them, and its sign-off with the project's checks |
 | `make check` | constraint, macro, supply, floorplan and scan checks on the placed design |
-| `make signoff` | the flow to GDS, then `signoff run` and the project's own checks (about four hours) |
+| `make signoff` | the flow to GDS, then `signoff run` and the project's own checks, for release 1.1.1 and then the release 1.2 ECO |
 | `make timing-compare` | the flow's routed timing against sign-off's, worst 20 endpoints a mode and corner |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC in `build/handoff` (`doc/integration.rst` section 11) |
 | `make pinout` | `doc/pinout.rst` from the final layout |
