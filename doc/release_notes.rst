@@ -6,7 +6,31 @@
 Leola-MUD release notes
 ==========================
 
-1 Release 1.1.1
+1 Release 1.2, in progress
+==========================
+
+Release 1.2 adds a signed soft-symbol scale per channel in ``CH_CFGn`` bits
+26:24 (specification sections 2.3 and 14, interface specification
+sections 4.2 and 5.1). The scale is 0 at reset, which gives release 1.1's
+symbols exactly. The change came after sign-off, so it is an ECO on release
+1.1.1's final database: the frozen design's RTL, testbench, model, vector
+sets and scripts are unchanged, and ``make`` rebuilds release 1.1.1. The
+patches are ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``,
+the vector sets of the change are in ``tests/cases/scale``, and
+``signoff/leola_mud_scale.toml`` is the ECO's sign-off configuration.
+
+The locked testbench's idle run writes ones into ``CH_CFGn`` bits 26:24
+and expects them to read back as zero, which release 1.2 makes the scale
+field. That run therefore fails on the ECO's RTL at its four ``CH_CFGn``
+readbacks and nowhere else (review row SC-3). The ECO's bench holds the
+patched idle run, which expects the field, and its extra bench holds the
+locked testbench's other eleven runs.
+
+Run r026 applied the first form of the change to run r025's database (run
+record "r026 first run of the release 1.2 ECO"). No clean ``make signoff``
+of both releases has run, and release 1.2 has no verdict yet.
+
+2 Release 1.1.1
 ===============
 
 Release 1.1.1 is release 1.1 handed over as it stands: the same RTL,
@@ -18,7 +42,7 @@ from start to end (GDS in 2 h 01 min). Its DEF, netlist and SDC equal
 run r024's, and its GDS equals r024's but for the time stamps. The record
 is the run record "r025 release 1.1.1, the hand-off of release 1.1".
 
-1.1 Verdicts
+2.1 Verdicts
 ------------
 
 The release has two sign-off runs on the database, both at commit
@@ -34,7 +58,7 @@ The release has two sign-off runs on the database, both at commit
   check in its chain passed but ``make clock-tree``, whose misses are
   release 1.1's listed tree targets.
 
-1.2 Changes from release 1.1
+2.2 Changes from release 1.1
 ----------------------------
 
 The changes are listed below.
@@ -61,7 +85,7 @@ The changes are listed below.
   cells' own, with the bond pad where the kit places it (run record, section
   5). The I/O supply's load is given in the integration notes, section 3.1.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is the clock tree of specification section 8.4, with a third
@@ -77,7 +101,7 @@ one colour a group.
 .. image:: ../runs/r024_clock.png
    :width: 320
 
-2.1 Verdicts
+3.1 Verdicts
 ------------
 
 The release has three sign-off runs, listed below.
@@ -99,7 +123,7 @@ The release has three sign-off runs, listed below.
   1.0.1's figures, which power and cell area leave by more than 2%, would
   have failed its record check.
 
-2.2 Release 1.0.1 against release 1.1
+3.2 Release 1.0.1 against release 1.1
 -------------------------------------
 
 Power is taken at the typical corner (``make power`` and ``make
@@ -148,7 +172,7 @@ other figures are sign-off's. Both releases are listed below.
      - 5.326 m
      - 5.227 m
 
-2.3 Targets of release 1.1
+3.3 Targets of release 1.1
 --------------------------
 
 These targets of release 1.1 were met:
@@ -196,7 +220,7 @@ forwarded clock's balance now puts after its inverter, so it expected
 at that commit, the check passes (1,607, 1,608, 1,608 and 1,608 cycles,
 no mismatch), and it still fails on its bad input.
 
-2.4 Changes from run r022
+3.4 Changes from run r022
 -------------------------
 
 Run r022 was the first clean run of this tree and failed electrical, slack
@@ -217,7 +241,7 @@ misses"). Three changes followed.
 Run r023 (commit 3712015, the first two fixes) passed electrical and
 clocks and missed only that output (-0.043 ns).
 
-2.5 How release 1.1 was reached
+3.5 How release 1.1 was reached
 -------------------------------
 
 The steps are listed below in short, and the run records hold the rest.
@@ -235,7 +259,7 @@ The steps are listed below in short, and the run records hold the rest.
 - A macro load counts at its clock pin (commit 1338c21, review row TR-10),
   and the group balance leaves the ring mux's test input out (t21).
 
-3 Release 1.0.1
+4 Release 1.0.1
 ===============
 
 Release 1.0.1 is the database of run r019, built by ``make signoff`` in a
@@ -266,7 +290,7 @@ and without supplies, SPEF per corner, SDC per mode, pinout) into
 ``build/handoff``. The integration notes list them with their commands and
 the two limits found when they were read back.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 (commit 30fe52d, run r018) was the same database as release
@@ -290,7 +314,7 @@ covers it (review rows DR-26 to DR-28).
   edges. No register at a macro pin has an asynchronous reset now, and the
   ``mbist`` run resets the chip at seven points of a march.
 
-5 Closed work
+6 Closed work
 =============
 
 The work below is closed as of release 1.1.

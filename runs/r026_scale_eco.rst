@@ -152,6 +152,29 @@ the decap pattern left the exception list.
 6 Not run
 =========
 
-IR drop, DRC and LVS of r026 are in section 7 where they finished. The
-project's own checks were not run on r026, and no hand-off view was
-written.
+DRC of r026 (the kit's deck with the extra rules) had not finished when
+this record was written, and is not judged here. LVS passed (26 of 26
+items) and IR drop passed. The project's own checks were not run on r026,
+no hand-off view was written, and the goals and record checks were not
+read.
+
+7 The next run
+==============
+
+Run r027 repeats the ECO with the current scripts and rounding unit of
+commit 844b389 on the same r025 database. Its cone step reported:
+
+.. code-block:: text
+
+   ECO cones: 107 registers (72 new, 72 chained), 827 cone cells, 36 ties,
+   0 leaf buffers, 243 cells removed, 523 decaps cleared, 131025 fillers
+   taken away, 1942 nets to route, largest move from start 208.8 um
+
+Its ECO route ended with 0 violations and 0 antenna violations. In its
+first repair round the worst setup slack at the slow corner went from
+-0.50 ns (placement estimate, against r026's -5.70 ns) to +0.08 ns after
+the first session, every later session of the round kept +0.08 ns or more
+(hold +0.05 ns at fast), and no session moved a start cell. Its later
+rounds and sign-off had not run when this record was written.
+
+The picture ``runs/r026_route.png`` shows r026's routed database by unit.

@@ -74,7 +74,8 @@ form has finished.
 | ECO mutants over the changed modules, coverage | 27 of 30 and 15 of 20; 98.9% lines, 98.7% branches | `make scale-bench` at commit 844b389 |
 | Sign-off of r026 | 24 checks pass, among them equiv, rtl, gatesim, slack, routing, power and ir; electrical (four clock leaves over 8 loads) and frozen (25 cells moved by the repair rounds) fail, both fixed in the scripts since | `runs/r026_scale_eco.rst` |
 | Setup and hold, r026 against r025 | +0.080 against +0.083 ns, hold +0.033 ns equal | sign-off `slack` |
-| Clean `make signoff` of both releases, release run, hand-off views | not run | |
+| Run r027 (current form, on r025's database) | cones routed clean; first repair round +0.08 ns setup, no start cell moved; later rounds and sign-off not finished | `runs/r026_scale_eco.rst` section 7 |
+| Clean `make signoff` of both releases, release run, `make handoff` of the ECO's views | not run; the ECO's views have no make target yet | |
 
 ## Open items and weaknesses
 
@@ -83,7 +84,7 @@ Open:
 - Release 1.2: a clean `make signoff` that rebuilds release 1.1.1 and the ECO, the release run of the ECO's configuration and its hand-off views (`signoff/pending`).
 - The tree targets of specification section 8.4 that three attempts missed (group skew, means' spread, core insertion, divider, two nets over 8 loads) (`signoff/pending`, `runs/clock_channels.rst`).
 - Release 1.1's power targets under the counted clock pulses: clock network 10.53 mW against at most 10.2 mW, and a standard-cell saving of 5.56 mW against the clock's 5.70 mW (`signoff/pending`, `runs/power.rst` section 6).
-- Hold +0.033 ns on a scan shift link at fast, below release 1.0.1's +0.050 ns (`doc/release_notes.rst` section 2.3).
+- Hold +0.033 ns on a scan shift link at fast, below release 1.0.1's +0.050 ns (`doc/release_notes.rst` section 3.3).
 
 Known weaknesses, not covered:
 
