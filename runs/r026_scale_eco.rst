@@ -113,13 +113,47 @@ below.
 
    PASS  lock, design, size, structure, placement, antenna, bench, equiv,
          crossings, parasitics, slack, corners, grid, constrained, clocks,
-         exceptions, sdc, gatesim, power, routing, macros, rtl
+         exceptions, sdc, gatesim, power, routing, macros, rtl, ir, lvs, drc
    FAIL  electrical   fanout: 4 pins over; worst
          clkbuf_4_4__f_u_core/u_ring/_0557_/X 14 (at most 8),
          clkbuf_4_5__f_u_core/u_ring/_0558_/X 13 (at most 8)
    FAIL  frozen       placement: 25 changes: u_core.u_dec.u_lane_even.power3_s7[4]$_DFFE_PP__602
          (was 1746.72 1890.0 R0, is 1756.32 1890.0 R0), ...
          listed: 1 frozen.except names that match no change: *decap*
+   FAIL  goals        cells_moved: 14 (at most 0)
+   ERROR record       runs/signoff.csv has no row for leola_mud_scale
+   figures: ... cell_area_um2=1.0989e+06 wire_length_um=5.3313e+06
+         power_mw=64.103 setup_slack_ns=0.080228 hold_slack_ns=0.033341
+   SIGNOFF FAIL leola_mud_scale: 25 passed; failed: frozen, electrical, goals, record
+
+The frozen check's figures against the ECO's goals (specification section
+14.2) are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r026
+     - Goal
+   * - ``cells_added``
+     - 1,207
+     - at most 1,400
+   * - ``cells_removed``
+     - 243
+     - at most 1,000
+   * - ``cells_resized``
+     - 0
+     -
+   * - ``cells_moved``
+     - 14
+     - at most 0
+   * - ``nets_rerouted``
+     - 2,396
+     - at most 3,500
+
+DRC with the kit's extra rules found no marker outside the pads' own 794
+Pad.fR markers, as in r025. Chip power is 64.10 mW against r025's 63.91 mW.
 
 Setup and hold against release 1.1.1 (run r025) are listed below, worst
 of every mode.
@@ -152,11 +186,8 @@ the decap pattern left the exception list.
 6 Not run
 =========
 
-DRC of r026 (the kit's deck with the extra rules) had not finished when
-this record was written, and is not judged here. LVS passed (26 of 26
-items) and IR drop passed. The project's own checks were not run on r026,
-no hand-off view was written, and the goals and record checks were not
-read.
+The project's own checks were not run on r026, no hand-off view was
+written, and the record check has no row of the ECO's configuration yet.
 
 7 The next run
 ==============

@@ -292,14 +292,14 @@ extracted layout. Hold is the worst of the fast and slow corners.
    * - r026
      - 1e8d299 with later placement fixes, on r025's database
      - release 1.2 ECO, first form: routed and repaired; sign-off fails
-       electrical (clock leaf fanout) and frozen (25 cells moved), both
+       electrical (clock leaf fanout), frozen and goals (cells moved),
        fixed since (run record "r026 first run of the release 1.2 ECO")
      - +0.080 (sign-off, slow)
      - 0
      - +0.033 (sign-off, fast)
      - 0
-     - 0 (router)
-     - not read
+     - 0 (router); 0 markers
+     - 1,098,900
    * - r025
      - 2f15a7e, start to end; release run at the same commit
      - release 1.1.1: SIGNOFF PASS in its own sign-off and in the release

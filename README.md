@@ -72,7 +72,7 @@ form has finished.
 | Changed and new registers | 35 changed, 72 new (specification section 14.1) | `flow/eco_registers.py` |
 | ECO testbench on the ECO's RTL | 12 of 12 runs; the locked bench's other 11 runs as an extra bench | sign-off `bench`, `make scale-bench` |
 | ECO mutants over the changed modules, coverage | 27 of 30 and 15 of 20; 98.9% lines, 98.7% branches | `make scale-bench` at commit 844b389 |
-| Sign-off of r026 | 24 checks pass, among them equiv, rtl, gatesim, slack, routing, power and ir; electrical (four clock leaves over 8 loads) and frozen (25 cells moved by the repair rounds) fail, both fixed in the scripts since | `runs/r026_scale_eco.rst` |
+| Sign-off of r026 | 25 checks pass, among them equiv, rtl, gatesim, slack, power, ir, lvs and drc; electrical (four clock leaves over 8 loads), frozen and goals (14 cells moved by the repair rounds) fail, fixed in the scripts since; 1,207 cells added, 243 removed, 2,396 nets rerouted | `runs/r026_scale_eco.rst` |
 | Setup and hold, r026 against r025 | +0.080 against +0.083 ns, hold +0.033 ns equal | sign-off `slack` |
 | Run r027 (current form, on r025's database) | cones routed clean; first repair round +0.08 ns setup, no start cell moved; later rounds and sign-off not finished | `runs/r026_scale_eco.rst` section 7 |
 | Clean `make signoff` of both releases, release run, `make handoff` of the ECO's views | not run; the ECO's views have no make target yet | |
