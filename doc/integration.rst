@@ -297,7 +297,8 @@ relationships are set out in the specification, section 8.1.
        the symbol bus changes
 
 No phase relation is needed between ``clk``, ``smp_clk`` and ``ring_clk``.
-The constraints time each clock at the frequency listed. ``smp_clk``
+The constraints time each clock at the frequency listed.
+``clk`` and ``smp_clk`` run at the frequencies listed. ``smp_clk``
 must run while memory BIST starts and runs (interface specification,
 section 5.4). A stopped ``ring_clk`` has no effect on processing.
 

@@ -123,7 +123,8 @@ and one IOVSS on the north.
 A chip is transferred on each rising edge of ``smp_clk`` where ``smp_valid``
 is 1. Each channel sends its 128 chips in order, chip 0 with ``smp_frame``
 at 1, and the chips of the four channels may interleave in any order. The
-rate is at most one chip a cycle in total and 5.12 Mchip/s a channel.
+rate is at most one chip a cycle in total, and at most one chip of a
+channel in 8 ``smp_clk`` cycles (5.12 Mchip/s).
 
 A channel's interval is accepted at its chip 0 if the channel is enabled and
 a frame-buffer slot of that channel is free. The interval is complete at its
@@ -146,12 +147,19 @@ a frame-buffer slot of that channel is free. The interval is complete at its
    * - chip 0 before the 128th chip of the previous interval
      - the partial interval is dropped and the new one starts in its slot;
        ``ERRORS.short`` is set
+   * - chip 0 of a disabled channel before the 128th chip of the previous
+       interval
+     - the partial interval is dropped and ``ERRORS.short`` is set; the new
+       interval is ignored
    * - a chip after the 128th with no chip 0
      - the chip is ignored; ``ERRORS.long`` is set
    * - chips before the first chip 0 after a reset
      - ignored, with no error
    * - ``smp_valid`` while the sample domain is in reset or BIST runs
      - ignored, with no error
+
+The chips of an ignored or dropped interval set neither ``short`` nor
+``long``.
 
 3 Soft-symbol bus
 =================
@@ -242,7 +250,7 @@ registers and unused addresses are ignored.
      - 6:0 ``code``; 8:7 ``channel``; a write starts a tap write
    * - 0x0C
      - ``BIST_CTRL``
-     - WO
+     - WO, reads 0
      - 0 ``start``; 1 ``stop``
    * - 0x0D
      - ``BIST_RESULT``
