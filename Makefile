@@ -288,7 +288,7 @@ signoff: gds
 # ----------------------------------------------------------------------------
 # continuous integration
 # ----------------------------------------------------------------------------
-ci: model bench scale-model scale-bench check check-bad early
+ci: model bench scale-model scale-bench bist-status bist-status-bad check check-bad early
 
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/leola_mud/$(FLOW_VARIANT) \

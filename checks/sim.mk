@@ -88,3 +88,17 @@ bist-fault:
 
 bist-fault-bad:
 	$(call sim_expect_fail,bist_fault,checks/bist_fault.sh $(SIM_NETLIST) $(SIM_BAD)/bist_fault ws3:ws2)
+
+# ----------------------------------------------------------------------------
+# BIST status reads under synchroniser metastability
+# ----------------------------------------------------------------------------
+# Release 1.2's RTL, with each change of a status bit resolved one ring_clk
+# edge late in turn. Release 1.1.1's RTL is the bad input, since a STATUS
+# read there can mix the states before and after the march end.
+.PHONY: bist-status bist-status-bad
+
+bist-status: eco-source
+	checks/bist_status.sh build/eco/source/rtl $(SIM_OUT)/bist_status
+
+bist-status-bad:
+	$(call sim_expect_fail,bist_status,checks/bist_status.sh rtl $(SIM_BAD)/bist_status)

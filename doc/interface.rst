@@ -169,7 +169,10 @@ The output unit sends one symbol on each rising edge of ``sym_clk`` at which
 together, in code order, for the active codes only. ``sym_first`` marks the
 first symbol sent for each channel and interval, which is that of its lowest
 active code. Intervals are sent in the order in which the core finishes
-them. ``sym_valid`` is 0 while the core domain is in reset.
+them. The bus changes only just after a launch edge, the rising edge of
+``clk`` that is one and a half periods ahead of a rising edge of ``sym_clk``
+(one ``clk`` edge in two), and a reset of the core domain clears it at the
+next launch edge (section 5.3).
 
 4 Register ring
 ===============
@@ -385,9 +388,13 @@ the one reached when every synchroniser takes exactly two edges.
    * - Event after edge R
      - At the latest
      - In simulation
-   * - core domain in reset: ``sym_valid`` is 0, no symbol is sent
+   * - core domain in reset: no symbol is sent
      - 3rd ``clk`` edge, 23 ns
      - 2nd ``clk`` edge
+   * - ``sym_valid`` is 0 (the symbol bus clears at a launch edge)
+     - first launch edge after the 3rd ``clk`` edge, at the latest the
+       5th, 38 ns
+     - first launch edge after the 2nd ``clk`` edge (3rd or 4th)
    * - sample domain in reset: chips are no longer taken
      - 3rd ``smp_clk`` edge, 74 ns
      - 2nd ``smp_clk`` edge

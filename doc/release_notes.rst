@@ -85,6 +85,26 @@ The changes are listed below.
   cells' own, with the bond pad where the kit places it (run record, section
   5). The I/O supply's load is given in the integration notes, section 3.1.
 
+2.3 Known faults
+----------------
+
+Release 1.1.1 as released carries the two faults listed below. Both are
+mended in release 1.2 (section 1).
+
+- A core reset or a BIST start can clear the symbol bus just after a
+  ``clk`` edge that is not a launch edge, half a period before the
+  ``sym_clk`` edge that should take the symbol launched one period before,
+  so ``sym_valid`` and the data change inside the receiver's setup window.
+  It happens whenever the second ``clk`` edge after the request is not a
+  launch edge. The symbol domain's reset synchroniser took the core hold
+  straight from ``clk`` registers.
+- ``bist_busy``, ``bist_done`` and ``bist_fail`` change on one ``clk`` edge
+  and cross into ``ring_clk`` on synchronisers of their own, so a
+  ``STATUS`` read in the ring cycle where their first stages resolve
+  differently can show ``bist_done`` 1 with ``bist_fail`` 0, or
+  ``bist_busy`` and ``bist_done`` both 0. ``BIST_RESULT`` can mix two
+  states in the same way.
+
 3 Release 1.1
 =============
 

@@ -851,8 +851,11 @@ synchroniser in each clock. The two ``CTRL`` bits and the BIST hold are
 reset requests. Each request passes a two-flop synchroniser into every other
 clock whose reset it drives, so a request asserts and releases a domain reset
 just after an edge of that domain's own clock, like any other register
-output. Only ``rst_n`` changes a reset between clock edges, and it resets
-every domain. The domain resets are listed below.
+output. The symbol domain's clock is ``clk`` divided by two, so the core
+hold reaches it through one ``sym_clk_div`` register, cleared by ``rst_n``
+alone, in front of its reset synchroniser, and the symbol bus clears at a
+launch edge (release 1.2). Only ``rst_n`` changes a reset between clock
+edges, and it resets every domain. The domain resets are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -874,6 +877,9 @@ every domain. The domain resets are listed below.
    * - sample crossing
      - sample reset, ``core_reset`` and BIST hold (seen in ``smp_clk``)
      - open intervals and slot state of the sample side
+   * - symbol
+     - core reset, taken at a ``sym_clk_div`` edge
+     - the symbol bus registers
    * - ring
      - ``rst_n``
      - ring registers
@@ -953,7 +959,7 @@ crossings are listed below.
      - request and acknowledge, data held
    * - status
      - clk to ring_clk
-     - two-flop, static or toggle
+     - two-flop, static or toggle; the BIST bits as one word (release 1.2)
    * - reset requests
      - ring and clk to each domain
      - two-flop, then combined with the pad reset
@@ -971,6 +977,14 @@ toggle. The ring side sets the ``ERRORS`` bit and toggles its acknowledge
 when it sees the request change, and a second error that comes in the
 meantime waits in the pending bit. Only one change of a request toggle is
 therefore ever in its synchroniser, so two close errors cannot cancel.
+
+The BIST bits of ``STATUS`` and ``BIST_RESULT`` change together at the end
+of a march but cross on synchronisers of their own, whose first stages can
+resolve on different ``ring_clk`` edges. In release 1.2 the ring keeps a
+copy of the 15 bits that takes a sample only when it equals the sample
+before it, and reads return the copy, so a read never mixes two states of
+the controller. A change reaches the copy two ``ring_clk`` edges after its
+synchronisers, at the 4th edge after the change in simulation.
 
 Every crossing and the asynchronous reset input has set_max_delay of at most
 7.5 ns in the SDC.

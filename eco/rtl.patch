@@ -1,3 +1,34 @@
+diff --git a/rtl/mud_clkrst.v b/rtl/mud_clkrst.v
+index 8bf8e92..84683c3 100644
+--- a/rtl/mud_clkrst.v
++++ b/rtl/mud_clkrst.v
+@@ -179,9 +179,25 @@ module mud_clkrst (
+ 
+     assign xs_core_rst_n = core_rst_n & (test_mode | smp_cross_live_seen);
+ 
++    // The symbol domain takes the core hold at its own edge, so that its
++    // reset asserts just after a launch edge of the symbol bus and never
++    // withdraws a symbol before sym_clk has taken it. Test mode masks the
++    // flop, which sits on a scan chain.
++    reg  core_hold_sym;
++    wire sym_hold;
++
++    always @(posedge sym_clk_div or negedge free_rst_n) begin
++        if (!free_rst_n)
++            core_hold_sym <= 1'b0;
++        else
++            core_hold_sym <= core_hold;
++    end
++
++    assign sym_hold = ~test_mode & core_hold_sym;
++
+     mud_rst_sync u_rst_sym (
+         .clk        (sym_clk_div),
+-        .rst_in_n   (core_rst_n),
++        .rst_in_n   (free_rst_n & ~sym_hold),
+         .test_mode  (test_mode),
+         .test_rst_n (rst_pad_n),
+         .rst_out_n  (sym_rst_n)
 diff --git a/rtl/mud_core.v b/rtl/mud_core.v
 index 68f43e6..35afef9 100644
 --- a/rtl/mud_core.v
@@ -173,7 +204,7 @@ index 7ca85cd..e3cc6cb 100644
  
  endmodule
 diff --git a/rtl/mud_ring.v b/rtl/mud_ring.v
-index 70e1050..c1d9d05 100644
+index 70e1050..b4dfc04 100644
 --- a/rtl/mud_ring.v
 +++ b/rtl/mud_ring.v
 @@ -23,6 +23,7 @@ module mud_ring (
@@ -247,9 +278,37 @@ index 70e1050..c1d9d05 100644
  
              if (write_now & (frame_addr == ADDR_TAP_H0))
                  tap_h[19:0] <= write_data[19:0];
-@@ -272,10 +283,10 @@ module mud_ring (
+@@ -234,6 +245,24 @@ module mud_ring (
+         end
+     endgenerate
+ 
++    // The BIST bits change on one clk edge but cross on synchronisers of
++    // their own, which can resolve on different ring_clk edges. Their ring
++    // copy takes a sample only when it equals the sample before it, so that
++    // a read never mixes two states of the controller.
++    reg  [14:0] bist_status_last;
++    reg  [14:0] bist_status;
++
++    always @(posedge ring_clk or negedge ring_rst_n) begin
++        if (!ring_rst_n) begin
++            bist_status_last <= 15'd0;
++            bist_status      <= 15'd0;
++        end else begin
++            bist_status_last <= status_seen[14:0];
++            if (status_seen[14:0] == bist_status_last)
++                bist_status <= bist_status_last;
++        end
++    end
++
+     // ------------------------------------------------------------------
+     // sample errors
+     // ------------------------------------------------------------------
+@@ -270,17 +299,17 @@ module mud_ring (
+         case (read_addr)
+             ADDR_ID          : read_value = CHIP_ID;
              ADDR_CTRL        : read_value = {30'd0, ctrl};
-             ADDR_STATUS      : read_value = {26'd0, status_seen[16:15], status_seen[2:0], tap_busy};
+-            ADDR_STATUS      : read_value = {26'd0, status_seen[16:15], status_seen[2:0], tap_busy};
++            ADDR_STATUS      : read_value = {26'd0, status_seen[16:15], bist_status[2:0], tap_busy};
              ADDR_ERRORS      : read_value = {20'd0, errors};
 -            ADDR_CH_CFG0     : read_value = {9'd0, ch_cfg[16:10], 1'b0, ch_cfg[9:3], 5'd0, ch_cfg[2:0]};
 -            ADDR_CH_CFG1     : read_value = {9'd0, ch_cfg[33:27], 1'b0, ch_cfg[26:20], 5'd0, ch_cfg[19:17]};
@@ -262,7 +321,13 @@ index 70e1050..c1d9d05 100644
              ADDR_TAP_H0      : read_value = {12'd0, tap_h[19:0]};
              ADDR_TAP_H1      : read_value = {12'd0, tap_h[39:20]};
              ADDR_TAP_H2      : read_value = {12'd0, tap_h[59:40]};
-@@ -292,6 +303,7 @@ module mud_ring (
+             ADDR_TAP_CMD     : read_value = {23'd0, tap_cmd};
+-            ADDR_BIST_RESULT : read_value = {20'd0, status_seen[14:3]};
++            ADDR_BIST_RESULT : read_value = {20'd0, bist_status[14:3]};
+             default          : read_value = 32'd0;
+         endcase
+     end
+@@ -292,6 +321,7 @@ module mud_ring (
      // are reset by rst_n alone, so a core reset neither moves a toggle nor
      // loses a tap write that is still pending.
      reg  [67:0] cfg_hold;
@@ -270,7 +335,7 @@ index 70e1050..c1d9d05 100644
      reg         cfg_dirty;
      reg         cfg_toggle;
      reg         cfg_wait;
-@@ -333,8 +345,10 @@ module mud_ring (
+@@ -333,8 +363,10 @@ module mud_ring (
      end
  
      always @(posedge ring_clk) begin
@@ -283,7 +348,7 @@ index 70e1050..c1d9d05 100644
          if (tap_cmd_write)
              tap_hold <= {tap_h, write_data[8:0]};
      end
-@@ -345,6 +359,7 @@ module mud_ring (
+@@ -345,6 +377,7 @@ module mud_ring (
      wire        cfg_req_seen;
      reg         cfg_ack;
      reg  [67:0] cfg_core;
@@ -291,7 +356,7 @@ index 70e1050..c1d9d05 100644
      wire        tap_req_seen;
      reg         tap_taken;
      reg         tap_pending;
-@@ -383,10 +398,13 @@ module mud_ring (
+@@ -383,10 +416,13 @@ module mud_ring (
      // through a core reset, so that a chip 0 soon after the release finds
      // its channel enabled and the sequencer makes the pending tap write.
      always @(posedge clk or negedge rst_n) begin
@@ -309,7 +374,7 @@ index 70e1050..c1d9d05 100644
      end
  
      always @(posedge clk or negedge rst_n) begin
-@@ -418,6 +436,7 @@ module mud_ring (
+@@ -418,6 +454,7 @@ module mud_ring (
              assign cfg_mod[2*i +: 2]    = cfg_core[17*i+1 +: 2];
              assign cfg_first[7*i +: 7]  = cfg_core[17*i+3 +: 7];
              assign cfg_last[7*i +: 7]   = cfg_core[17*i+10 +: 7];

@@ -232,8 +232,9 @@ foreach entry $eco_pins {
 # ----------------------------------------------------------------------------
 # registers
 # ----------------------------------------------------------------------------
-# A changed register keeps its place, scan links and reset, and takes its
-# new data and, where its gate changed, its new clock. A new register sits
+# A changed register keeps its place and scan links, and takes its new
+# data and, where its gate or its reset logic changed, its new clock or
+# reset. A new register sits
 # on the clock of an unchanged neighbour, behind that neighbour's gate, and
 # joins the scan chain just ahead of it.
 set old_data {}
@@ -258,6 +259,15 @@ foreach entry $eco_registers {
             $clk_iterm connect $clock_net
             touch $clock_net
             puts $report "clock   $base"
+        }
+        if {[lindex $reset 0] ni {reset const}} {
+            set reset_iterm [$inst findITerm RESET_B]
+            set reset_net [source_net $reset [$inst getName]]
+            touch [$reset_iterm getNet]
+            $reset_iterm disconnect
+            $reset_iterm connect $reset_net
+            touch $reset_net
+            puts $report "reset   $base"
         }
         puts $report "changed $base"
         continue

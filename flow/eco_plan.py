@@ -400,10 +400,13 @@ def main():
         if reset_net in ('0', '1') or (new.drivers.get(reset_net) and new.cells.get(new.drivers[reset_net][0], ('',))[0] in TIE):
             reset = 'const 1'
         else:
+            # A reset that no unchanged register shares is new logic, and its
+            # cone is copied like a data cone.
             neighbour = sibling(reset_net, 'RESET_B', cell)
-            if neighbour is None:
-                raise SystemExit(f'eco_plan: no register beside {cell} shares its reset')
-            reset = f'reset {base_name(neighbour)}'
+            if neighbour is not None:
+                reset = f'reset {base_name(neighbour)}'
+            else:
+                reset = net_reference(reset_net)
         registers.append((base_name(cell), cell, kind, cell_type, data, clock, reset))
 
     with open(args.out, 'w') as handle:

@@ -62,14 +62,18 @@ $(SCALE_RESULTS)/1_2_yosys.v: $(SCALE_STAMPS)/synth
 # The registers whose next state the patch alters are found on the two RTL
 # sets mapped to gates without optimisation. Their fan-in cones come from
 # the patched netlist.
+# Each list is replaced only when its content changes, so that a change to
+# the testbench patch alone leaves the layout stages as they are.
 $(ECO_DIR)/registers.txt: $(ECO_SOURCE)/.applied flow/eco_registers.py
 	$(PYTHON_EXE) flow/eco_registers.py --base rtl --changed $(ECO_SOURCE)/rtl \
-	    --work $(ECO_DIR)/registers --out $@
+	    --work $(ECO_DIR)/registers --out $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(ECO_DIR)/plan.tcl: $(ECO_DIR)/registers.txt $(SCALE_RESULTS)/1_2_yosys.v flow/eco_plan.py
 	$(PYTHON_EXE) flow/eco_plan.py --netlist $(SCALE_RESULTS)/1_2_yosys.v \
 	    --base-netlist $(BASE_RESULTS)/1_2_yosys.v --registers $(ECO_DIR)/registers.txt \
-	    --liberty $(ECO_LIBERTY) --out $@
+	    --liberty $(ECO_LIBERTY) --out $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # ----------------------------------------------------------------------------
 # cones into the routed database
@@ -164,6 +168,7 @@ SCALE_CHECKS = FLOW_VARIANT=$(ECO_VARIANT) SIM_OUT=build/checks/$(ECO_VARIANT) \
 scale-signoff: scale
 	failed=0; \
 	signoff run signoff/leola_mud_scale.toml -j 8 --out build/signoff/leola_mud_scale || failed=1; \
+	$(MAKE) --no-print-directory bist-status || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $(SCALE_CHECKS) $$check || failed=1; \
 	done; \

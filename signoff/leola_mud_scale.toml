@@ -129,8 +129,8 @@ to_ns    = "load_end_ns"
 start  = "build/flow/results/ihp-sg13g2/leola_mud/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["TopMetal1", "TopMetal2"]
-except = ["u_core/u_out/*", "u_core/u_ring/*"]
-reason = "the old cones of the changed registers are removed: the rounding of the output unit and the readback bits of the ring"
+except = ["u_core/u_clkrst/*", "u_core/u_out/*", "u_core/u_ring/*"]
+reason = "the old cones of the changed registers are removed: the rounding of the output unit, the readback bits of the ring and the symbol domain's reset"
 
 # ----------------------------------------------------------------------------
 # the ECO's own goals, estimated in specification section 12
@@ -170,11 +170,8 @@ plusargs  = ["+test=workload", "+test=partial", "+test=slicer", "+test=mods", "+
 # Release 1.1.1's configuration draws its mutants over every module. Here
 # the unchanged units are simulated as written, with the modules inside
 # them, so that the draw falls on the modules that the patch changes
-# (mud_core, mud_ring, mud_seq, mud_seq_ival, mud_out, mud_out_round).
-[[mutants.keep]]
-module = "mud_clkrst"
-reason = "unchanged from release 1.1.1, whose configuration draws mutants in it"
-
+# (mud_clkrst, mud_core, mud_ring, mud_seq, mud_seq_ival, mud_out,
+# mud_out_round).
 [[mutants.keep]]
 module = "mud_dec"
 reason = "unchanged from release 1.1.1, whose configuration draws mutants in it"
