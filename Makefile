@@ -212,6 +212,7 @@ $(RESULTS)/5_9_eco3.odb: $(STAMPS)/eco3 $(RESULTS)/5_7_eco2.odb
 # GDS step's (flow/gds_finish.py), so the flow's fill step has nothing to
 # add and the ECO's database takes its place.
 final: $(RESULTS)/6_final.odb
+ifneq ($(FLOW_VARIANT),scale)
 $(RESULTS)/6_final.odb: $(STAMPS)/final $(RESULTS)/5_9_eco3.odb
 	cp $(RESULTS)/5_9_eco3.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -221,6 +222,7 @@ gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds_finish.py
 	$(ORFS) do-gds
 	$(MAKE) --no-print-directory -f flow/handoff.mk finish-gds RESULTS=$(RESULTS)
+endif
 
 # ----------------------------------------------------------------------------
 # checks of the placed design

@@ -26,7 +26,7 @@ SCALE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
              FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8
 
-.PHONY: eco-source scale-synth scale-cones scale scale-gds scale-signoff
+.PHONY: eco-source scale-synth scale-cones scale scale-gds scale-signoff scale-handoff
 
 # ----------------------------------------------------------------------------
 # patched sources
@@ -82,6 +82,7 @@ $(ECO_DIR)/plan.tcl: $(ECO_DIR)/registers.txt $(SCALE_RESULTS)/1_2_yosys.v flow/
 # by the release flow's ECO route (antenna rounds, fillers, supplies).
 SCALE_ECO = $(SCALE_ORFS) NUM_CORES=$(ECO_CORES) HOLD_SLACK_MARGIN=0.05 run
 
+ifneq ($(FLOW_VARIANT),$(ECO_VARIANT))
 scale-cones: $(SCALE_RESULTS)/5_route.odb
 $(SCALE_RESULTS)/5_route.odb: $(ECO_DIR)/plan.tcl $(BASE_RESULTS)/6_final.odb flow/eco_cones.tcl flow/eco_route.tcl
 	mkdir -p $(SCALE_RESULTS) $(SCALE_REPORTS)
@@ -105,7 +106,7 @@ $(SCALE_RESULTS)/6_final.gds: $(SCALE_RESULTS)/5_route.odb flow/eco.tcl flow/eco
         flow/eco_route.tcl flow/eco_unfill.tcl flow/eco_trim.tcl flow/gds_finish.py
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) scale-rounds
 
-ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
+else
 # the release flow's macros with the repair session that holds every start cell
 define scale_repair
 	ECO_MODE=$(1) ECO_KIND=$(2) ECO_INPUT=$(4) ECO_OUTPUT=$(5) ECO_SPEF=$(6) \
@@ -153,7 +154,18 @@ scale-rounds:
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	$(MAKE) --no-print-directory -f flow/handoff.mk finish-gds RESULTS=$(RESULTS)
+
+# In a make of the variant, its final files are never built by the
+# release flow's stage rules.
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds:
+	test -s $@ || { echo "$@ is built by make scale"; exit 1; }
 endif
+
+# ----------------------------------------------------------------------------
+# hand-off views of the ECO
+# ----------------------------------------------------------------------------
+scale-handoff: scale
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) HANDOFF=$(CURDIR)/build/handoff/$(ECO_VARIANT) handoff
 
 # ----------------------------------------------------------------------------
 # sign-off of the ECO
