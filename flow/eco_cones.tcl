@@ -243,7 +243,11 @@ foreach entry $eco_registers {
     lassign $entry base cell kind master_name data clock reset
     set inst [register $base]
     set d_net [source_net $data [$inst getName]]
-    set clock_net [source_net $clock [$inst getName]]
+    if {[lindex $clock 1] eq $base} {
+        set clock_net [pin_net $inst CLK]
+    } else {
+        set clock_net [source_net $clock [$inst getName]]
+    }
 
     if {$kind eq "changed"} {
         set d_iterm [$inst findITerm D]

@@ -373,8 +373,14 @@ def main():
         clock = None
         driver = new.drivers.get(clock_net)
         gate = driver[0] if driver and CLOCK_GATE.match(new.cells[driver[0]][0]) else None
+        # A changed register on an ungated clock keeps its own leaf.
+        if kind == 'changed' and gate is None:
+            old_cell = old_registers.get(base_name(cell).replace('/', '.'))
+            old_driver = old.drivers.get(old.net_of(old_cell, 'CLK')) if old_cell else None
+            if old_driver and not CLOCK_GATE.match(old.cells.get(old_driver[0], ('',))[0]):
+                clock = f'clock {base_name(cell)}'
         neighbour = sibling(clock_net, 'CLK', cell)
-        if neighbour is not None and (gate is None or same_gate(neighbour, gate)):
+        if clock is None and neighbour is not None and (gate is None or same_gate(neighbour, gate)):
             clock = f'clock {base_name(neighbour)}'
         if clock is None and kind == 'changed' and gate is not None and same_gate(cell, gate):
             clock = f'clock {base_name(cell)}'
