@@ -34,11 +34,54 @@ proc detailed_placement {args} {
             break
         }
     }
+
+    # The release flow's channel step moves the repair's new buffers into
+    # the channel between the macros that they serve, where every site can
+    # be taken by locked cells (r028: DPL-0036 on one buffer in the second
+    # round). Such a buffer goes back to the middle of its pins, and as a
+    # last resort the legaliser may take it further.
+    if {$status} {
+        foreach inst $changed {
+            if {![dict exists $cells_before [$inst getName]]
+                    && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                move_to_pins $inst
+            }
+        }
+        clear_decaps $changed 12
+        set status [catch {eco_legalise {*}$args} message]
+    }
+    if {$status} {
+        set status [catch {eco_legalise {*}$args -max_displacement {5000 1000}} message]
+    }
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
     if {$status} {
         return -code error $message
+    }
+}
+
+proc move_to_pins {inst} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} {
+                continue
+            }
+            set box [[$other getInst] getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
+        }
+    }
+    if {$count} {
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     }
 }
 
