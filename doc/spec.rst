@@ -1552,9 +1552,10 @@ RTL freeze and is 2,447.0 x 2,666.0 um since run r014. The die height exceeds th
 14.1 Scope
 ----------
 
-Release 1.2 adds the soft-symbol scale of section 2.3 to release 1.1.1. The
-change was asked for after sign-off, so it is made as an ECO on release
-1.1.1's final database. The frozen design's RTL, testbench, model, vector
+Release 1.2 adds the soft-symbol scale of section 2.3 to release 1.1.1, and
+mends two faults of release 1.1.1: the symbol domain's reset (section 8.2)
+and the crossing of the BIST status (section 8.3). The change was asked for
+after sign-off, so it is made as an ECO on release 1.1.1's final database. The frozen design's RTL, testbench, model, vector
 sets and scripts stay as they are, and ``make`` still rebuilds release 1.1.1.
 The RTL, model and testbench changes are the patches ``eco/rtl.patch``,
 ``eco/model.patch`` and ``eco/tb.patch``, which ``make eco-source`` applies
@@ -1579,9 +1580,21 @@ The registers that it finds are listed below by unit.
      - 36
      - new, three bits a channel in each domain step
    * - ``mud_ring``
-     - ``frame_data[26:24]``
-     - 3
-     - changed, the readback of bits 26:24
+     - ``frame_data[26:24]``, ``frame_data[11:0]``
+     - 15
+     - changed, the readback of bits 26:24 and of the BIST bits
+   * - ``mud_ring``
+     - ``bist_status_last``, ``bist_status``
+     - 30
+     - new, the ring's copy of the BIST bits
+   * - ``mud_clkrst``
+     - ``core_hold_sym``
+     - 1
+     - new, the core hold in ``sym_clk_div``
+   * - ``mud_clkrst``
+     - ``u_rst_sym`` (two flops)
+     - 2
+     - changed, their reset
    * - ``mud_seq_ival``
      - ``g_snapshot[e].scale``
      - 24
@@ -1605,14 +1618,14 @@ No macro input and no output port changes its logic.
 -------------
 
 The patched RTL is synthesised with release 1.1.1's script (flow variant
-``scale``). ``flow/eco_plan.py`` takes each changed register's fan-in cone
-from that netlist back to registers, macros and pads. A synthesis buffer on
-a register's output is not copied, since its loads can join the register,
-which already drives the database's own buffers; the buffers inside a cone
-are copied with it. The figures below were taken from the netlists before
-the ECO ran on the database. The removed cells are those of release
-1.1.1's netlist that drive only the changed registers' old cones (228 in the
-four rounding units, 68 lane buffers that fed them and 4 in the ring).
+``scale``). ``flow/eco_plan.py`` takes each changed register's fan-in cone,
+and the cone of a reset whose logic changed, from that netlist back to
+registers, macros and pads. A synthesis buffer on a register's output is
+not copied, since its loads can join the register, which already drives the
+database's own buffers; the buffers inside a cone are copied with it. The
+figures below were taken from the netlists and the cone stage of run r028.
+The removed cells are those of release 1.1.1's netlist that drive only the
+changed registers' old cones.
 
 .. list-table::
    :header-rows: 1
@@ -1622,26 +1635,32 @@ four rounding units, 68 lane buffers that fed them and 4 in the ring).
      - Estimate
      - Goal in the ECO's configuration
    * - flops added
-     - 72
-     - all behind their unit's gates, each in a scan chain
+     - 103
+     - each behind its unit's gates or on its neighbour's clock, each in a
+       scan chain
    * - cone cells added
-     - 827
+     - 1,129
      -
    * - tie cells added
-     - 36
+     - 37
      -
    * - cells added, with repair buffers
-     - 935 and up to 250 buffers
-     - ``cells_added`` at most 1,400
+     - 1,269 and up to 300 buffers
+     - ``cells_added`` at most 1,600
    * - cells removed
-     - 300 and their repair buffers
+     - 457 and their repair buffers
      - ``cells_removed`` at most 1,000
    * - nets routed again
-     - 935 new and about 1,000 whose pins change
+     - 2,769 at the cone stage, and the repair rounds' nets
      - ``nets_rerouted`` at most 3,500
    * - cells moved
      - none outside the new cells
      - ``cells_moved`` at most 0
+
+The mends of section 8 add 31 flops (the ring's copy of the BIST bits and
+the core hold in ``sym_clk_div``) and change the readback of ``STATUS``
+and ``BIST_RESULT``, whose read multiplexer bits are copied whole, which
+is most of the 302 cone cells that they add.
 
 The rounding units grow from 57 to 164 cells an axis. Each shift selects
 the eight bits of the symbol and the rounding bit from one of eight windows

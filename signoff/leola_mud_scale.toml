@@ -133,11 +133,11 @@ except = ["u_core/u_clkrst/*", "u_core/u_out/*", "u_core/u_ring/*"]
 reason = "the old cones of the changed registers are removed: the rounding of the output unit, the readback bits of the ring and the symbol domain's reset"
 
 # ----------------------------------------------------------------------------
-# the ECO's own goals, estimated in specification section 12
+# the ECO's own goals, estimated in specification section 14.2
 # ----------------------------------------------------------------------------
 [[goal]]
 figure = "cells_added"
-max    = 1400
+max    = 1600
 
 [[goal]]
 figure = "cells_removed"
