@@ -278,6 +278,58 @@ def main():
     new_registers = registers_of(new)
     old_registers = registers_of(old)
 
+    # A net of the patched netlist whose logic is gate for gate that of a net
+    # of the release netlist is taken from the database, not copied (r028:
+    # a copy of the pad reset's test multiplexer slowed its synchroniser's
+    # net on a clock gate's enable path). Buffers count as wires, since the
+    # release flow took the synthesis buffers out.
+    def signatures(flat):
+        memo = {}
+
+        def signature(net):
+            if net in ('0', '1'):
+                return hash('const ' + net)
+            if net in memo:
+                return memo[net]
+            driver = flat.drivers.get(net)
+            if driver is None:
+                value = 'undriven'
+            elif driver[0].startswith('port:'):
+                value = driver[0] + ' ' + driver[1]
+            else:
+                cell, pin = driver
+                cell_type = flat.cells[cell][0]
+                if cell_type in TIE:
+                    value = 'const ' + TIE[cell_type]
+                elif cell_type.startswith('sg13g2_buf_'):
+                    value = signature(flat.net_of(cell, 'A'))
+                elif (REGISTER.match(cell_type) or CLOCK_GATE.match(cell_type)
+                        or not cell_type.startswith('sg13g2_') or cell_type.startswith('sg13g2_IOPad')):
+                    value = f'{base_name(cell)} {pin}'
+                else:
+                    inputs = [(each, signature(flat.net_of(cell, each)))
+                              for each in sorted(flat.cells[cell][1])
+                              if each.split('[')[0] not in outputs.get(cell_type, ())]
+                    value = repr((cell_type, pin, inputs))
+            memo[net] = hash(value) if not isinstance(value, int) else value
+            return memo[net]
+
+        return signature
+
+    new_signature = signatures(new)
+    old_signature = signatures(old)
+    old_logic = {}
+    for cell, (cell_type, cell_pins) in old.cells.items():
+        if cell_type.startswith('sg13g2_buf_') or cell_type in TIE or REGISTER.match(cell_type) \
+                or CLOCK_GATE.match(cell_type) or not cell_type.startswith('sg13g2_') \
+                or cell_type.startswith('sg13g2_IOPad'):
+            continue
+        for pin in cell_pins:
+            if pin.split('[')[0] in outputs.get(cell_type, ()):
+                net = old.net_of(cell, pin)
+                if net not in ('0', '1', None):
+                    old_logic.setdefault(old_signature(net), (cell, pin))
+
     targets = {}
     for line in open(args.registers):
         if not line.strip():
@@ -315,6 +367,9 @@ def main():
             raise SystemExit(f'eco_plan: a data cone reaches clock gate {cell}')
         if cell_type.startswith('sg13g2_IOPad') or not cell_type.startswith('sg13g2_'):
             return f'pin {cell} {pin}'
+        same = old_logic.get(new_signature(net))
+        if same is not None:
+            return f'pin {same[0]} {same[1]}'
         # A synthesis buffer on a register's output is not copied: its loads
         # join the register, which already drives the database's own
         # buffers, and the routed repair rounds buffer the net again.
