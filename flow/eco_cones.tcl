@@ -151,8 +151,9 @@ proc driver_of {net} {
     return ""
 }
 
+set spare_leaves [dict create]
 proc clock_leaf {neighbour} {
-    global block leaf_buffers new_leaves
+    global block leaf_buffers new_leaves spare_leaves
     set net [pin_net $neighbour CLK]
     if {[sinks $net] < 8} {
         return $net
@@ -173,17 +174,38 @@ proc clock_leaf {neighbour} {
             set best $leaf_net
         }
     }
-    if {[sinks $best] < 8 || [sinks $parent] >= 8} {
+    if {[sinks $best] < 8} {
         return $best
+    }
+
+    # Every leaf of the parent is full, so a new leaf buffer hangs on the
+    # nearest net above with room (r028: 30 new ring registers left eight
+    # ring_clk leaves at 11 sinks when their parent was full too), and the
+    # later registers of the same parent fill it first.
+    set parent_name [$parent getName]
+    if {[dict exists $spare_leaves $parent_name]} {
+        set spare [dict get $spare_leaves $parent_name]
+        if {[sinks $spare] < 8} {
+            return $spare
+        }
+    }
+    set upper $parent
+    while {[sinks $upper] >= 8} {
+        set upper_driver [driver_of $upper]
+        if {$upper_driver eq "" || [[$upper_driver getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+            return $best
+        }
+        set upper [pin_net $upper_driver A]
     }
     set buffer [odb::dbInst_create $block [$driver getMaster] "eco_clock_buffer_$leaf_buffers"]
     set leaf_net [odb::dbNet_create $block "eco_clock_net_$leaf_buffers"]
     $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect $upper
+    dict set spare_leaves $parent_name $leaf_net
     [$buffer findITerm X] connect $leaf_net
     lassign [$driver getLocation] x y
     dict set new_leaves [$buffer getName] [list $buffer $x $y]
-    touch $parent
+    touch $upper
     incr leaf_buffers
     return $leaf_net
 }
