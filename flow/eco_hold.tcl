@@ -6,11 +6,26 @@
 # release flow's repair session runs with its legaliser wrapped: the cells
 # that the session has neither added nor resized are locked, and where a
 # new or resized cell finds no room the decaps beside it give way, widening
-# from three to twelve times its width.
+# from three to twelve times its width. Every start cell keeps its start
+# place, and a resized one that still does not fit takes its start master
+# back.
 rename detailed_placement eco_legalise
 
 proc detailed_placement {args} {
     global cells_before block
+
+    # A start cell that the session resized keeps its start place too: the
+    # release flow's channel step moves a resized buffer, and r028's second
+    # round then took four buffers of the pad reset's tree up to 446 um away.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name]} {
+            lassign [dict get $cells_before $name] master x y orient
+            $inst setOrient $orient
+            $inst setLocation $x $y
+        }
+    }
+
     set held {}
     set changed {}
     foreach inst [$block getInsts] {
@@ -37,9 +52,9 @@ proc detailed_placement {args} {
 
     # The release flow's channel step moves the repair's new buffers into
     # the channel between the macros that they serve, where every site can
-    # be taken by locked cells (r028: DPL-0036 on one buffer in the second
-    # round). Such a buffer goes back to the middle of its pins, and as a
-    # last resort the legaliser may take it further.
+    # be taken by locked cells (r028: DPL-0036 in the second round). Such a
+    # buffer goes back to the middle of its pins, and as a last resort the
+    # legaliser may take the new cells further, with every start cell held.
     if {$status} {
         foreach inst $changed {
             if {![dict exists $cells_before [$inst getName]]
@@ -50,7 +65,24 @@ proc detailed_placement {args} {
         clear_decaps $changed 12
         set status [catch {eco_legalise {*}$args} message]
     }
+    # In the last resort a resized start cell takes its start master back,
+    # so that it fits its start place, and only new cells may go further.
     if {$status} {
+        foreach inst $changed {
+            set name [$inst getName]
+            if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+                lassign [dict get $cells_before $name] master_name x y orient
+                set master [[ord::get_db] findMaster $master_name]
+                if {$master ne [$inst getMaster]} {
+                    $inst swapMaster $master
+                    puts "ECO: $name takes its start master back"
+                }
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
         set status [catch {eco_legalise {*}$args -max_displacement {5000 1000}} message]
     }
     foreach inst $held {
