@@ -569,6 +569,38 @@ are listed below.
      - The goals take section 14's bounds. The exceptions are the cells
        that the ECO's report lists as removed.
      - sign-off ``goals`` and ``frozen`` of the ECO's configuration
+   * - SC-5
+     - Channel 2 at 64-QAM sends symbols, and ``CTRL`` = 0x1 is written
+       while they are on the bus. The 2nd ``clk`` edge after edge R is not
+       a launch edge. Just after it ``u_rst_sym``, clocked by
+       ``sym_clk_div``, asserts ``sym_rst_n`` from the core hold, a ``clk``
+       register, and the bus clears one period after the symbol's launch,
+       3.76 ns before ``sym_clk`` rises to take it. The same holds for a
+       BIST start. Release 1.1.1 carries the fault.
+     - high
+     - A ``sym_clk_div`` register, cleared by ``rst_n`` alone and masked in
+       test mode, samples the core hold in front of the symbol domain's
+       reset synchroniser, so the bus clears at the next launch edge.
+       Interface specification section 5.3 gives that edge.
+     - none yet: the testbench step that writes a core reset and a BIST
+       start with the 2nd ``clk`` edge after edge R on each phase of the
+       divider, and checks that the bus changes only at launch edges, is
+       not in the ECO's bench
+   * - SC-6
+     - A march with a failing macro clears ``busy`` and sets ``done`` and
+       ``failed`` at one ``clk`` edge. Each bit crosses into ``ring_clk``
+       on its own synchroniser, and a ``STATUS`` read in the ring cycle in
+       which their first stages resolve differently returns ``bist_done``
+       1 with ``bist_fail`` 0, or ``bist_busy`` and ``bist_done`` both 0.
+       Release 1.1.1 carries the fault.
+     - high
+     - The ring keeps a copy of the 15 BIST bits of ``STATUS`` and
+       ``BIST_RESULT`` that takes a sample only when it equals the sample
+       before it, and reads return the copy.
+     - ``make bist-status``: a march with bit 5 of ws5 stuck, each status
+       synchroniser resolving one ``ring_clk`` edge late in turn and in a
+       random pattern, the read word watched at every edge (passes on the
+       ECO's RTL; fails on release 1.1.1's RTL, ``make bist-status-bad``)
 
 Surviving mutants
 =================

@@ -12,12 +12,17 @@ Leola-MUD release notes
 Release 1.2 adds a signed soft-symbol scale per channel in ``CH_CFGn`` bits
 26:24 (specification sections 2.3 and 14, interface specification
 sections 4.2 and 5.1). The scale is 0 at reset, which gives release 1.1's
-symbols exactly. The change came after sign-off, so it is an ECO on release
-1.1.1's final database: the frozen design's RTL, testbench, model, vector
-sets and scripts are unchanged, and ``make`` rebuilds release 1.1.1. The
-patches are ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``,
-the vector sets of the change are in ``tests/cases/scale``, and
-``signoff/leola_mud_scale.toml`` is the ECO's sign-off configuration.
+symbols exactly. It also mends the two faults of release 1.1.1 that
+section 2.3 lists: the symbol bus now clears at a launch edge after a core
+reset or a BIST start (interface specification sections 3 and 5.3), and a
+read of ``STATUS`` or ``BIST_RESULT`` shows the BIST bits of one state of
+the controller (specification section 8.3). The change came after
+sign-off, so it is an ECO on release 1.1.1's final database: the frozen
+design's RTL, testbench, model, vector sets and scripts are unchanged, and
+``make`` rebuilds release 1.1.1. The patches are ``eco/rtl.patch``,
+``eco/model.patch`` and ``eco/tb.patch``, the vector sets of the change
+are in ``tests/cases/scale``, and ``signoff/leola_mud_scale.toml`` is the
+ECO's sign-off configuration.
 
 The locked testbench's idle run writes ones into ``CH_CFGn`` bits 26:24
 and expects them to read back as zero, which release 1.2 makes the scale
@@ -26,9 +31,10 @@ readbacks and nowhere else (review row SC-3). The ECO's bench holds the
 patched idle run, which expects the field, and its extra bench holds the
 locked testbench's other eleven runs.
 
-Run r026 applied the first form of the change to run r025's database (run
-record "r026 first run of the release 1.2 ECO"). No clean ``make signoff``
-of both releases has run, and release 1.2 has no verdict yet.
+Run r028 applied the ECO with its mends to a rebuilt release 1.1.1 (run
+record "r028 release 1.1.1 rebuilt and the release 1.2 ECO with its
+mends"). Its repair rounds left setup open on the pad reset's tree into
+the clock gates' enables, and release 1.2 has no verdict yet.
 
 2 Release 1.1.1
 ===============

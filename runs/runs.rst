@@ -310,3 +310,16 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - 0
      - 0 (router); 0 markers
      - 1,085,619
+   * - r028
+     - d2c6207, start to end (release 1.1.1); ECO at 41880f6, resumed with
+       87917ab's repair rounds
+     - release 1.1.1 rebuilt: SIGNOFF PASS, equal to r025; release 1.2 ECO
+       with its mends routed to GDS, sign-off fails slack, electrical and
+       frozen (run record "r028 release 1.1.1 rebuilt and the release 1.2
+       ECO with its mends")
+     - -0.280 (ECO, sign-off, slow)
+     - -1.145
+     - not read at the stop
+     - 0
+     - 0 (router); not read at the stop
+     - not read at the stop

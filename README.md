@@ -10,17 +10,22 @@ The chip has 12 SRAM macros and 66 pads; the design is one flat level,
 
 <img src="runs/r024_route.png" width="320" alt="Routed design of releases 1.1 and 1.1.1 (runs r024 and r025)">
 
-**Status: release 1.1.1, signed off (run r025, commit 2f15a7e); release
-1.2 in progress, not signed off.** Run r025 is `make signoff` in a clean
-checkout of commit 2f15a7e. Its own sign-off run and the release run
-(`--release`, with the lock) both gave SIGNOFF PASS, 30 checks; every
-project check passed but `make clock-tree`, whose misses are listed.
-Release 1.2 adds a signed soft-symbol scale per channel (`CH_CFGn` bits
-26:24) as an ECO on r025's database: patches in `eco/`, the ECO in
-`flow/scale.mk`, its sign-off in `signoff/leola_mud_scale.toml`
-(specification section 14). The targets table gives r025's figures; the
-ECO's state is in the section after it. Release 1.0.1 (run r019, commit
-5ce948e) is still buildable. The releases are in `doc/release_notes.rst`.
+**Status: release 1.1.1, signed off (run r025, commit 2f15a7e, rebuilt
+in run r028 at commit d2c6207 with the same result); release 1.2 in
+progress, not signed off.** Run r025 is `make signoff` in a clean checkout
+of commit 2f15a7e; its own sign-off run and the release run (`--release`,
+with the lock) both gave SIGNOFF PASS, 30 checks, and every project check
+passed but `make clock-tree`, whose misses are listed. Run r028 rebuilt
+release 1.1.1 with `make gds` in a clean clone and its sign-off run gave
+SIGNOFF PASS, 29 checks, with r025's cell area, slack and power. Release
+1.2 adds a signed soft-symbol scale per channel (`CH_CFGn` bits 26:24) and
+mends two faults of release 1.1.1 (the symbol bus at a core reset, the
+BIST status bits), as an ECO on release 1.1.1's database: patches in
+`eco/`, the ECO in `flow/scale.mk`, its sign-off in
+`signoff/leola_mud_scale.toml` (specification section 14). The targets
+table gives r025's figures; the ECO's state is in the section after it.
+Release 1.0.1 (run r019, commit 5ce948e) is still buildable. The releases
+are in `doc/release_notes.rst`.
 
 ## Targets and results
 
@@ -62,26 +67,25 @@ The targets of the requirements are listed below against what was measured.
 
 ## Release 1.2 ECO
 
-The ECO's state is listed below. Run r026 applied the first form of the
-change to r025's database; the ECO's scripts and rounding unit were
-changed after it (`runs/r026_scale_eco.rst`), and no run of the current
-form has finished.
+The ECO's state is listed below. Run r028 (commit 41880f6, resumed with
+the repair-round fix of commit 87917ab) is the first run of the ECO with
+its mends; the ECO's scripts were changed after it (`runs/r028_scale_eco.rst`).
 
 | Item | State | Source |
 |---|---|---|
-| Changed and new registers | 35 changed, 72 new (specification section 14.1) | `flow/eco_registers.py` |
-| ECO testbench on the ECO's RTL | 12 of 12 runs; the locked bench's other 11 runs as an extra bench | sign-off `bench`, `make scale-bench` |
-| ECO mutants over the changed modules, coverage | 27 of 30 and 15 of 20; 98.9% lines, 98.7% branches | `make scale-bench` at commit 844b389 |
-| Sign-off of r026 | 25 checks pass, among them equiv, rtl, gatesim, slack, power, ir, lvs and drc; electrical (four clock leaves over 8 loads), frozen and goals (14 cells moved by the repair rounds) fail, fixed in the scripts since; 1,207 cells added, 243 removed, 2,396 nets rerouted | `runs/r026_scale_eco.rst` |
-| Setup and hold, r026 against r025 | +0.080 against +0.083 ns, hold +0.033 ns equal | sign-off `slack` |
-| Run r027 (current form, on r025's database) | cones routed clean; first repair round +0.08 ns setup, no start cell moved; later rounds and sign-off not finished | `runs/r026_scale_eco.rst` section 7 |
-| Clean `make signoff` of both releases, release run, `make handoff` of the ECO's views | not run; the ECO's views have no make target yet | |
+| Changed and new registers | 49 changed, 103 new (specification section 14.1) | `flow/eco_registers.py` |
+| ECO testbench on the ECO's RTL | sign-off `bench` passes, 17 of 17 items (its 12 runs and the locked bench's other 11 as an extra bench) | `make scale-bench` at commit 87917ab |
+| ECO mutants over the changed modules, coverage | 25 of 30 (bar 26) and 14 of 20; 98.9% lines, 99.0% branches | `make scale-bench`, pending row |
+| BIST status under synchroniser metastability | passes on the ECO's RTL, fails on release 1.1.1's | `make bist-status`, `make bist-status-bad` |
+| Run r028 repair rounds | setup open at the slow corner after round 3, on the pad reset's tree into the clock gates' enables | `runs/r028_scale_eco.rst` sections 4 and 5 |
+| Sign-off of r028 (partial at the stop) | slack fails (-0.280 ns, func and mbist, the pad reset's tree), electrical (8 ring_clk leaves at 11 sinks) and frozen (45 start cells moved) are open, each with a change in the scripts not yet through a whole run; equiv, gatesim (24 of 24), bench, coverage, clocks, crossings, power and 12 more pass | `runs/r028_scale_eco.rst` section 6 |
+| Release run, `make scale-handoff`, the ECO's own checks | not run | |
 
 ## Open items and weaknesses
 
 Open:
 
-- Release 1.2: a clean `make signoff` that rebuilds release 1.1.1 and the ECO, the release run of the ECO's configuration and its hand-off views (`signoff/pending`).
+- Release 1.2: an ECO run that closes timing (the plan now takes from the database every net whose logic it already has), its sign-off, own checks, release run and hand-off views; tests for the test-mode mutants (`signoff/pending`).
 - The tree targets of specification section 8.4 that three attempts missed (group skew, means' spread, core insertion, divider, two nets over 8 loads) (`signoff/pending`, `runs/clock_channels.rst`).
 - Release 1.1's power targets under the counted clock pulses: clock network 10.53 mW against at most 10.2 mW, and a standard-cell saving of 5.56 mW against the clock's 5.70 mW (`signoff/pending`, `runs/power.rst` section 6).
 - Hold +0.033 ns on a scan shift link at fast, below release 1.0.1's +0.050 ns (`doc/release_notes.rst` section 3.3).
@@ -112,11 +116,12 @@ Verilog, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the CI test command: installs what is missing and runs `make ci` |
-| `make ci` | model checks, `signoff --only lock,design,bench,mutants,coverage` for both releases, the flow through placement, the placed checks with a bad input, and `signoff --early` |
+| `make ci` | model checks, `signoff --only lock,design,bench,mutants,coverage` for both releases, `make bist-status` with its bad input, the flow through placement, the placed checks with a bad input, and `signoff --early` |
 | `make model` | the reference model's code-set, layout, request-table, schedule and vector checks |
 | `make place`, `cts`, `grt`, `route`, `final`, `gds` | the flow in `build/flow` (never committed), a stage rerun when its inputs change |
 | `make eco` | the routed ECO's three rounds, part of `make final` |
-| `make eco-source`, `scale`, `scale-bench`, `scale-signoff` | release 1.2: the patched copy in `build/eco/source`, the ECO on release 1.1.1's final database (variant `scale`), its RTL checks as CI runs them, and its sign-off with the project's checks |
+| `make eco-source`, `scale`, `scale-bench`, `scale-signoff`, `scale-handoff` | release 1.2: the patched copy in `build/eco/source`, the ECO on release 1.1.1's final database (variant `scale`), its RTL checks as CI runs them, its sign-off with the project's checks, and its hand-off views in `build/handoff/scale` |
+| `make bist-status`, `bist-status-bad` | a march with a stuck macro bit and each BIST status synchroniser resolving late, on the ECO's RTL and on release 1.1.1's |
 | `make check` | constraint, macro, supply, floorplan and scan checks on the placed design |
 | `make signoff` | the flow to GDS, then `signoff run` and the project's own checks, for release 1.1.1 and then the release 1.2 ECO |
 | `make timing-compare` | the flow's routed timing against sign-off's, worst 20 endpoints a mode and corner |
