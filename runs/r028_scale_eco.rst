@@ -157,7 +157,9 @@ running at the stop. The checks that had finished are listed below.
 
 Design, size, structure, placement, antenna, equiv, parasitics, corners,
 bench, crossings, grid, clocks, constrained, sdc, exceptions, coverage,
-macros, gatesim (24 of 24 items) and power passed.
+macros, gatesim (24 of 24 items), power, routing, ir, rtl and lvs (26 of 26
+items) passed. Mutants stood open on their pending row (25 of 30 over all
+modules). DRC had not finished.
 
 Three causes were read from these lines, and each has a change in the
 scripts, checked only as far as the table below says.
