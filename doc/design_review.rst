@@ -582,10 +582,12 @@ are listed below.
        test mode, samples the core hold in front of the symbol domain's
        reset synchroniser, so the bus clears at the next launch edge.
        Interface specification section 5.3 gives that edge.
-     - none yet: the testbench step that writes a core reset and a BIST
-       start with the 2nd ``clk`` edge after edge R on each phase of the
-       divider, and checks that the bus changes only at launch edges, is
-       not in the ECO's bench
+     - a monitor in every run of the ECO's bench: the bus pins change only
+       at a ``clk`` rising edge with ``sym_clk`` high (passes on the ECO's
+       RTL; fails reset_core, mbist and errors on release 1.1.1's RTL). A
+       step that places the 2nd ``clk`` edge after edge R on each phase of
+       the divider and checks the edge at which ``sym_valid`` falls is not
+       in the bench yet
    * - SC-6
      - A march with a failing macro clears ``busy`` and sets ``done`` and
        ``failed`` at one ``clk`` edge. Each bit crosses into ``ring_clk``

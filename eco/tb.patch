@@ -1,8 +1,17 @@
 diff --git a/tb/leola_mud_tb.sv b/tb/leola_mud_tb.sv
-index 053f2c7..f742e12 100644
+index 053f2c7..663cb32 100644
 --- a/tb/leola_mud_tb.sv
 +++ b/tb/leola_mud_tb.sv
-@@ -343,6 +343,7 @@ module leola_mud_tb;
+@@ -108,6 +108,8 @@ module leola_mud_tb;
+   );
+ 
+   mud_sym_check u_sym (
++    .clk        (clk),
++    .rst_n      (rst_n),
+     .sym_clk    (sym_clk),
+     .sym_data   (sym_data),
+     .sym_ch     (sym_ch),
+@@ -343,6 +345,7 @@ module leola_mud_tb;
  
    `include "mud_tb_runs.svh"
    `include "mud_tb_cross.svh"
@@ -10,7 +19,7 @@ index 053f2c7..f742e12 100644
  
    // ==========================================================================
    // Run selection
-@@ -368,6 +369,7 @@ module leola_mud_tb;
+@@ -368,6 +371,7 @@ module leola_mud_tb;
        "mbist"        : run_mbist();
        "errors"       : run_errors();
        "reset_launch" : run_reset_launch();
@@ -18,6 +27,58 @@ index 053f2c7..f742e12 100644
        default        : fail({"unknown run ", test_name});
      endcase
      finish_run();
+diff --git a/tb/mud_sym_check.sv b/tb/mud_sym_check.sv
+index 0da4d48..174d892 100644
+--- a/tb/mud_sym_check.sv
++++ b/tb/mud_sym_check.sv
+@@ -5,6 +5,8 @@
+ `timescale 1ns/1ps
+ 
+ module mud_sym_check (
++  input logic        clk,
++  input logic        rst_n,
+   input logic        sym_clk,
+   input logic [15:0] sym_data,
+   input logic [1:0]  sym_ch,
+@@ -198,6 +200,38 @@ module mud_sym_check (
+           fail($sformatf("%s never comes out", describe(c, i)));
+   endfunction
+ 
++  // ==========================================================================
++  // Launch edges
++  // ==========================================================================
++  // A launch edge is a clk rising edge at which sym_clk is high, one and a
++  // half clk periods ahead of the sym_clk rising edge that takes the bus.
++  // The bus changes only just after a launch edge, in every run and at
++  // every reset except rst_n, which clears it at once.
++  real t_clk_edge  = -100.0;
++  real t_launch    = -100.0;
++  real t_rst_fall  = -100.0;
++  bit  launch_edge = 0;
++
++  always @(posedge clk) begin
++    t_clk_edge  = $realtime;
++    launch_edge = (sym_clk === 1'b1);
++    if (launch_edge)
++      t_launch = $realtime;
++  end
++
++  always @(negedge rst_n)
++    t_rst_fall = $realtime;
++
++  always @(sym_data or sym_ch or sym_valid or sym_first) begin
++    if (armed && rst_n === 1'b1 && $realtime != t_rst_fall) begin
++      if ($realtime != t_clk_edge)
++        fail($sformatf("soft-symbol bus changes %0.3f ns after a clk rising edge, not at a launch edge",
++                       $realtime - t_clk_edge));
++      else if (!launch_edge)
++        fail("soft-symbol bus changes at a clk rising edge with sym_clk low, not at a launch edge");
++    end
++  end
++
+   // ==========================================================================
+   // Monitor
+   // ==========================================================================
 diff --git a/tb/mud_tb_runs.svh b/tb/mud_tb_runs.svh
 index 27124cf..44ac8d6 100644
 --- a/tb/mud_tb_runs.svh
