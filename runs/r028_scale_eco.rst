@@ -198,5 +198,5 @@ scripts, checked only as far as the table below says.
 The ECO's own checks, ``make scale-handoff``, the release run and
 ``--record`` were not run, and the changes of section 6 have not been
 through a whole ECO run. The testbench patch that the run's sign-off read
-is that of its commit, without a test of the symbol bus at a core reset
-(review row SC-5).
+is that of its commit, without the monitor of launch edges that commit
+365e5c3 added (review row SC-5).

@@ -77,7 +77,7 @@ its mends; the ECO's scripts were changed after it (`runs/r028_scale_eco.rst`).
 | ECO testbench on the ECO's RTL | sign-off `bench` passes, 17 of 17 items (its 12 runs and the locked bench's other 11 as an extra bench) | `make scale-bench` at commit 87917ab |
 | ECO mutants over the changed modules, coverage | 25 of 30 (bar 26) and 14 of 20; 98.9% lines, 99.0% branches | `make scale-bench`, pending row |
 | BIST status under synchroniser metastability | passes on the ECO's RTL, fails on release 1.1.1's | `make bist-status`, `make bist-status-bad` |
-| Symbol bus changes only at launch edges | monitor in every bench run: 17 of 17 items pass on the ECO's RTL; reset_core, mbist and errors fail on release 1.1.1's RTL; the per-phase reset step is not written | sign-off `bench --only` at commit of this row |
+| Symbol bus changes only at launch edges | monitor in every bench run: 17 of 17 items pass on the ECO's RTL; reset_core, mbist and errors fail on release 1.1.1's RTL; the per-phase reset step is not written | sign-off `bench` (`--only lock,design,bench`) at commit 365e5c3 |
 | Run r028 repair rounds | setup open at the slow corner after round 3, on the pad reset's tree into the clock gates' enables | `runs/r028_scale_eco.rst` sections 4 and 5 |
 | Sign-off of r028 (partial at the stop) | slack fails (-0.280 ns, func and mbist, the pad reset's tree), electrical (8 ring_clk leaves at 11 sinks) and frozen (45 start cells moved) are open, each with a change in the scripts not yet through a whole run; equiv, gatesim (24 of 24), LVS (26 of 26), bench, coverage, clocks, crossings, routing, power, IR and 10 more pass; DRC not finished | `runs/r028_scale_eco.rst` section 6 |
 | Release run, `make scale-handoff`, the ECO's own checks | not run | |
