@@ -1,22 +1,25 @@
 diff --git a/rtl/mud_clkrst.v b/rtl/mud_clkrst.v
-index 8bf8e92..84683c3 100644
+index 8bf8e92..a86f8a9 100644
 --- a/rtl/mud_clkrst.v
 +++ b/rtl/mud_clkrst.v
-@@ -179,9 +179,25 @@ module mud_clkrst (
+@@ -179,9 +179,28 @@ module mud_clkrst (
  
      assign xs_core_rst_n = core_rst_n & (test_mode | smp_cross_live_seen);
  
-+    // The symbol domain takes the core hold at its own edge, so that its
-+    // reset asserts just after a launch edge of the symbol bus and never
-+    // withdraws a symbol before sym_clk has taken it. Test mode masks the
-+    // flop, which sits on a scan chain.
++    // The symbol domain takes the core hold only at a launch edge of the
++    // symbol bus (a clk edge on which sym_clk_div rises), so that its reset
++    // never withdraws a symbol before sym_clk has taken it. The flop runs on
++    // clk with the divider as its enable rather than on sym_clk_div, because
++    // a register on the divided clock would take core_hold in the same
++    // simulation step in which core_hold changes. Test mode masks the flop,
++    // which sits on a scan chain.
 +    reg  core_hold_sym;
 +    wire sym_hold;
 +
-+    always @(posedge sym_clk_div or negedge free_rst_n) begin
++    always @(posedge clk_pad or negedge free_rst_n) begin
 +        if (!free_rst_n)
 +            core_hold_sym <= 1'b0;
-+        else
++        else if (!sym_phase)
 +            core_hold_sym <= core_hold;
 +    end
 +
