@@ -578,16 +578,19 @@ are listed below.
        3.76 ns before ``sym_clk`` rises to take it. The same holds for a
        BIST start. Release 1.1.1 carries the fault.
      - high
-     - A ``sym_clk_div`` register, cleared by ``rst_n`` alone and masked in
-       test mode, samples the core hold in front of the symbol domain's
-       reset synchroniser, so the bus clears at the next launch edge.
-       Interface specification section 5.3 gives that edge.
-     - a monitor in every run of the ECO's bench: the bus pins change only
-       at a ``clk`` rising edge with ``sym_clk`` high (passes on the ECO's
-       RTL; fails reset_core, mbist and errors on release 1.1.1's RTL). A
-       step that places the 2nd ``clk`` edge after edge R on each phase of
-       the divider and checks the edge at which ``sym_valid`` falls is not
-       in the bench yet
+     - A ``clk`` register that loads only at launch edges, cleared by
+       ``rst_n`` alone and masked in test mode, samples the core hold in
+       front of the symbol domain's reset synchroniser, so the bus clears
+       at the next launch edge. On ``sym_clk_div`` itself the register took
+       the hold in the simulation step that changed it. Interface
+       specification section 5.3 gives the edge.
+     - ECO bench: a monitor in every run fails when the bus pins change
+       other than at a ``clk`` rising edge with ``sym_clk`` high, and the
+       runs reset_core and mbist place the 2nd ``clk`` edge after edge R
+       on each phase of the divider, for a core reset and a BIST start,
+       and check the edge at which ``sym_valid`` falls. Both fail on
+       release 1.1.1's RTL, and the edge check fails on a symbol-domain
+       register clocked by ``sym_clk_div``
    * - SC-6
      - A march with a failing macro clears ``busy`` and sets ``done`` and
        ``failed`` at one ``clk`` edge. Each bit crosses into ``ring_clk``

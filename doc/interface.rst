@@ -481,6 +481,13 @@ still set when BIST ends, that domain stays in reset until the bit is
 cleared. The march overwrites every macro, so the taps must be written again
 after BIST.
 
+The hold of a start reaches the core one ``clk`` edge after a
+``core_reset`` would. Counted from the ``ring_clk`` edge that samples bit 39
+of the ``BIST_CTRL`` write, ``sym_valid`` is 0 from the first launch edge
+after the 3rd ``clk`` edge in simulation (the 4th or 5th), and at the
+latest from the first launch edge after the 4th, which is at most the 6th
+edge and 46 ns.
+
 ``rst_n`` asserted during a march stops it. The BIST access that the
 collars have already presented to the macros is made at the next ``clk``
 edge, no further access follows, and every macro returns to its functional

@@ -852,9 +852,9 @@ reset requests. Each request passes a two-flop synchroniser into every other
 clock whose reset it drives, so a request asserts and releases a domain reset
 just after an edge of that domain's own clock, like any other register
 output. The symbol domain's clock is ``clk`` divided by two, so the core
-hold reaches it through one ``sym_clk_div`` register, cleared by ``rst_n``
-alone, in front of its reset synchroniser, and the symbol bus clears at a
-launch edge (release 1.2). Only ``rst_n`` changes a reset between clock
+hold reaches it through one ``clk`` register that loads only at launch
+edges, cleared by ``rst_n`` alone, in front of its reset synchroniser, and
+the symbol bus clears at a launch edge (release 1.2). Only ``rst_n`` changes a reset between clock
 edges, and it resets every domain. The domain resets are listed below.
 
 .. list-table::
@@ -878,7 +878,7 @@ edges, and it resets every domain. The domain resets are listed below.
      - sample reset, ``core_reset`` and BIST hold (seen in ``smp_clk``)
      - open intervals and slot state of the sample side
    * - symbol
-     - core reset, taken at a ``sym_clk_div`` edge
+     - core reset, taken at a launch edge
      - the symbol bus registers
    * - ring
      - ``rst_n``
@@ -1590,7 +1590,7 @@ The registers that it finds are listed below by unit.
    * - ``mud_clkrst``
      - ``core_hold_sym``
      - 1
-     - new, the core hold in ``sym_clk_div``
+     - new, the core hold taken at launch edges
    * - ``mud_clkrst``
      - ``u_rst_sym`` (two flops)
      - 2
@@ -1658,7 +1658,7 @@ changed registers' old cones.
      - ``cells_moved`` at most 0
 
 The mends of section 8 add 31 flops (the ring's copy of the BIST bits and
-the core hold in ``sym_clk_div``) and change the readback of ``STATUS``
+the core hold taken at launch edges) and change the readback of ``STATUS``
 and ``BIST_RESULT``, whose read multiplexer bits are copied whole, which
 is most of the 302 cone cells that they add.
 

@@ -79,8 +79,246 @@ index 0da4d48..174d892 100644
    // ==========================================================================
    // Monitor
    // ==========================================================================
+diff --git a/tb/mud_tb_cross.svh b/tb/mud_tb_cross.svh
+index 821c6cb..5d01034 100644
+--- a/tb/mud_tb_cross.svh
++++ b/tb/mud_tb_cross.svh
+@@ -52,6 +52,156 @@
+       tap_shadow[j] = 20'h0;
+   endtask
+ 
++  // ==========================================================================
++  // Symbol bus clear at a core reset
++  // ==========================================================================
++  // R is the ring edge that samples bit 39 of a CTRL or BIST_CTRL frame, and
++  // E(k) the k-th clk rising edge after it. In simulation a CTRL write takes
++  // the core domain into reset at E(2), and sym_valid falls at the first
++  // launch edge after E(2), which is E(3) or E(4). A step is judged where a
++  // symbol is on the bus until that edge. A fall before it can be a gap
++  // between symbol words, so it is counted apart. A BIST start holds the
++  // core one clk edge later, at E(3), so sym_valid falls at the first
++  // launch edge after E(3), which is E(4) or E(5).
++  localparam int CLEAR_CORE  = 0;
++  localparam int CLEAR_BIST  = 1;
++  localparam int CLEAR_EDGES = 6;
++
++  // kind, then E(2) on a launch edge
++  int clear_judged [0:1][0:1];
++  int clear_early  [0:1][0:1];
++  int clear_idle   [0:1];
++
++  function automatic string clear_name(int kind);
++    return (kind == CLEAR_CORE) ? "core reset" : "BIST start";
++  endfunction
++
++  function automatic string launch_word(bit on_launch);
++    return on_launch ? "on a launch edge" : "off a launch edge";
++  endfunction
++
++  // Launch edges come every other clk edge from the last one seen.
++  function automatic bit on_launch_edge(real t);
++    return (int'($floor((t - u_sym.t_launch) / clk_period_ns + 0.5)) & 1) == 0;
++  endfunction
++
++  // Ring edge that starts a frame whose edge R lies near target, with E(2)
++  // on a launch edge or off one, and R 1 ns or more from a clk rising edge
++  // so that the order of the two is clear.
++  function automatic real frame_start_for(real target, bit on_launch);
++    real f0;
++    real f;
++    real r;
++    real e1;
++    f0 = ring_edge_after(target - 40.0 * RING_PERIOD_NS - RING_PERIOD_NS / 2.0);
++    for (int n = 0; n < 12; n++) begin
++      f  = f0 + real'((n % 2 == 0) ? n / 2 : -(n + 1) / 2) * RING_PERIOD_NS;
++      r  = f + 40.0 * RING_PERIOD_NS;
++      e1 = clk_edge_after(r);
++      if (f - 50.0 > $realtime && e1 - r >= 1.0 && r - (e1 - clk_period_ns) >= 1.0 &&
++          on_launch_edge(e1 + clk_period_ns) == on_launch)
++        return f;
++    end
++    fail($sformatf("no ring edge near %0.3f us places E(2) %s", target / 1000.0, launch_word(on_launch)));
++    return f0;
++  endfunction
++
++  // Start of the next interval on the bus of length symbols or more
++  task automatic wait_long_interval(input int length, output real t);
++    real t_limit;
++    t_limit = $realtime + 100000.0;
++    t       = 0.0;
++    while (t == 0.0 && $realtime < t_limit) begin
++      @(posedge sym_clk);
++      if (sym_valid === 1'b1 && sym_first === 1'b1) begin
++        #(1.0);
++        if (u_sym.target >= length)
++          t = $realtime - 1.0;
++      end
++    end
++    if (t == 0.0)
++      fail($sformatf("no interval of %0d symbols or more comes out within 100 us", length));
++  endtask
++
++  // Two intervals of length symbols or more come out, and the frame is
++  // planned so that R falls in the middle of the next one, which a channel
++  // streaming back to back sends one interval time after the second.
++  task automatic plan_in_output(input int length, input bit on_launch, output real f);
++    real t_out;
++    wait_long_interval(length, t_out);
++    wait_long_interval(length, t_out);
++    f = frame_start_for(t_out + 1024.0 * SMP_PERIOD_NS + real'(length) * clk_period_ns, on_launch);
++  endtask
++
++  // Started at edge R, as the write of the frame returns
++  task automatic watch_clear(input int kind);
++    real   t_r;
++    real   e1;
++    bit    launch [1:CLEAR_EDGES];
++    logic  valid  [0:CLEAR_EDGES];
++    bit    phase;
++    int    expect_k;
++    int    fall;
++    string head;
++
++    t_r  = $realtime;
++    e1   = clk_edge_after(t_r);
++    head = $sformatf("%s, R at %0.3f us", clear_name(kind), t_r / 1000.0);
++    if (e1 - t_r < 0.001 || t_r - (e1 - clk_period_ns) < 0.001) begin
++      $display("%s: a clk edge meets R, the bus clear is not judged", head);
++      return;
++    end
++
++    valid[0] = sym_valid;
++    for (int k = 1; k <= CLEAR_EDGES; k++) begin
++      @(posedge clk);
++      launch[k] = (sym_clk === 1'b1);
++      #(1.0);
++      valid[k] = sym_valid;
++      if (rst_n !== 1'b1)
++        return;
++    end
++
++    phase = launch[2];
++    if (valid[0] !== 1'b1) begin
++      clear_idle[kind]++;
++      return;
++    end
++    fall = 0;
++    for (int k = CLEAR_EDGES; k >= 1; k--)
++      if (valid[k] !== 1'b1)
++        fall = k;
++    for (int k = fall + 1; k <= CLEAR_EDGES && fall > 0; k++)
++      if (valid[k] !== 1'b0)
++        fail($sformatf("%s: sym_valid is 1 again at E(%0d) after it falls at E(%0d)", head, k, fall));
++
++    if (kind == CLEAR_CORE)
++      expect_k = launch[3] ? 3 : 4;
++    else
++      expect_k = launch[4] ? 4 : 5;
++    if (fall > 0 && fall < expect_k) begin
++      clear_early[kind][phase]++;
++      $display("%s: E(2) %s, sym_valid falls at E(%0d), before E(%0d), a gap or an early clear", head,
++               launch_word(phase), fall, expect_k);
++    end else if (fall != expect_k) begin
++      fail($sformatf("%s: E(2) %s, sym_valid is still 1 after E(%0d), the first launch edge after E(%0d)",
++                     head, launch_word(phase), expect_k, kind == CLEAR_CORE ? 2 : 3));
++    end else begin
++      clear_judged[kind][phase]++;
++      $display("%s: E(2) %s, sym_valid falls at E(%0d)", head, launch_word(phase), fall);
++    end
++  endtask
++
++  task automatic clear_summary(input int kind);
++    $display("%s: bus clear judged with E(2) on a launch edge %0d times and off one %0d times, %0d early falls, %0d with no symbol at R",
++             clear_name(kind), clear_judged[kind][1], clear_judged[kind][0],
++             clear_early[kind][0] + clear_early[kind][1], clear_idle[kind]);
++    for (int phase = 0; phase < 2; phase++)
++      if (clear_judged[kind][phase] == 0)
++        fail($sformatf("%s: no bus clear judged with E(2) %s (%0d early falls)", clear_name(kind),
++                       launch_word(phase[0]), clear_early[kind][phase]));
++  endtask
++
+   // ==========================================================================
+   // Sample reset across the launch handshake
+   // ==========================================================================
+@@ -230,6 +380,9 @@
+     wait_until(smp_edge_time(base + 1024 + 300) + real'($urandom % 25000));
+     u_ring.write(CTRL, 32'h3);
+     t_set = $realtime;
++    fork
++      watch_clear(CLEAR_CORE);
++    join_none
+     $display("core and sample reset set at %0.3f us", t_set / 1000.0);
+     reset_begin(1'b1);
+     steady = 1'b0;
+@@ -472,6 +625,10 @@
+         one_chip(chan, e, 1'b1);
+         wait_until(f - 50.0);
+         u_ring.write(CTRL, kind == 0 ? 32'h2 : 32'h1);
++        if (kind == 1)
++          fork
++            watch_clear(CLEAR_CORE);
++          join_none
+         u_ring.write(CTRL, 32'h0);
+         errors_seen_and_cleared(SHORT_BIT << chan,
+                                 $sformatf("ERRORS after a short error just before %s reset",
+@@ -480,6 +637,55 @@
+     end
+   endtask
+ 
++  // ==========================================================================
++  // Sample capture on clk in test mode
++  // ==========================================================================
++  // While test_mode is 1, clk drives every domain, so a chip 0 held for one
++  // smp_clk period is taken at each of the three or four clk edges under it,
++  // and every one after the first sets ERRORS.short of its channel. The
++  // clock muxes switch while every clock is low. The symbol bus monitors
++  // rest meanwhile and until the switch back has settled, since
++  // sym_data[3:0] carry the scan chains.
++  task automatic switch_test_mode(input bit value);
++    real t;
++    do begin
++      @(negedge clk);
++      t = $realtime;
++    end while (smp_clk !== 1'b0 || ring_clk !== 1'b0 ||
++               smp_edge_time(smp_edge_after(t)) < t + 1.0 || ring_edge_after(t) < t + 1.0);
++    #(0.5);
++    test_mode = value;
++  endtask
++
++  task automatic test_mode_chips();
++    longint at;
++
++    write_cfg(0, 32'h00000101);
++    #(CFG_ACT_NS);
++    armed = 1'b0;
++    switch_test_mode(1'b1);
++    at = smp_edge_after($realtime + 100.0);
++    one_chip(0, at, 1'b1);
++    wait_smp(at + 8);
++    switch_test_mode(1'b0);
++    #(1.0);
++    armed = 1'b1;
++    wait_until(ring_edge_after($realtime + 1000.0));
++    u_ring.expect_reg(ERRORS, SHORT_BIT, ALL, "ERRORS after a chip 0 held for one smp_clk period in test mode");
++
++    // rst_n clears the interval left open
++    pad_reset_pulse();
++    quiet = 1'b0;
++    fork
++      begin
++        #(RESET_ACT_NS);
++        steady = 1'b1;
++      end
++    join_none
++    u_ring.expect_reg(ERRORS, 32'h0, ALL, "ERRORS after rst_n that follows test mode");
++    u_ring.expect_reg(STATUS, 32'h0, ALL, "STATUS after rst_n that follows test mode");
++  endtask
++
+   // ==========================================================================
+   // rst_n during a BIST march
+   // ==========================================================================
 diff --git a/tb/mud_tb_runs.svh b/tb/mud_tb_runs.svh
-index 27124cf..44ac8d6 100644
+index 27124cf..590b8dc 100644
 --- a/tb/mud_tb_runs.svh
 +++ b/tb/mud_tb_runs.svh
 @@ -200,7 +200,7 @@
@@ -92,6 +330,133 @@ index 27124cf..44ac8d6 100644
        u_ring.write(CH_CFG0 + 7'(c), 32'h00350A04);
        u_ring.expect_reg(CH_CFG0 + 7'(c), 32'h00350A04, ALL, $sformatf("CH_CFG%0d pattern", c));
        u_ring.write(CH_CFG0 + 7'(c), 32'h0);
+@@ -488,6 +488,10 @@
+     bit_value = core ? 32'h1 : 32'h2;
+     u_ring.write(CTRL, bit_value);
+     t_set = $realtime;
++    if (core)
++      fork
++        watch_clear(CLEAR_CORE);
++      join_none
+     $display("%s reset set at %0.3f us", kind, t_set / 1000.0);
+ 
+     if (!core && !with_reads) begin
+@@ -581,8 +585,12 @@
+       fail($sformatf("%0d ready intervals come out after a sample reset, one job holds at most 2", out));
+   endtask
+ 
++  localparam int CLEAR_STEPS  = 4;
++  localparam int CLEAR_LENGTH = 96;
++
+   task automatic reset_run(input bit core);
+     longint base;
++    real    t_frame;
+     int     n;
+ 
+     power_up(1000.0);
+@@ -596,17 +604,34 @@
+     stream(base, aligned, 0, 2, 4'hC);
+ 
+     // Minimum length, during the output of interval 1, or for a sample
+-    // reset while the first job of interval 1 runs and the second waits
+-    wait_until(smp_edge_time(base + 2048 + (core ? 770 : 100)) - 4100.0);
++    // reset while the first job of interval 1 runs and the second waits.
++    // A core reset's E(2) falls off a launch edge here, and on one in the
++    // longer reset below.
++    if (core)
++      wait_until(frame_start_for(smp_edge_time(base + 2048 + 770) - 50.0, 1'b0) - 50.0);
++    else
++      wait_until(smp_edge_time(base + 2048 + 100) - 4100.0);
+     domain_reset(core, 1'b0, base, 2, 2);
+ 
+     // Longer, with reads and a waiting tap write
+     wait_until(smp_edge_time(base + 4096 + (core ? 770 : 100)) - 4100.0);
+     if (!core)
+       check_smp_candidates();
+-    domain_reset(core, 1'b1, base, 2, 4);
++    domain_reset(core, 1'b1, base, core ? 3 : 2, 4);
++
++    // Minimum length again, E(2) on each phase in turn. Each reset starts
++    // channels 2 and 3 again with three intervals, and R falls in the
++    // output of the third.
++    if (core)
++      for (int step = 0; step < CLEAR_STEPS; step++) begin
++        plan_in_output(CLEAR_LENGTH, step[0], t_frame);
++        wait_until(t_frame - 50.0);
++        domain_reset(core, 1'b0, base, 3, 7 + 3 * step);
++      end
+ 
+     drain();
++    if (core)
++      clear_summary(CLEAR_CORE);
+     final_registers(32'h0);
+   endtask
+ 
+@@ -678,6 +703,7 @@
+     final_registers(32'h0);
+ 
+     reset_sweep();
++    test_mode_chips();
+   endtask
+ 
+   // rst_n at its minimum length in successive core cycles of the crossings
+@@ -768,18 +794,28 @@
+   task automatic bist_start();
+     u_ring.write(BIST_CTRL, 32'h1);
+     t_bist = $realtime;
++    fork
++      watch_clear(CLEAR_BIST);
++    join_none
+     reset_begin(1'b1);
+     steady = 1'b0;
++
++    // An interval that the start cuts is resolved once the bus is quiet,
++    // since a whole march outlasts the life of its record.
+     fork
+       begin
+         #(RESET_ACT_NS);
+         quiet = 1'b1;
++        u_sym.cut();
+       end
+     join_none
+   endtask
+ 
++  localparam int BIST_LENGTH = 32;
++
+   task automatic run_mbist();
+     longint      base;
++    real         t_frame;
+     logic [31:0] status;
+     int          first_rec [0:3];
+ 
+@@ -791,8 +827,10 @@
+     base = u_smp.cycle + 16;
+     stream(base, aligned, 0, 400, 4'hF);
+ 
+-    // started and stopped
+-    wait_until(smp_edge_time(base + 2048 + 600));
++    // started and stopped, E(2) of the start on a launch edge and R in the
++    // output of an interval
++    plan_in_output(BIST_LENGTH, 1'b1, t_frame);
++    wait_until(t_frame - 50.0);
+     bist_start();
+     u_ring.expect_reg(STATUS, BIST_BUSY | CORE_IN_RST | SMP_IN_RST,
+                       BIST_BUSY | BIST_DONE | BIST_FAIL | CORE_IN_RST | SMP_IN_RST, "STATUS as BIST starts");
+@@ -802,10 +840,12 @@
+     u_ring.expect_reg(STATUS, 32'h0, BIST_BUSY | BIST_FAIL | CORE_IN_RST | SMP_IN_RST, "STATUS after a BIST stop");
+     u_ring.expect_reg(BIST_RESULT, 32'h0, ALL, "BIST_RESULT after a BIST stop");
+ 
+-    // run to the end
+-    #(30000.0);
++    // run to the end, E(2) of the start off a launch edge
++    plan_in_output(BIST_LENGTH, 1'b0, t_frame);
++    wait_until(t_frame - 50.0);
+     bist_start();
+     bist_wait(400, status);
++    clear_summary(CLEAR_BIST);
+     u_ring.expect_reg(STATUS, BIST_DONE, BIST_BUSY | BIST_DONE | BIST_FAIL | CORE_IN_RST | SMP_IN_RST,
+                       "STATUS after BIST");
+     u_ring.expect_reg(BIST_RESULT, 32'h0, ALL, "BIST_RESULT after BIST");
 diff --git a/tb/mud_tb_scale.svh b/tb/mud_tb_scale.svh
 new file mode 100644
 index 0000000..5bdd491
