@@ -13,6 +13,7 @@ SIM_OUT     ?= build/checks
 SIM_RUNS    ?= checks/activity_runs.txt
 SIM_BAD     := $(SIM_OUT)/bad
 SIM_BENCH   := $(SIM_OUT)/bench_sim
+BENCH_DESIGN ?= design.json
 
 .PHONY: sim-netlist scan-shift reset-x idle-macros activity \
         scan-shift-bad reset-x-bad idle-macros-bad activity-bad
@@ -32,10 +33,10 @@ reset-x:
 	checks/reset_x.sh $(SIM_NETLIST) $(SIM_OUT)/reset_x
 
 idle-macros:
-	checks/idle_macros.sh $(SIM_NETLIST) $(SIM_ODB) $(SIM_BENCH) $(SIM_OUT)/idle_macros
+	BENCH_DESIGN=$(BENCH_DESIGN) checks/idle_macros.sh $(SIM_NETLIST) $(SIM_ODB) $(SIM_BENCH) $(SIM_OUT)/idle_macros
 
 activity:
-	checks/activity.sh $(SIM_NETLIST) $(SIM_ODB) $(SIM_BENCH) $(SIM_OUT)/activity $(SIM_RUNS)
+	BENCH_DESIGN=$(BENCH_DESIGN) checks/activity.sh $(SIM_NETLIST) $(SIM_ODB) $(SIM_BENCH) $(SIM_OUT)/activity $(SIM_RUNS)
 
 # ----------------------------------------------------------------------------
 # each check on its bad input

@@ -172,7 +172,7 @@ scale-handoff: scale
 # ----------------------------------------------------------------------------
 # The own checks of section 11 on the variant's database, with outputs of
 # their own beside release 1.1.1's.
-SCALE_CHECKS = FLOW_VARIANT=$(ECO_VARIANT) SIM_OUT=build/checks/$(ECO_VARIANT) \
+SCALE_CHECKS = FLOW_VARIANT=$(ECO_VARIANT) SIM_OUT=build/checks/$(ECO_VARIANT) BENCH_DESIGN=eco/design.json \
                SIGNOFF_OUT=$(CURDIR)/build/signoff/leola_mud_scale \
                ACTIVITY_DIR=$(CURDIR)/build/checks/$(ECO_VARIANT)/activity \
                LAYOUT_CHECK_OUT=$(CURDIR)/build/checks/$(ECO_VARIANT)/layout

@@ -3,7 +3,8 @@
 # bench_build.sh  Testbench on a netlist, with macro probes and tracing
 # ============================================================================
 # Usage: bench_build.sh NETLIST BUILD_DIR [ODB]
-# Run from the project's root. The bench files come from design.json. With
+# Run from the project's root. The bench files come from design.json, or
+# from the file that BENCH_DESIGN names (the ECO's patched bench). With
 # the layout database given, every instance of the netlist must be found in
 # it under the same name.
 
@@ -13,11 +14,12 @@ netlist=$1
 build_dir=$2
 odb=${3:-}
 
+bench_design=${BENCH_DESIGN:-design.json}
 mapfile -t bench < <(python3 -c "
 import json
-for name in json.load(open('design.json'))['bench']['files']:
+for name in json.load(open('$bench_design'))['bench']['files']:
     print(name)")
-[[ ${#bench[@]} -gt 0 ]] || { echo "BUILD FAIL no bench files in design.json"; exit 1; }
+[[ ${#bench[@]} -gt 0 ]] || { echo "BUILD FAIL no bench files in $bench_design"; exit 1; }
 
 if [[ -n $odb ]]; then
     mkdir -p "$build_dir"
