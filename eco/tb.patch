@@ -28,7 +28,7 @@ index 053f2c7..663cb32 100644
      endcase
      finish_run();
 diff --git a/tb/mud_sym_check.sv b/tb/mud_sym_check.sv
-index 0da4d48..174d892 100644
+index 0da4d48..cbb5bfe 100644
 --- a/tb/mud_sym_check.sv
 +++ b/tb/mud_sym_check.sv
 @@ -5,6 +5,8 @@
@@ -40,7 +40,7 @@ index 0da4d48..174d892 100644
    input logic        sym_clk,
    input logic [15:0] sym_data,
    input logic [1:0]  sym_ch,
-@@ -198,6 +200,38 @@ module mud_sym_check (
+@@ -198,6 +200,40 @@ module mud_sym_check (
            fail($sformatf("%s never comes out", describe(c, i)));
    endfunction
  
@@ -50,7 +50,9 @@ index 0da4d48..174d892 100644
 +  // A launch edge is a clk rising edge at which sym_clk is high, one and a
 +  // half clk periods ahead of the sym_clk rising edge that takes the bus.
 +  // The bus changes only just after a launch edge, in every run and at
-+  // every reset except rst_n, which clears it at once.
++  // every reset except rst_n, which clears it at once. Just after means
++  // within 1 ns, since the netlist simulations give the divider a small
++  // clock-to-output delay.
 +  real t_clk_edge  = -100.0;
 +  real t_launch    = -100.0;
 +  real t_rst_fall  = -100.0;
@@ -68,7 +70,7 @@ index 0da4d48..174d892 100644
 +
 +  always @(sym_data or sym_ch or sym_valid or sym_first) begin
 +    if (armed && rst_n === 1'b1 && $realtime != t_rst_fall) begin
-+      if ($realtime != t_clk_edge)
++      if ($realtime - t_clk_edge >= 1.0)
 +        fail($sformatf("soft-symbol bus changes %0.3f ns after a clk rising edge, not at a launch edge",
 +                       $realtime - t_clk_edge));
 +      else if (!launch_edge)
