@@ -730,14 +730,16 @@ sign-off's own SPEF of run r024.
 11.3 Timing of the views
 ------------------------
 
-In OpenSTA the netlist links against the kit's Liberty, and every SDC reads
+In OpenSTA the netlist links against the cells' Liberty of the flow's
+platform, revision 0.1.3, which the flow and sign-off read, and the kit's
+Liberty of the pads and SRAMs. Every SDC reads
 without a warning. Each corner's SPEF annotates 72,880 nets and leaves no
 driver partly annotated. The 114 drivers without parasitics are the 50 port
 nets that join a pad to its bond pad, which have no routed wire, and the 64
 unused outputs of the frame buffers' write port.
 
 The views were timed alone in OpenSTA, from ``leola_mud.v``, the corner's
-SPEF, the kit's Liberty of the cells, pads and SRAMs, and each mode's
+SPEF, the same Liberty files, and each mode's
 hand-off SDC as written. The worst slacks are listed below beside sign-off's
 release run on the same database. At every mode and corner the worst 20
 endpoints are the same as sign-off's and lie within 0.013 ps of its slack.

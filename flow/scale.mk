@@ -99,11 +99,12 @@ $(SCALE_RESULTS)/5_route.odb: $(ECO_DIR)/plan.tcl $(BASE_RESULTS)/6_final.odb fl
 # The release flow's three rounds, in a make of the variant, so that its
 # macros name the variant's files. The ECO route joins its fillers to the
 # supplies, so each round starts from a copy without them, as the release
-# flow's second and third rounds do.
+# flow's second and third rounds do. A last step puts back any start cell
+# that a round resized and the legaliser moved.
 scale: $(SCALE_RESULTS)/6_final.gds
 
 $(SCALE_RESULTS)/6_final.gds: $(SCALE_RESULTS)/5_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_extract.tcl \
-        flow/eco_route.tcl flow/eco_unfill.tcl flow/eco_trim.tcl flow/gds_finish.py
+        flow/eco_route.tcl flow/eco_unfill.tcl flow/eco_trim.tcl flow/eco_restore.tcl flow/gds_finish.py
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) scale-rounds
 
 else
@@ -150,7 +151,14 @@ scale-rounds:
 	$(call scale_repair,mbist,hold,fast,$(RESULTS)/7_3_round_mbist_hold.odb,$(RESULTS)/7_3_round_mbist_fast.odb,$(RESULTS)/7_3_round)
 	ECO_INPUT=$(RESULTS)/7_3_round_mbist_fast.odb ECO_OUTPUT=$(RESULTS)/7_3_round.odb \
 	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_3_round
-	cp $(RESULTS)/7_3_round.odb $(RESULTS)/6_1_fill.odb
+	ECO_INPUT=$(RESULTS)/7_3_round.odb ECO_OUTPUT=$(RESULTS)/7_4_restore_unfilled.odb \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_unfill.tcl RUN_LOG_NAME_STEM=7_4_restore_unfill
+	ECO_INPUT=$(RESULTS)/7_4_restore_unfilled.odb ECO_START=$(BASE_RESULTS)/6_final.odb \
+	    ECO_OUTPUT=$(RESULTS)/7_4_restore_placed.odb \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_restore.tcl RUN_LOG_NAME_STEM=7_4_restore
+	ECO_INPUT=$(RESULTS)/7_4_restore_placed.odb ECO_OUTPUT=$(RESULTS)/7_4_restore.odb \
+	    $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_4_restore_route
+	cp $(RESULTS)/7_4_restore.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	$(MAKE) --no-print-directory -f flow/handoff.mk finish-gds RESULTS=$(RESULTS)
