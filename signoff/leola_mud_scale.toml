@@ -130,9 +130,8 @@ start  = "build/flow/results/ihp-sg13g2/leola_mud/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["TopMetal1", "TopMetal2"]
 except = ["u_core/u_out/*", "u_core/u_ring/*", "wire13560", "wire13561", "wire13562", "wire13563",
-          "wire13564", "wire13565", "wire13566", "wire13567", "wire13568", "wire13569", "wire13597",
-          "fanout8253"]
-reason = "the old cones of the changed registers are removed: the rounding of the output unit with the eleven repair buffers on its nets (wire13560 to wire13569, wire13597) and the readback bits of the ring; fanout8253, a buffer of the core reset's tree, is resized from buf_4 to buf_8 by the first repair round and legalised 22 um west in its row"
+          "wire13564", "wire13565", "wire13566", "wire13567", "wire13568", "wire13569", "wire13597"]
+reason = "the old cones of the changed registers are removed: the rounding of the output unit with the eleven repair buffers on its nets (wire13560 to wire13569, wire13597) and the readback bits of the ring"
 
 # ----------------------------------------------------------------------------
 # the ECO's own goals, estimated in specification section 14.2
