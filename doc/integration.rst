@@ -545,32 +545,34 @@ active codes, at most 35%). The record names each figure's test, window,
 netlist, parasitics and commit, and gives the split by unit and the clock
 network's share.
 
-The figures to budget are listed below for release 1.1 (run r024) and
-release 1.0.1 (run r019) at full load, typical corner, from sign-off's
-power check and from the project's check, which counts each gated clock's
-pulses from the simulation. The two agree within 0.8% on both databases.
+The figures to budget are listed below for release 1.2 (run r029) and
+release 1.1 (run r024, the layout of release 1.1.1) at full load, typical
+corner, from sign-off's power check and from the project's check, which
+counts each gated clock's pulses from the simulation. The two agree within
+0.8% on both databases. Release 1.0.1's figures are in the run record
+"Power of the full-load, idle and partial runs".
 
 .. list-table::
    :header-rows: 1
    :widths: 32 13 13 13 13 16
 
    * - Part
+     - 1.2 sign-off (mW)
+     - 1.2 check (mW)
      - 1.1 sign-off (mW)
      - 1.1 check (mW)
-     - 1.0.1 sign-off (mW)
-     - 1.0.1 check (mW)
      - Supply
    * - standard cells
+     - 35.21
+     - 35.71
      - 35.00
      - 35.50
-     - 40.50
-     - 41.06
      - ``VDD``
    * - of which the clock network
+     - 10.41
+     - 10.59
      - 10.36
      - 10.53
-     - 15.99
-     - 16.23
      - ``VDD``
    * - SRAM macros (typical-only model, an estimate)
      - 10.46
@@ -585,10 +587,10 @@ pulses from the simulation. The two agree within 0.8% on both databases.
      - 18.45
      - ``IOVDD``
    * - chip
+     - 64.11
+     - 64.61
      - 63.91
      - 64.40
-     - 69.40
-     - 69.97
      -
 
 11 Hand-off views
@@ -881,3 +883,85 @@ each SPEF annotating every routed net, both netlists and the pinout. The
 results are in the run record "r025 release 1.1.1, the hand-off of release
 1.1", section 4. Timed alone, they agree with that run's release sign-off
 within 0.013 ps, as r024's did.
+
+11.4 Views of release 1.2
+-------------------------
+
+Release 1.2's views are built by ``make scale-handoff`` into
+``build/handoff/scale``, with the same scripts, from the ECO's final
+database (run r029). They were read back once, as release 1.1.1's were:
+the GDS has one top cell of 2,447 x 2,666 um with the seal ring and fill,
+the LEF's 54 pins equal the final DEF's, each Liberty has 54 pin groups
+and 73 timing groups, each SDC reads on the linked netlist with no
+warning, and each SPEF annotates 73,743 nets. The 117 drivers without
+parasitics are the 50 port nets, the 64 unused frame-buffer outputs, two
+unloaded ring clock buffers and one unloaded tie cell. The run record
+"r029 release 1.2 ECO with the launch-edge symbol reset", section 8,
+gives the details.
+
+Timed alone in OpenSTA as in section 11.3, the views give the worst slacks
+listed below beside sign-off's release run on the same database. At every
+mode and corner the worst 20 endpoints are the same as sign-off's and lie
+within 0.011 ps of its slack. mbist reads as func. The last two columns
+are the same views timed with the kit's own cell Liberty, revision 0.1.4,
+instead of the platform's revision 0.1.3 that the flow and sign-off read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 16 16 16 16
+
+   * - Mode
+     - Corner
+     - Setup, views and sign-off
+     - Hold, views and sign-off
+     - Setup, kit cells 0.1.4
+     - Hold, kit cells 0.1.4
+   * - func
+     - slow
+     - +0.052 ns
+     - +0.187 ns
+     - -0.083 ns
+     - +0.134 ns
+   * - func
+     - typical
+     - +2.113 ns
+     - +0.099 ns
+     - +2.077 ns
+     - +0.058 ns
+   * - func
+     - fast
+     - +2.718 ns
+     - +0.051 ns
+     - +2.703 ns
+     - +0.010 ns
+   * - shift
+     - slow
+     - +0.110 ns
+     - +0.125 ns
+     - +0.093 ns
+     - +0.098 ns
+   * - shift
+     - typical
+     - +3.779 ns
+     - +0.099 ns
+     - +3.766 ns
+     - +0.058 ns
+   * - shift
+     - fast
+     - +5.683 ns
+     - +0.033 ns
+     - +5.669 ns
+     - +0.001 ns
+
+With the kit's revision 0.1.4 the design misses setup at the slow corner by
+0.083 ns, on a working-store write register of the transform engine. In
+func and mbist 16 endpoints fall below zero: 12 in the transform engine,
+two in the decision lanes, one in the residual unit, all outside the ECO's
+cones, and the decision unit's clock-gate enable (-0.023 ns), whose path
+from the BIST controller's busy register runs through the core reset's
+buffers. Hold at fast in shift
+keeps +0.001 ns, on a scan input of the output unit. The worst endpoints
+move by up to 223 ps between the two revisions. The design is closed
+against revision 0.1.3 only; a chip that signs off with revision 0.1.4
+needs a timing repair first. Release 1.1.1's views were not timed with
+revision 0.1.4.

@@ -6,8 +6,8 @@
 Leola-MUD release notes
 ==========================
 
-1 Release 1.2, in progress
-==========================
+1 Release 1.2
+=============
 
 Release 1.2 adds a signed soft-symbol scale per channel in ``CH_CFGn`` bits
 26:24 (specification sections 2.3 and 14, interface specification
@@ -31,10 +31,16 @@ readbacks and nowhere else (review row SC-3). The ECO's bench holds the
 patched idle run, which expects the field, and its extra bench holds the
 locked testbench's other eleven runs.
 
-Run r028 applied the ECO with its mends to a rebuilt release 1.1.1 (run
-record "r028 release 1.1.1 rebuilt and the release 1.2 ECO with its
-mends"). Its repair rounds left setup open on the pad reset's tree into
-the clock gates' enables, and release 1.2 has no verdict yet.
+Release 1.2 is run r029: the ECO built on release 1.1.1's database as
+run r028 rebuilt it, with ``make scale`` at commit 27d6a2e and the restore
+step of commit e4ddd85 on its repair rounds' database (run record "r029
+release 1.2 ECO with the launch-edge symbol reset"). The release run of
+the ECO's configuration on that database, at commit eb23ea5 with the lock
+beside it, gave SIGNOFF PASS with 31 checks passed, DRC with 0 markers
+and LVS 26 of 26. Setup is +0.052 ns at the slow corner, 31 ps below
+release 1.1.1's +0.083 ns, on a path through a buffer of the core reset's
+tree that keeps its release master and place. Hold is +0.033 ns, as in
+release 1.1.1.
 
 2 Release 1.1.1
 ===============

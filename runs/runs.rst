@@ -323,3 +323,15 @@ extracted layout. Hold is the worst of the fast and slow corners.
      - 0
      - 0 (router); not read at the stop
      - not read at the stop
+   * - r029
+     - ECO at 27d6a2e on r028's release 1.1.1 database; restore step at
+       e4ddd85; release run at eb23ea5
+     - release 1.2 ECO routed to GDS, no start cell moved; release run
+       SIGNOFF PASS, 31 checks (run record "r029 release 1.2 ECO with the
+       launch-edge symbol reset")
+     - +0.052 (ECO, sign-off, slow)
+     - 0
+     - +0.033 (sign-off, fast)
+     - 0
+     - 0 (router); 0 markers (release run)
+     - 1,100,030

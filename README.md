@@ -8,91 +8,81 @@ codes twice, and sends 8-bit I/Q soft symbols on a source-synchronous bus.
 The chip has 12 SRAM macros and 66 pads; the design is one flat level,
 `leola_mud`.
 
-<img src="runs/r024_route.png" width="320" alt="Routed design of releases 1.1 and 1.1.1 (runs r024 and r025)">
+<img src="runs/r029_route.png" width="320" alt="Routed design of release 1.2 (run r029)">
 
-**Status: release 1.1.1, signed off (run r025, commit 2f15a7e, rebuilt
-in run r028 at commit d2c6207 with the same result); release 1.2 in
-progress, not signed off.** Run r025 is `make signoff` in a clean checkout
-of commit 2f15a7e; its own sign-off run and the release run (`--release`,
-with the lock) both gave SIGNOFF PASS, 30 checks, and every project check
-passed but `make clock-tree`, whose misses are listed. Run r028 rebuilt
-release 1.1.1 with `make gds` in a clean clone and its sign-off run gave
-SIGNOFF PASS, 29 checks, with r025's cell area, slack and power. Release
+**Status: release 1.2, signed off (run r029, release run at commit
+eb23ea5); release 1.1.1 signed off (run r025, commit 2f15a7e).** Release
 1.2 adds a signed soft-symbol scale per channel (`CH_CFGn` bits 26:24) and
-mends two faults of release 1.1.1 (the symbol bus at a core reset, the
-BIST status bits), as an ECO on release 1.1.1's database: patches in
+mends two faults that release 1.1.1 as released carries: a core reset or
+BIST start could clear the symbol bus between its launch edges, and the
+BIST bits of `STATUS` could read as a mix of two states. It is an ECO on
+release 1.1.1's final database (specification section 14): patches in
 `eco/`, the ECO in `flow/scale.mk`, its sign-off in
-`signoff/leola_mud_scale.toml` (specification section 14). The targets
-table gives r025's figures; the ECO's state is in the section after it.
-Release 1.0.1 (run r019, commit 5ce948e) is still buildable. The releases
-are in `doc/release_notes.rst`.
+`signoff/leola_mud_scale.toml`. Run r029 is `make scale` at commit 27d6a2e
+on release 1.1.1's database as run r028 rebuilt it, with the restore step
+of commit e4ddd85 run on its repair rounds' database; the release run of
+the ECO's configuration (`--release`, with the lock) gave SIGNOFF PASS, 31
+checks, and every project check passed but `make clock-tree`, whose misses
+are listed. Release 1.1.1's RTL, testbench and scripts are unchanged and
+`make` rebuilds it; its own sign-off and release run gave SIGNOFF PASS, 30
+checks. The releases are in `doc/release_notes.rst`.
 
 ## Targets and results
 
-The targets of the requirements are listed below against what was measured.
+The targets of the requirements are listed below against what was
+measured on release 1.2 (run r029) and release 1.1.1 (run r025).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Interval latency, last chip in to last symbol out (workload) | 3,325 cycles | 2,780 cycles | testbench run `workload` |
-| Worst latency over channel phase offsets | 3,325 cycles | 3,213 cycles | model sweep (`make model`) |
-| Testbench runs on the RTL and netlists | all pass | 12 of 12 on the RTL, 24 of 24 gate-level items | sign-off `bench`, `gatesim`, r025 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 14 of 20 (90%, 70%) | sign-off `mutants`, r025 |
-| Line and branch coverage | 90% | 98.9% and 98.7% | sign-off `coverage`, r025, also in CI |
-| Setup, every mode, slow, extracted, 5% OCV, 0.23 ns uncertainty | >= 0 | +0.083 ns (func and mbist), +0.135 ns (shift) | sign-off `slack`, r025 |
-| Hold, every mode, slow, typical and fast | >= 0 | +0.161 ns slow, +0.099 ns typical, +0.033 ns fast | sign-off `slack`, r025 |
-| Slew, capacitance, fanout | Liberty and kit limits | no pin over at any corner | sign-off `electrical`, r025 |
-| Clock-pin slew at typical | 150 ps | no pin over (worst 115 ps) | sign-off `clocks` and `make clock-tree`, r025 |
-| Port registers' clock skew | 0.5 ns for `sym_clk_div`, 1.2 ns for `clk` in shift | `sym_clk_div` registers 6.325 to 6.423 ns at slow, by the tree alone, `clk` in shift within | sign-off `clocks`, `make clock-tree`, r025 |
-| Static IR drop | 2% a rail at 1.25 x full load | VDD 7.70 mV (0.64%), VSS 4.85 mV (0.40%) | `make ir-drop`, r025 |
-| Idle power against full load (standard cells) | at most 15% | 9.1% (3.23 of 35.50 mW), every dumped pin annotated, gated clocks counted from the dump | `make power`, r025 |
-| One channel, 32 codes, against full load | at most 35% | 31.1% (11.03 mW) | `make power`, r025 |
-| Clock network power at full load (release 1.1) | at most 10.2 mW | 10.53 mW with the gated clocks counted from the dump (release 1.0.1: 16.23 mW), 8.54 mW under the earlier count (12.80); idle 2.37 mW | `make power`, `make clock-power`, r025 |
-| Macro enables on idle cycles | none | none in the idle window | `make idle-macros`, r025 |
-| Core utilisation | 56% | 55.8% after routing | `make utilisation`, r025 |
-| Flops behind clock gates, two levels | 90%, a root gate per unit | 95.2%, 88.0% behind a root gate | `make gate-coverage`, r025 |
-| Scan chains | four, nearly equal | 1,608 flops each, 1,607, 1,608, 1,608, 1,608 shift cycles, shift passes | `make scan-shift`, r025 |
-| Control outputs after reset (Icarus) | none unknown | 104 of 104 known | `make reset-x`, r025 |
-| BIST on the final netlist, stuck bit in one macro of each type | named in BIST_RESULT | fb0 0x001, ws5 0x080, tap1 0x800, clean 0x000 | `make bist-fault`, r025 |
-| Pad sides | as specified | pass (50 signal, 16 supply) | `make pad-sides`, r025 |
-| TopMetal2 spacing (TM2.bR) | no marker | 0 markers | `make tm2-spacing`, r025 |
-| Signal routing on Metal1 to Metal5 | no signal wire or via above Metal5 | none above (1,101,059 segments) | `make signal-layers`, sign-off `routing`, r025 |
-| Router violations, opens, shorts, antennas | 0 | 0, 0, 0, 0 | sign-off `routing`, `antenna`, r025 |
-| LVS | pass | 26 of 26 items | sign-off `lvs`, r025 |
-| DRC (kit deck with the extra rules) | no marker | 0 markers (`make signoff`), 0 without them (release run) | sign-off `drc`, r025 |
-| Size, standard cells | 32,000 planned, corrected to 53,555 at the first synthesis (r001, buffers aside) | 72,148, and 57,173 without the 14,975 buffers, delay cells and inverters that the flow added (repair 9,932, clock tree 2,793, hold 2,250). Fill, decap, antenna diodes, macros and pads are not counted | query of the r025 database against its synthesized netlist, `doc/spec.rst` section 13 |
-| Die area | at most 6,563,692 um2 | 6,523,702 um2 (2,447.0 x 2,666.0 um) | sign-off `goals`, r025 |
-| Flow's routed timing against sign-off's | 0.1 ns on the worst 20 endpoints | 0.000 ns in all six sessions | `make timing-compare`, r025 |
-| Hand-off views timed alone against sign-off | 10 ps on the worst 20 endpoints | within 0.013 ps in every mode and corner | OpenSTA on `make handoff`'s views, r025 |
-| Clock insertion and skew by group, slow | specification 8.4: register skew 0.5 ns a group, means within 0.3 ns, core clock mean below 3.27 ns | core clock mean 3.683 ns, group means 3.53 to 3.90 ns, register skew 0.09 to 0.72 ns, six misses at slow | `make clock-tree`, r025 |
-
-## Release 1.2 ECO
-
-The ECO's state is listed below. Run r028 (commit 41880f6, resumed with
-the repair-round fix of commit 87917ab) is the first run of the ECO with
-its mends; the ECO's scripts were changed after it (`runs/r028_scale_eco.rst`).
-
-| Item | State | Source |
-|---|---|---|
-| Changed and new registers | 49 changed, 103 new (specification section 14.1) | `flow/eco_registers.py` |
-| ECO testbench on the ECO's RTL | sign-off `bench` passes, 17 of 17 items (its 12 runs and the locked bench's other 11 as an extra bench) | `make scale-bench` at commit 87917ab |
-| ECO mutants over the changed modules, coverage | 25 of 30 (bar 26) and 14 of 20; 98.9% lines, 99.0% branches | `make scale-bench`, pending row |
-| BIST status under synchroniser metastability | passes on the ECO's RTL, fails on release 1.1.1's | `make bist-status`, `make bist-status-bad` |
-| Symbol bus changes only at launch edges | monitor in every bench run: 17 of 17 items pass on the ECO's RTL; reset_core, mbist and errors fail on release 1.1.1's RTL; the per-phase reset step is not written | sign-off `bench` (`--only lock,design,bench`) at commit 365e5c3 |
-| Run r028 repair rounds | setup open at the slow corner after round 3, on the pad reset's tree into the clock gates' enables | `runs/r028_scale_eco.rst` sections 4 and 5 |
-| Sign-off of r028 (partial at the stop) | slack fails (-0.280 ns, func and mbist, the pad reset's tree), electrical (8 ring_clk leaves at 11 sinks) and frozen (45 start cells moved) are open, each with a change in the scripts not yet through a whole run; equiv, gatesim (24 of 24), LVS (26 of 26), bench, coverage, clocks, crossings, routing, power, IR and 10 more pass; DRC not finished | `runs/r028_scale_eco.rst` section 6 |
-| Release run, `make scale-handoff`, the ECO's own checks | not run | |
+| Target | Limit | Release 1.2, r029 | Release 1.1.1, r025 | Source |
+|---|---|---|---|---|
+| Interval latency, last chip in to last symbol out (workload) | 3,325 cycles | 2,780 cycles | 2,780 cycles | testbench run `workload`, sign-off `goals` |
+| Worst latency over channel phase offsets | 3,325 cycles | 3,213 cycles (model unchanged in latency) | 3,213 cycles | model sweep (`make model`) |
+| Testbench runs on the RTL and netlists | all pass | 17 of 17 items on the RTL (the ECO's 12 runs and the locked bench's other 11), 24 of 24 gate-level items | 12 of 12, 24 of 24 | sign-off `bench`, `gatesim` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20 over the changed modules | 27 of 30 and 14 of 20 | sign-off `mutants`, `make scale-bench` at 05597c7 |
+| Line and branch coverage | 90% | 98.9% and 99.1% | 98.9% and 98.7% | sign-off `coverage`, also in CI |
+| Symbol bus changes only at launch edges; BIST status of one state | interface specification 5.3 and 5.4, specification 8.3 | monitor passes in every bench run, per-phase core reset and BIST start runs pass; `make bist-status` passes | both fail (`reset_core`, `mbist`, `errors`; `make bist-status-bad`) | sign-off `bench`, `make bist-status` |
+| Setup, every mode, slow, extracted, 5% OCV, 0.23 ns uncertainty | >= 0 | +0.052 ns (func and mbist), +0.110 ns (shift) | +0.083 ns, +0.135 ns | sign-off `slack` |
+| Hold, every mode, slow, typical and fast | >= 0 | +0.125 ns slow, +0.099 ns typical, +0.033 ns fast | +0.161, +0.099, +0.033 ns | sign-off `slack` |
+| Slew, capacitance, fanout | Liberty and kit limits | no pin over at any corner | no pin over | sign-off `electrical` |
+| Clock-pin slew at typical | 150 ps | no pin over (worst 115 ps) | worst 115 ps | sign-off `clocks`, `make clock-tree` |
+| Port registers' clock skew | 0.5 ns for `sym_clk_div`, 1.2 ns for `clk` in shift | `sym_clk_div` port registers 6.365 to 6.461 ns at slow, `clk` in shift within | 6.325 to 6.423 ns, within | sign-off `clocks`, `make clock-tree` |
+| Static IR drop | 2% a rail at 1.25 x full load | VDD 7.76 mV (0.65%), VSS 4.86 mV (0.41%) | 0.64%, 0.40% | `make ir-drop` |
+| Idle power against full load (standard cells) | at most 15% | 9.2% (3.28 of 35.71 mW) | 9.1% (3.23 of 35.50 mW) | `make power` |
+| One channel, 32 codes, against full load | at most 35% | 31.2% (11.14 mW) | 31.1% (11.03 mW) | `make power` |
+| Clock network power at full load (release 1.1) | at most 10.2 mW | 10.59 mW, idle 2.40 mW | 10.53 mW, idle 2.37 mW | `make power`, `make clock-power` |
+| Macro enables on idle cycles | none | none in the idle window | none | `make idle-macros` |
+| Core utilisation | 56% | 56.2% | 55.8% | `make utilisation` |
+| Flops behind clock gates, two levels | 90%, a root gate per unit | 94.8%, 87.1% behind a root gate | 95.2%, 88.0% | `make gate-coverage` |
+| Scan chains | four, nearly equal | 6,535 flops, 1,668, 1,650, 1,608, 1,608 shift cycles, shift passes | 1,607, 1,608, 1,608, 1,608 | `make scan-shift` |
+| Control outputs after reset (Icarus) | none unknown | 104 of 104 known | 104 of 104 | `make reset-x` |
+| BIST on the final netlist, stuck bit in one macro of each type | named in BIST_RESULT | fb0 0x001, ws5 0x080, tap1 0x800, clean 0x000 | the same | `make bist-fault` |
+| Pad sides | as specified | pass (50 signal, 16 supply) | pass | `make pad-sides` |
+| TopMetal2 spacing (TM2.bR) | no marker | 0 markers | 0 | `make tm2-spacing` |
+| Signal routing on Metal1 to Metal5 | no signal wire or via above Metal5 | none above (1,128,527 segments) | none above (1,101,059) | `make signal-layers`, sign-off `routing` |
+| Router violations, opens, shorts, antennas | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off `routing`, `antenna` |
+| LVS | pass | 26 of 26 items | 26 of 26 | sign-off `lvs` |
+| DRC (kit deck; extra rules where sign-off runs them) | no marker | 0 markers (release run, without the extra rules); the extra rules not run on r029 | 0 with the extra rules, 0 without | sign-off `drc` |
+| ECO goals | specification 14: at most 1,600 cells added, 1,000 removed, 3,500 nets routed again, no start cell moved | 1,316, 450, 2,981, 0 | | sign-off `goals`, `frozen` |
+| Size, standard cells | 32,000 planned, corrected to 53,555 at the first synthesis (r001, buffers aside) | not counted on r029; the ECO's goals count 1,316 cells added and 450 removed | 72,148, and 57,173 without the 14,975 buffers, delay cells and inverters that the flow added. Fill, decap, antenna diodes, macros and pads are not counted | query of the r025 database, `doc/spec.rst` section 13 |
+| Die area | at most 6,563,692 um2 | 6,523,702 um2 (2,447.0 x 2,666.0 um) | the same | sign-off `goals` |
+| Flow's routed timing against sign-off's | 0.1 ns on the worst 20 endpoints | not run | 0.000 ns in all six sessions | `make timing-compare` |
+| Hand-off views timed alone against sign-off | 10 ps on the worst 20 endpoints | within 0.011 ps in every mode and corner | within 0.013 ps | OpenSTA on the hand-off views |
+| Clock insertion and skew by group, slow | specification 8.4: register skew 0.5 ns a group, means within 0.3 ns, core clock mean below 3.27 ns | core clock mean 3.699 ns, group means 3.54 to 3.91 ns, register skew 0.09 to 0.72 ns, six misses at slow | 3.683 ns, six misses | `make clock-tree` |
 
 ## Open items and weaknesses
 
 Open:
 
-- Release 1.2: an ECO run that closes timing (the plan now takes from the database every net whose logic it already has), its sign-off, own checks, release run and hand-off views; tests for the test-mode mutants (`signoff/pending`).
 - The tree targets of specification section 8.4 that three attempts missed (group skew, means' spread, core insertion, divider, two nets over 8 loads) (`signoff/pending`, `runs/clock_channels.rst`).
-- Release 1.1's power targets under the counted clock pulses: clock network 10.53 mW against at most 10.2 mW, and a standard-cell saving of 5.56 mW against the clock's 5.70 mW (`signoff/pending`, `runs/power.rst` section 6).
-- Hold +0.033 ns on a scan shift link at fast, below release 1.0.1's +0.050 ns (`doc/release_notes.rst` section 3.3).
+- Release 1.1's power targets under the counted clock pulses: clock network 10.59 mW in release 1.2 (10.53 mW in release 1.1.1) against at most 10.2 mW, and a standard-cell saving of 5.56 mW against the clock's 5.70 mW in release 1.1.1 (`signoff/pending`, `runs/power.rst` section 6).
+- Release 1.2's setup, +0.052 ns, is 31 ps below release 1.1.1's +0.083 ns: its worst path runs from the BIST controller's busy register through a buffer of the core reset's tree that the ECO keeps on its release master and place (`runs/r029_scale_eco.rst` section 5).
+- Hold +0.033 ns on a scan shift link at fast in releases 1.1.1 and 1.2, below release 1.0.1's +0.050 ns (`doc/release_notes.rst` section 3.3).
+- Release 1.2's database was built in steps (`make scale` at 27d6a2e, the restore step at e4ddd85); `make scale` of a later commit, which runs both, has not been run in one piece (`runs/r029_scale_eco.rst` section 9).
 
 Known weaknesses, not covered:
 
+- Timed with the kit's own cell Liberty (revision 0.1.4) instead of the platform's revision 0.1.3 that the flow and sign-off read, release 1.2's views miss setup at slow by 0.083 ns on 16 endpoints and keep +0.001 ns of hold in shift at fast (`doc/integration.rst` section 11.4).
+- The two `clk` scan chains that took the ECO's 103 new flops are 60 and 42 shift cycles longer than the other two (`runs/r029_scale_eco.rst` section 7).
+- The locked testbench's idle run fails on release 1.2's RTL at its four `CH_CFGn` readbacks, which now return the scale field (review row SC-3); the ECO's bench holds the patched run.
 - No simulation checks the BIST collars' free cycle at a pad reset during a march, as a surviving tap0 collar mutant shows (`doc/design_review.rst`).
 - Placement estimates read 0.42 of the extraction on the longest nets, so repair is repeated at global route (`runs/r013_signoff_timing.rst`).
 - The third ECO round reads its pins from report text and passes over a line of another form (`runs/eco.rst` section 10, `flow/eco_trim.tcl`).
