@@ -64,7 +64,7 @@ measured on release 1.2 (run r029) and release 1.1.1 (run r025).
 | ECO goals | specification 14: at most 1,600 cells added, 1,000 removed, 3,500 nets routed again, no start cell moved | 1,316, 450, 2,981, 0 | | sign-off `goals`, `frozen` |
 | Size, standard cells | 32,000 planned, corrected to 53,555 at the first synthesis (r001, buffers aside) | not counted on r029; the ECO's goals count 1,316 cells added and 450 removed | 72,148, and 57,173 without the 14,975 buffers, delay cells and inverters that the flow added. Fill, decap, antenna diodes, macros and pads are not counted | query of the r025 database, `doc/spec.rst` section 13 |
 | Die area | at most 6,563,692 um2 | 6,523,702 um2 (2,447.0 x 2,666.0 um) | the same | sign-off `goals` |
-| Flow's routed timing against sign-off's | 0.1 ns on the worst 20 endpoints | not run | 0.000 ns in all six sessions | `make timing-compare` |
+| Flow's routed timing against sign-off's | 0.1 ns on the worst 20 endpoints | 0.000 ns in all six sessions | 0.000 ns in all six sessions | `make timing-compare` |
 | Hand-off views timed alone against sign-off | 10 ps on the worst 20 endpoints | within 0.011 ps in every mode and corner | within 0.013 ps | OpenSTA on the hand-off views |
 | Clock insertion and skew by group, slow | specification 8.4: register skew 0.5 ns a group, means within 0.3 ns, core clock mean below 3.27 ns | core clock mean 3.699 ns, group means 3.54 to 3.91 ns, register skew 0.09 to 0.72 ns, six misses at slow | 3.683 ns, six misses | `make clock-tree` |
 
