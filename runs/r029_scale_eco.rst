@@ -273,6 +273,8 @@ only (integration notes, section 11.4).
   1.1.1 and then the ECO.
 - DRC with the kit's extra rules, which sign-off leaves out of a release
   run of over 10,000 cells; the first sign-off's DRC was stopped unfinished.
-- A count of standard cells on the ECO's database by the query of
-  specification section 13.
+- A count of the flow's buffers, delay cells and inverters on the ECO's
+  database. Its standard cells, fill, decap, antenna diodes, macros and
+  pads aside, were counted as 73,014 by an OpenROAD query that gives
+  72,148 on release 1.1.1's database.
 - Release 1.1.1's views timed with the kit's cell Liberty revision 0.1.4.

@@ -62,7 +62,7 @@ measured on release 1.2 (run r029) and release 1.1.1 (run r025).
 | LVS | pass | 26 of 26 items | 26 of 26 | sign-off `lvs` |
 | DRC (kit deck; extra rules where sign-off runs them) | no marker | 0 markers (release run, without the extra rules); the extra rules not run on r029 | 0 with the extra rules, 0 without | sign-off `drc` |
 | ECO goals | specification 14: at most 1,600 cells added, 1,000 removed, 3,500 nets routed again, no start cell moved | 1,316, 450, 2,981, 0 | | sign-off `goals`, `frozen` |
-| Size, standard cells | 32,000 planned, corrected to 53,555 at the first synthesis (r001, buffers aside) | not counted on r029; the ECO's goals count 1,316 cells added and 450 removed | 72,148, and 57,173 without the 14,975 buffers, delay cells and inverters that the flow added. Fill, decap, antenna diodes, macros and pads are not counted | query of the r025 database, `doc/spec.rst` section 13 |
+| Size, standard cells | 32,000 planned, corrected to 53,555 at the first synthesis (r001, buffers aside) | 73,014 (r025's 72,148, plus 1,316 added and less 450 removed by the ECO); without the flow's buffers not counted | 72,148, and 57,173 without the 14,975 buffers, delay cells and inverters that the flow added. Fill, decap, antenna diodes, macros and pads are not counted | query of the r025 database, `doc/spec.rst` section 13 |
 | Die area | at most 6,563,692 um2 | 6,523,702 um2 (2,447.0 x 2,666.0 um) | the same | sign-off `goals` |
 | Flow's routed timing against sign-off's | 0.1 ns on the worst 20 endpoints | 0.000 ns in all six sessions | 0.000 ns in all six sessions | `make timing-compare` |
 | Hand-off views timed alone against sign-off | 10 ps on the worst 20 endpoints | within 0.011 ps in every mode and corner | within 0.013 ps | OpenSTA on the hand-off views |
