@@ -187,6 +187,15 @@ signoff/leola_mud_scale.toml -j 10 --release``, from 06:27 to 07:10:
    setup_slack_ns=0.052465 hold_slack_ns=0.03294
    SIGNOFF PASS leola_mud_scale: 31 passed; not applicable: rebuilt, levels, faults
 
+Sign-off leaves the kit's extra DRC rules out of a release run of over
+10,000 cells. A run of its own, ``signoff run --only drc`` at commit
+eb23ea5 on the same database, ran them:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4169 s
+         note: not counted: 794 markers inside black boxes, where a bond pad meets its I/O cell
+
 The goals read 1,316 cells added, 450 removed, 2,981 nets routed again and
 0 cells moved. The 794 Pad.fR markers are those of release 1.1.1, where
 the kit's bond pad meets its I/O cell.
@@ -271,8 +280,6 @@ only (integration notes, section 11.4).
   at 27d6a2e and the restore step's commands at e4ddd85.
 - ``make signoff`` from an empty build folder, which rebuilds release
   1.1.1 and then the ECO.
-- DRC with the kit's extra rules, which sign-off leaves out of a release
-  run of over 10,000 cells; the first sign-off's DRC was stopped unfinished.
 - A count of the flow's buffers, delay cells and inverters on the ECO's
   database. Its standard cells, fill, decap, antenna diodes, macros and
   pads aside, were counted as 73,014 by an OpenROAD query that gives

@@ -60,7 +60,7 @@ measured on release 1.2 (run r029) and release 1.1.1 (run r025).
 | Signal routing on Metal1 to Metal5 | no signal wire or via above Metal5 | none above (1,128,527 segments) | none above (1,101,059) | `make signal-layers`, sign-off `routing` |
 | Router violations, opens, shorts, antennas | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off `routing`, `antenna` |
 | LVS | pass | 26 of 26 items | 26 of 26 | sign-off `lvs` |
-| DRC (kit deck; extra rules where sign-off runs them) | no marker | 0 markers (release run, without the extra rules); the extra rules not run on r029 | 0 with the extra rules, 0 without | sign-off `drc` |
+| DRC (kit deck; extra rules where sign-off runs them) | no marker | 0 markers with the extra rules (`--only drc`), 0 without them (release run) | 0 with the extra rules, 0 without | sign-off `drc` |
 | ECO goals | specification 14: at most 1,600 cells added, 1,000 removed, 3,500 nets routed again, no start cell moved | 1,316, 450, 2,981, 0 | | sign-off `goals`, `frozen` |
 | Size, standard cells | 32,000 planned, corrected to 53,555 at the first synthesis (r001, buffers aside) | 73,014 (r025's 72,148, plus 1,316 added and less 450 removed by the ECO); without the flow's buffers not counted | 72,148, and 57,173 without the 14,975 buffers, delay cells and inverters that the flow added. Fill, decap, antenna diodes, macros and pads are not counted | query of the r025 database, `doc/spec.rst` section 13 |
 | Die area | at most 6,563,692 um2 | 6,523,702 um2 (2,447.0 x 2,666.0 um) | the same | sign-off `goals` |
