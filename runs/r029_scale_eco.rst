@@ -272,12 +272,20 @@ revisions. The views of the database before the restore step gave the
 same worst setup. The flow was closed against the platform's revision
 only (integration notes, section 11.4).
 
-9 Not run
-=========
+9 Rebuilt in one piece
+======================
 
-- ``make scale`` at a commit that holds the restore step, in one piece
-  from release 1.1.1's database; the database was built by ``make scale``
-  at 27d6a2e and the restore step's commands at e4ddd85.
+``make scale`` of commit afb64a8, which holds the restore step, ran in a
+clean clone on the same copies of release 1.1.1's database, at eight
+threads, from 14:43 to 16:37 (1 h 54 min). Its cone report equals the one
+of section 2. Its final DEF, netlist and SDC equal r029's byte for byte,
+and its GDS differs from r029's only in the time stamps of the library
+and of its 436 structures. The sign-off figures of sections 4 to 6
+therefore stand for the database that ``make scale`` builds.
+
+10 Not run
+==========
+
 - ``make signoff`` from an empty build folder, which rebuilds release
   1.1.1 and then the ECO.
 - A count of the flow's buffers, delay cells and inverters on the ECO's

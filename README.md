@@ -20,10 +20,12 @@ release 1.1.1's final database (specification section 14): patches in
 `eco/`, the ECO in `flow/scale.mk`, its sign-off in
 `signoff/leola_mud_scale.toml`. Run r029 is `make scale` at commit 27d6a2e
 on release 1.1.1's database as run r028 rebuilt it, with the restore step
-of commit e4ddd85 run on its repair rounds' database; the release run of
+of commit e4ddd85 run on its repair rounds' database. The release run of
 the ECO's configuration (`--release`, with the lock) gave SIGNOFF PASS, 31
 checks, and every project check passed but `make clock-tree`, whose misses
-are listed. Release 1.1.1's RTL, testbench and scripts are unchanged and
+are listed. `make scale` of commit afb64a8 in a clean clone, which runs
+both steps, rebuilt the same DEF, netlist and SDC, and a GDS that differs
+only in its time stamps. Release 1.1.1's RTL, testbench and scripts are unchanged and
 `make` rebuilds it; its own sign-off and release run gave SIGNOFF PASS, 30
 checks. The releases are in `doc/release_notes.rst`.
 
@@ -76,7 +78,6 @@ Open:
 - Release 1.1's power targets under the counted clock pulses: clock network 10.59 mW in release 1.2 (10.53 mW in release 1.1.1) against at most 10.2 mW, and a standard-cell saving of 5.56 mW against the clock's 5.70 mW in release 1.1.1 (`signoff/pending`, `runs/power.rst` section 6).
 - Release 1.2's setup, +0.052 ns, is 31 ps below release 1.1.1's +0.083 ns: its worst path runs from the BIST controller's busy register through a buffer of the core reset's tree that the ECO keeps on its release master and place (`runs/r029_scale_eco.rst` section 5).
 - Hold +0.033 ns on a scan shift link at fast in releases 1.1.1 and 1.2, below release 1.0.1's +0.050 ns (`doc/release_notes.rst` section 3.3).
-- Release 1.2's database was built in steps (`make scale` at 27d6a2e, the restore step at e4ddd85); `make scale` of a later commit, which runs both, has not been run in one piece (`runs/r029_scale_eco.rst` section 9).
 
 Known weaknesses, not covered:
 
