@@ -287,7 +287,11 @@ therefore stand for the database that ``make scale`` builds.
 ==========
 
 - ``make signoff`` from an empty build folder, which rebuilds release
-  1.1.1 and then the ECO.
+  1.1.1 and then the ECO, in one run. Its two parts have run: run r028's
+  ``make gds`` of commit d2c6207 rebuilt release 1.1.1's database, and the
+  release flow's scripts, RTL and constraints are unchanged since but for
+  the Makefile's guard that leaves the variant ``scale`` out of its final
+  and GDS rules; section 9 rebuilt the ECO on that database.
 - A count of the flow's buffers, delay cells and inverters on the ECO's
   database. Its standard cells, fill, decap, antenna diodes, macros and
   pads aside, were counted as 73,014 by an OpenROAD query that gives
