@@ -41,7 +41,7 @@ measured on release 1.2 (run r029) and release 1.1.1 (run r025).
 | Testbench runs on the RTL and netlists | all pass | 17 of 17 items on the RTL (the ECO's 12 runs and the locked bench's other 11), 24 of 24 gate-level items | 12 of 12, 24 of 24 | sign-off `bench`, `gatesim` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20 over the changed modules | 27 of 30 and 14 of 20 | sign-off `mutants`, `make scale-bench` at 05597c7 |
 | Line and branch coverage | 90% | 98.9% and 99.1% | 98.9% and 98.7% | sign-off `coverage`, also in CI |
-| Symbol bus changes only at launch edges; BIST status of one state | interface specification 5.3 and 5.4, specification 8.3 | monitor passes in every bench run, per-phase core reset and BIST start runs pass; `make bist-status` passes | both fail (`reset_core`, `mbist`, `errors`; `make bist-status-bad`) | sign-off `bench`, `make bist-status` |
+| Symbol bus changes only at launch edges; BIST status of one state | interface specification 5.3 and 5.4, specification 8.3 | monitor passes in every bench run, per-phase core reset and BIST start runs pass; `make bist-status` passes | release 1.1.1's RTL fails both (`reset_core`, `mbist`, `errors`; `make bist-status-bad`) | sign-off `bench`, `make bist-status` |
 | Setup, every mode, slow, extracted, 5% OCV, 0.23 ns uncertainty | >= 0 | +0.052 ns (func and mbist), +0.110 ns (shift) | +0.083 ns, +0.135 ns | sign-off `slack` |
 | Hold, every mode, slow, typical and fast | >= 0 | +0.125 ns slow, +0.099 ns typical, +0.033 ns fast | +0.161, +0.099, +0.033 ns | sign-off `slack` |
 | Slew, capacitance, fanout | Liberty and kit limits | no pin over at any corner | no pin over | sign-off `electrical` |
@@ -64,7 +64,7 @@ measured on release 1.2 (run r029) and release 1.1.1 (run r025).
 | LVS | pass | 26 of 26 items | 26 of 26 | sign-off `lvs` |
 | DRC (kit deck; extra rules where sign-off runs them) | no marker | 0 markers with the extra rules (`--only drc`), 0 without them (release run) | 0 with the extra rules, 0 without | sign-off `drc` |
 | ECO goals | specification 14: at most 1,600 cells added, 1,000 removed, 3,500 nets routed again, no start cell moved | 1,316, 450, 2,981, 0 | | sign-off `goals`, `frozen` |
-| Size, standard cells | 32,000 planned, corrected to 53,555 at the first synthesis (r001, buffers aside) | 73,014 (r025's 72,148, plus 1,316 added and less 450 removed by the ECO); without the flow's buffers not counted | 72,148, and 57,173 without the 14,975 buffers, delay cells and inverters that the flow added. Fill, decap, antenna diodes, macros and pads are not counted | query of the r025 database, `doc/spec.rst` section 13 |
+| Size, standard cells | 32,000 planned, corrected to 53,555 at the first synthesis (r001, buffers aside) | 73,014 (r025's 72,148, plus 1,316 added and less 450 removed by the ECO); without the flow's buffers not counted | 72,148, and 57,173 without the 14,975 buffers, delay cells and inverters that the flow added. Fill, decap, antenna diodes, macros and pads are not counted | OpenROAD query of each database, `doc/spec.rst` section 13 |
 | Die area | at most 6,563,692 um2 | 6,523,702 um2 (2,447.0 x 2,666.0 um) | the same | sign-off `goals` |
 | Flow's routed timing against sign-off's | 0.1 ns on the worst 20 endpoints | 0.000 ns in all six sessions | 0.000 ns in all six sessions | `make timing-compare` |
 | Hand-off views timed alone against sign-off | 10 ps on the worst 20 endpoints | within 0.011 ps in every mode and corner | within 0.013 ps | OpenSTA on the hand-off views |
