@@ -963,5 +963,9 @@ buffers. Hold at fast in shift
 keeps +0.001 ns, on a scan input of the output unit. The worst endpoints
 move by up to 223 ps between the two revisions. The design is closed
 against revision 0.1.3 only; a chip that signs off with revision 0.1.4
-needs a timing repair first. Release 1.1.1's views were not timed with
-revision 0.1.4.
+needs a timing repair first. Release 1.1.1's views, written by the same
+scripts from run r028's rebuild of its database and timed the same way,
+give its sign-off figures with revision 0.1.3 (setup +0.083 ns, hold in
+shift at fast +0.033 ns) and miss setup at slow by 0.080 ns on 13
+endpoints with revision 0.1.4, with +0.0004 ns of hold in shift at fast:
+the difference is release 1.1.1's and not the ECO's.

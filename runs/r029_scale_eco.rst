@@ -270,7 +270,11 @@ clock-gate enable at -0.023 ns), and meet hold in shift at fast by
 +0.0006 ns. The worst endpoints differ by up to 223 ps between the two
 revisions. The views of the database before the restore step gave the
 same worst setup. The flow was closed against the platform's revision
-only (integration notes, section 11.4).
+only (integration notes, section 11.4). Release 1.1.1's views, written
+by the same scripts from r028's database and timed by the same scratch
+sessions, give setup +0.083 ns and shift hold at fast +0.033 ns with
+revision 0.1.3, and setup -0.080 ns (13 endpoints) and shift hold at fast
++0.0004 ns with revision 0.1.4.
 
 9 Rebuilt in one piece
 ======================
@@ -296,4 +300,3 @@ therefore stand for the database that ``make scale`` builds.
   database. Its standard cells, fill, decap, antenna diodes, macros and
   pads aside, were counted as 73,014 by an OpenROAD query that gives
   72,148 on release 1.1.1's database.
-- Release 1.1.1's views timed with the kit's cell Liberty revision 0.1.4.

@@ -81,7 +81,7 @@ Open:
 
 Known weaknesses, not covered:
 
-- Timed with the kit's own cell Liberty (revision 0.1.4) instead of the platform's revision 0.1.3 that the flow and sign-off read, release 1.2's views miss setup at slow by 0.083 ns on 16 endpoints and keep +0.001 ns of hold in shift at fast (`doc/integration.rst` section 11.4).
+- Timed with the kit's own cell Liberty (revision 0.1.4) instead of the platform's revision 0.1.3 that the flow and sign-off read, release 1.2's views miss setup at slow by 0.083 ns on 16 endpoints and keep +0.001 ns of hold in shift at fast; release 1.1.1's views miss by 0.080 ns on 13 endpoints in the same way (`doc/integration.rst` section 11.4).
 - The two `clk` scan chains that took the ECO's 103 new flops are 60 and 42 shift cycles longer than the other two (`runs/r029_scale_eco.rst` section 7).
 - The locked testbench's idle run fails on release 1.2's RTL at its four `CH_CFGn` readbacks, which now return the scale field (review row SC-3); the ECO's bench holds the patched run.
 - No simulation checks the BIST collars' free cycle at a pad reset during a march, as a surviving tap0 collar mutant shows (`doc/design_review.rst`).
